@@ -1,0 +1,359 @@
+Design plan
+===========
+
+``rrp`` is the read-return block of one 32-bit GDDR device. Two 16-bit channels at 16 Gb/s per
+pin each deliver one 256-bit burst per ``dfi_clk`` cycle (1 GHz), with a CRC-8 per byte lane on
+the error-detection pins. The block checks the CRC, crosses each channel into the core clock
+(1.35 GHz), corrects every 32-byte sector with RS(36,32), has the scheduler reissue reads that
+fail, and hands the sectors to the L2 crossbar in issue order per channel. The GPU carries
+twelve copies, so the block is hardened flat as one level in ASAP7 and handed to chip
+integration as GDS, LEF, Liberty, netlist and constraints. The ports, formats and registers
+are specified in the interface specification. This note gives the structure, the protocol
+rules the structure depends on, and the sizes and budgets.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Clock
+     - Job
+   * - ``rrp_dfi_front``
+     - 2
+     - dfi
+     - capture register, CRC-8 per lane, FIFO write register
+   * - ``rrp_fifo``
+     - 2
+     - dfi, core
+     - 64 x 290-bit two-clock FIFO in five 64x64 register files, gray pointers
+   * - ``rrp_core_front``
+     - 2
+     - core
+     - read-issue link, issue-order queue of 64 entries, pairing of bursts with reads, check
+       registers, first-failure causes of the link
+   * - ``rrp_dispatch``
+     - 1
+     - core
+     - up to one sector per channel per cycle to a free lane
+   * - ``rrp_decode_lane``
+     - ``DECODE_LANES``
+     - core
+     - RS(36,32) decode, a sector every second cycle, 7 cycles
+   * - ``rrp_writeback``
+     - 1
+     - core
+     - one result queue per lane, write arbitration per bank
+   * - ``rrp_reorder``
+     - 2
+     - core
+     - slot state, data banks, tag memory and error log, command memory, release, one half of
+       the return port
+   * - ``rrp_replay``
+     - 1
+     - core
+     - reissue requests of both channels
+   * - ``rrp_regs``, ``rrp_apb_bridge``
+     - 1
+     - apb, core
+     - registers and counters in the core domain, APB crossing
+   * - ``rrp_occ``
+     - 2
+     - core or dfi, scan
+     - on-chip clock controller at each fast clock root
+   * - ``rrp_test_clock_mux``
+     - 1
+     - apb, scan
+     - test clock selection for the APB domain
+
+A FIFO entry holds the 256 data bits, the received and computed CRC of both lanes and one fail
+flag per lane. The scheduler reads each group's check burst first. The core front end loads it
+into the group register, tagged with the group number of its read, and attaches bytes ``4k`` to
+``4k+3`` to the data burst of sector ``k``. A replay check burst loads a separate replay register,
+tagged with its slot and generation, so a replay pair that lands inside another group leaves
+that group's symbols alone. A data burst that finds no valid held check burst of its own group
+or replay is a first failure and is not decoded. Either reset invalidates both registers.
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated through the wrappers
+``rrp_sram_*``, ``rrp_regfile_64x64``, ``rrp_clock_gate``, ``rrp_clock_mux``, ``rrp_sync`` and
+``rrp_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Kit macro
+     - Size (um)
+     - Per channel
+     - Total
+   * - CDC FIFO, 64 x 290 of 320 bits
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 5
+     - 10
+   * - reorder data banks
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 4
+     - 8
+   * - tags and error log
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 2
+   * - original read commands
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - 2
+
+The 22 macros cover 16,897 um2. Every macro has its pins on its left edge in M4, so it is
+placed R0 (pins west) or MY (pins east), never rotated. Each has one Liberty view for every
+corner (clock to output 218 ps, setup and hold 50 ps), so timing and power figures that rest on
+them are estimates. The kit ships no usable simulation model for these macros, so the project
+has its own in ``models/``, written from the LEF and Liberty pins.
+
+A 1RW macro does one access per cycle. Per channel 0.66 data sectors arrive per core cycle.
+Slot ``s`` lives in bank ``s mod 4``, row ``s div 4``, so each bank sees about 0.33 accesses per
+cycle (a write and a read per sector). The tag memory holds the 16-bit tags of two slots per word,
+written once both slots' data reads are accepted, which halves its write and read rates. An
+even slot released before its partner's read is accepted takes its tag from the write-combining
+register. Words 128 to 255 hold the channel's error log. The command memory is written at every
+new data read and read only for reissues.
+
+Slots, release and replay
+-------------------------
+
+Per channel there are 256 slots, each with a state (free, reserved, issued, replay pending,
+replay sent, replay issued, ready), a generation bit and a status (corrected, replayed,
+poisoned) in flip-flops.
+
+- A new check read reserves the next eight slots in issue order. ``sch_issN_slot_ok`` is a
+  registered flag that at least eight unreserved slots are free. The scheduler starts a group
+  only while it is high.
+- ``sch_issN_ready`` depends only on registered state: fewer than 64 reads accepted and not yet
+  popped, and neither domain in reset or draining. It never depends on the command kind,
+  because an input-to-output path would have only 58 ps at the scheduler's budgets. Replay
+  reads need no slot, so a head slot waiting for its replay never blocks the replay, and the
+  FIFO cannot overflow.
+- A return is written only when its slot is issued or replay issued and the generations match.
+  Any other return is dropped and counted.
+- A first failure sets the slot to replay pending and flips its generation, and a reissue request
+  is queued with the address from the command memory. A second failure releases the slot in
+  order as poisoned, with the data as received.
+- Release takes the head slot of a channel when it is ready, its generation matches, its bank is
+  not written in this cycle and the output stage has room. The decision is one cycle, from
+  flip-flops. Lane writes have priority over release reads on a bank.
+- An output entry is held from the release decision to the handshake, three cycles, so each half
+  has at least four entries, counting bank reads in flight, to release one sector per cycle.
+
+Resets
+------
+
+Resets are asserted asynchronously and synchronized per domain. All flip-flops except the
+synchronizers and the clock-select flip-flops use synchronous reset, because ASAP7 has no scan
+flip-flop with an asynchronous reset.
+
+DFI bursts carry no tag, so a burst owed for a read accepted before a reset must never be paired
+with a read accepted after it.
+
+- A core reset forgets every read but keeps the count of reads accepted and not yet popped, and
+  the FIFO read pointer, both of which only the dfi reset clears. The PHY still returns the bursts
+  owed, so after the reset ``ready`` stays low until that many bursts have been popped and
+  discarded. A core reset does not flush the FIFO, because the core learns of arrivals only
+  through the synchronized write pointer, and a burst written just before a flush would stay
+  counted as owed and hang the channel.
+- The scheduler may still hold reissues accepted before a core reset and the rest of a group cut
+  by it. Every read accepted after the reset and before the channel's first new check read is
+  therefore queued as a discard, and its burst is dropped.
+- A dfi reset also resets the PHY's read path, so no burst owed at the reset arrives later. It
+  clears both sides of both FIFOs, and every read accepted and not yet popped becomes a first
+  failure and is replayed, or poisoned if it was already a replay.
+- An APB reset clears only the bridge. The registers are in the core domain, and an APB access
+  to them waits while the core domain is in reset.
+
+The minimum lengths in the interface specification cover the reset synchronizers (two stages),
+one edge of every flip-flop of the domain, the two-stage pointer synchronizers that must settle
+on the reset pointer values, and the handshakes of the APB bridge.
+
+Latency and throughput
+----------------------
+
+.. list-table:: Error-free, uncontended burst
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Core cycles
+   * - DFI capture, CRC check, FIFO write and gray pointer
+     - 3 dfi
+     - 4.1
+   * - pointer synchronizer, with phase
+     - 2 core + 1
+     - 3
+   * - FIFO read and its output register
+     - 2
+     - 2
+   * - pairing, symbol attach, dispatch to a lane
+     - 2
+     - 2
+   * - decode lane
+     - 7
+     - 7
+   * - bank write, release decision, bank read to the output register
+     - 3
+     - 3
+   * - total
+     -
+     - 21.1
+
+The bound is 24 core cycles, measured from the ``dfi_clk`` edge that samples the burst to the
+``core_clk`` edge that presents it on the return port. The margin of 2.9 cycles is kept because the
+24-cycle bound and the one-cycle release decision keep deeper pipelining from hiding any path.
+
+Both channels offer 2 bursts per ns, which is 1.48 bursts per core cycle, or 1.32 data sectors
+per core cycle after the check bursts. A lane accepts a sector every second cycle, so four lanes
+take 2.0 sectors per core cycle. Replays use DFI bursts, so they stay inside the 1.48. Two lane
+results in one cycle can target one bank of one channel, so every lane has a result queue with
+per-bank write arbitration, and the dispatcher uses a lane only when its queue has room.
+``DECODE_LANES`` may be 2 to 5. Two lanes (1.0 sector per cycle) would not carry the offered
+1.32, so three is the smallest count that meets the rate, and four leaves room for replays and
+bank conflicts.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+   * - ``core_clk``
+     - partition clock generator, north pin
+     - 740.7 ps
+     - 22.2 ps
+   * - ``dfi_clk``
+     - forwarded by the PHY, south pin beside the keep-out
+     - 1000 ps
+     - 30 ps
+   * - ``apb_clk``
+     - east pin
+     - 5000 ps
+     - 150 ps
+   * - ``scan_clk``
+     - test pin, east
+     - 10000 ps
+     - 300 ps
+
+Hold uncertainty is 8 ps for every clock. Each fast domain has an ``rrp_occ`` beside its clock
+pin. In func it passes the functional clock, in shift it passes ``scan_clk``, and in capture it
+waits for the fall of ``scan_en``, synchronized into the fast clock, passes exactly two pulses of
+the functional clock and then blocks until ``scan_en`` rises again. Every switch between sources
+is glitch-free. The clock-select flip-flops have an asynchronous reset from the domain's raw
+reset pin that forces the functional clock while ``test_mode`` is low, because a select
+flip-flop clocked by an idle ``scan_clk`` could otherwise power up blocking the functional clock
+with no edge to clear it. The APB domain is clocked by ``scan_clk`` in shift and capture through
+``rrp_test_clock_mux``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - func
+     - 0
+     - 0
+     - every domain at speed, crossings bounded by ``set_max_delay -ignore_clock_latency`` of at
+       most 0.74 ns with ``set_false_path -hold``
+   * - shift
+     - 1
+     - 1
+     - every domain on ``scan_clk`` at 10 ns
+   * - capture
+     - 1
+     - 0
+     - core and dfi at speed through the controllers, the APB domain on ``scan_clk``; crossings
+       are not timed at speed, each exception with its reason
+
+Clock reference per interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler and the crossbar run on the partition's core clock. Their budgets (330 ps and
+400 ps) count from the mean arrival of ``core_clk`` at our port registers, which assumes that
+chip integration gives the scheduler's and the crossbar's clocks the same latency as our
+registers' mean at each corner. Without that latency the return port would leave 740.7 - 22.2 -
+400 = 318.5 ps for clock insertion, clock to output and the output buffer, less than the planned
+insertion alone. The integration notes hand this figure over with the Liberty views.
+
+``dfi_clk`` is forwarded by the PHY with the data, and the data may change 0 ps after the clock
+edge at the pin. DFI input budgets are therefore referenced to the ``dfi_clk`` pin, with no
+latency credit, so hold on the 546 DFI inputs is met with delay cells in the layout.
+
+Clock tree budgets
+~~~~~~~~~~~~~~~~~~
+
+Skew must stay within 60 ps and insertion delay within 380 ps from the pin, controller included,
+for ``core_clk`` and ``dfi_clk``, over every flip-flop and macro clock pin of the domain at every
+corner. RVT clock cells cannot meet 380 ps over the 300 um from the ``core_clk`` pin to the far
+corner at the slow corner, so the tree uses LVT or SLVT buffers, each controller puts at most two
+cells in the clock path, and trunks run on M6 and M7. At the slow corner with OCV the budget is
+80 ps for the controller, 110 ps for the trunk and 170 ps for the tree below it, 360 ps in all.
+SRAM clock pins are taken off the tree builder's macro tree and balanced with the registers.
+
+Floorplan
+---------
+
+The die is a landscape rectangle of about 1.6:1, sized from the first synthesis to 62%
+utilization (cells and macros over the core). With the first estimate of 14,000 um2 of cells and
+16,897 um2 of macros, the core is (14,000 + 16,897) / 0.62 = 49,800 um2, about 283 x 177 um.
+
+- South band: the ten FIFO macros flush with the south edge in two groups, channel 0 west and
+  channel 1 east, each macro facing a channel of logic on its pin side. DFI pins of channel 0 on
+  the west half of the edge and channel 1 on the east half, with the capture and CRC flip-flops
+  beside and between the FIFO groups, and each channel's core front end beside its FIFOs.
+- Keep-out: the 35 x 35 um south-east corner holds the PHY's process and temperature monitor. It
+  has a hard placement blockage and routing blockages on M1 to M4. ``dfi_clk`` enters beside it.
+- Middle band, about 55 um: the dispatcher in the centre and the decode lanes side by side, lane
+  0 in the west. The lanes hold most of the cells, so this band sets the height of the others.
+- North band: each channel's four banks as two columns of two, the west column MY and the east
+  column R0, so that both pin edges face a logic region of at least 35 um for the write
+  arbitration, read multiplexers, slot state and release. Channel 0 sits in the north-west, flush
+  with the west edge, and channel 1 in the north-east, flush with the east edge. The centre holds
+  the tag and command memories (MY for channel 0, R0 for channel 1) and the return output stage.
+  Return pins run along the whole north edge.
+- Band heights are set so that no region holds more than about 60% cells before the clock tree
+  and repair. Macros sit flush with the core edge or at least 14 um from it, so that every row
+  gets taps.
+
+The banks need 93.6 um of height. A FIFO row kept 14 um off the south edge would need 42 um and
+leave 41 um for the lanes, about 91% full, so the FIFO row is flush with the edge.
+
+Power
+-----
+
+Signal routing uses M1 to M7. M8 and M9 carry power, with M1 and M2 rails and straps on the
+lower layers as the grid needs. Power is fed at a stand-in bump array, VDD and VSS each on a
+50 um grid under 16 um pads, which the sign-off run takes as its power sources. Static drop must
+stay within 2% per rail, taking 4 mW per 64x256, 2 mW per 256x32 or 256x64 and 1.5 mW per 64x64
+macro (55 mW of macros in all). The block is one flat level, so it takes the whole 2%. In a
+chip, the drop of the package and the chip grid adds to it, and integration must share the limit
+out between the levels.
+
+Test
+----
+
+Every flip-flop but the synchronizers' and the clock controllers' and clock muxes' flip-flops is
+a scan flip-flop. Those run on the raw fast clocks and select the clock, so scanning them would
+break shift and the pulse count. The controller's pulse counter is held clear while ``scan_en``
+is high. There are 16 chains, each inside one clock domain and balanced within 10% of the others
+of its domain, stitched by location after the first global placement. Clock gates take
+``scan_en`` on their test enable. The macros are not scanned.

@@ -428,7 +428,6 @@ module rrp
   rrp_regs u_regs (
     .clk           (core_clk_g),
     .rst_n         (core_rst_n_s),
-    .dfi_rst_n     (dfi_rst_core_n_s),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

@@ -292,7 +292,7 @@ APB
 
 Prefix ``apb_``, on ``apb_clk``. An APB3 slave with a 12-bit byte address. An access takes several
 ``apb_clk`` cycles, because it is performed in the core domain, and ``pready`` marks its end.
-Accesses use word-aligned addresses.
+An address with ``paddr[1:0]`` not zero completes with ``pslverr`` high.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +391,13 @@ is set together with its enable in ``CTRL``.
    * - 7
      - a reissue request taken by the scheduler
 
-Each event counts once per cycle and channel. A write to a counter in the same cycle as an
-event clears it, and the event is lost.
+Each event counts once per cycle and channel, one cycle after it happens. A write to a counter
+in the same cycle as a counted event clears it, and the event is lost. An ``IRQ_STATUS`` bit that
+is set in the same cycle as a write that clears it stays set.
+
+An access already passed to the core domain when a core reset arrives completes with ``pslverr``
+high and read data 0, and it may or may not have taken effect. An access that starts while the
+core domain is in reset waits and then runs normally.
 
 Error log
 ~~~~~~~~~
@@ -475,3 +480,17 @@ With ``test_mode`` low the functional clocks run the block. With ``test_mode`` h
 the clock controller of ``core_clk`` and of ``dfi_clk`` each pass exactly two pulses of its
 functional clock (launch and capture), and the APB domain takes ``scan_clk``. The chain
 description is handed over with the layout.
+
+The tester keeps these rules:
+
+- At power-up ``test_mode`` and ``scan_clk`` are low while the resets are asserted. No
+  ``scan_clk`` edge is needed for the functional clocks to start.
+- ``test_mode`` rises while ``scan_clk`` is low, followed by at least four edges of every
+  functional clock (20 ns, set by ``apb_clk``) before the first ``scan_clk`` rise. The first three
+  ``scan_clk`` pulses open the switches and reach no clock output.
+- ``scan_en`` changes only while ``scan_clk`` is low. After ``scan_en`` falls, the launch pulse
+  comes 11 to 12 functional periods later and the capture pulse one period after it, so
+  ``scan_en`` stays low for at least 14 ns.
+- To leave test mode, ``test_mode`` falls while ``scan_clk`` is low and ``scan_en`` is low, and
+  four more ``scan_clk`` pulses follow, or the domain resets are asserted together with the fall
+  of ``test_mode``.

@@ -21,8 +21,10 @@ module rrp_writeback
   output logic [CHANNELS-1:0][BANKS-1:0][SECTOR_W-1:0] wb_data
 );
 
-  localparam int DEPTH = 4;
-  localparam int POINTER_W = 2;
+  // Six entries, counting results still in the lane: a sector holds its entry for nine cycles
+  // from dispatch to the bank write, so five are needed for one sector every second cycle.
+  localparam int DEPTH = 6;
+  localparam int POINTER_W = 3;
   localparam int COUNT_W = 3;
   localparam int GROUPS = CHANNELS * BANKS;
   localparam int LANE_W = LANES > 1 ? $clog2(LANES) : 1;
@@ -38,6 +40,10 @@ module rrp_writeback
   logic [COUNT_W-1:0]  occupancy [LANES];   // results in the lane and in the queue
   logic [COUNT_W-1:0]  occupancy_after [LANES];   // occupancy with this cycle's lane input, before the pop
   logic [LANES-1:0]    pop;
+
+  function automatic logic [POINTER_W-1:0] next_pointer(input logic [POINTER_W-1:0] pointer);
+    return (pointer == POINTER_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -65,8 +71,8 @@ module rrp_writeback
         occupancy[lane] <= '0;
         lane_room[lane] <= 1'b1;
       end else begin
-        write_pointer[lane] <= write_pointer[lane] + POINTER_W'(lane_out_valid[lane]);
-        read_pointer[lane] <= read_pointer[lane] + POINTER_W'(pop[lane]);
+        write_pointer[lane] <= lane_out_valid[lane] ? next_pointer(write_pointer[lane]) : write_pointer[lane];
+        read_pointer[lane] <= pop[lane] ? next_pointer(read_pointer[lane]) : read_pointer[lane];
         queued[lane] <= queued[lane] + COUNT_W'(lane_out_valid[lane]) - COUNT_W'(pop[lane]);
         occupancy[lane] <= pop[lane] ? occupancy_after[lane] - 1'b1 : occupancy_after[lane];
         lane_room[lane] <= pop[lane] ? (occupancy_after[lane] <= COUNT_W'(DEPTH)) : (occupancy_after[lane] < COUNT_W'(DEPTH));
@@ -114,7 +120,7 @@ module rrp_writeback
       if (queued[lane] == COUNT_W'(1)) begin
         pop_request[lane] = lane_out_valid[lane] ? group_of(lane_out_meta[lane]) : '0;
       end else begin
-        pop_request[lane] = group_of(queue_meta[lane][read_pointer[lane] + 1'b1]);
+        pop_request[lane] = group_of(queue_meta[lane][next_pointer(read_pointer[lane])]);
       end
     end
   end

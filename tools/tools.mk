@@ -1,0 +1,28 @@
+# TOOLS
+SYNTH_CMD ?= gatesyn
+PNR_CMD ?= laypnr
+SIM_CMD ?= poppy
+EQUIV_CMD ?= eqcheck
+THREADS ?= 4
+
+# SYNTHESIS
+SYNTH_DIR ?= build/rrp
+STAMPS_DIR ?= $(SYNTH_DIR)/stamps
+SYNTH_ARGS ?=
+SYNTH_RTL := rtl/rrp_pkg.sv $(filter-out rtl/rrp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_INPUTS := $(SYNTH_RTL) tools/synth.tcl $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# The stamp holds the inputs' checksums and is rewritten only when one changes, so dates alone never rebuild.
+$(STAMPS_DIR)/synth.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo "SYNTH_ARGS=$(SYNTH_ARGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SYNTH_DIR)/1_synth.v: $(STAMPS_DIR)/synth.sha256
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) RESULTS_DIR=$(SYNTH_DIR) $(SYNTH_CMD) tools/synth.tcl $(SYNTH_ARGS) > $(SYNTH_DIR)/1_synth.log 2>&1
+
+.PHONY: synth FORCE
+synth: $(SYNTH_DIR)/1_synth.v
+
+FORCE:

@@ -1,0 +1,128 @@
+DESIGN ?= rrp
+THREADS ?= 4
+RESULTS_DIR ?= build/$(DESIGN)
+REPORTS_DIR ?= $(RESULTS_DIR)/reports
+LOGS_DIR ?= $(RESULTS_DIR)/logs
+STAMPS_DIR ?= $(RESULTS_DIR)/stamps
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_DIR ?= rtl
+SYNTH_DIR ?= $(RESULTS_DIR)
+SYNTH_NETLIST ?= $(SYNTH_DIR)/1_synth.v
+SDC_FILE ?= constraints/func.sdc
+SDC_INPUTS ?= $(SDC_FILE) constraints/common.tcl
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# TOOLS
+# The make include names the tools and holds the synthesis rule for $(SYNTH_NETLIST).
+-include tools/tools.mk
+ifndef PNR_CMD
+$(error PNR_CMD is not set: tools/tools.mk names the layout tool)
+endif
+
+# FLOORPLAN SETTINGS
+CORE_UTILIZATION ?= 62
+CORE_ASPECT_RATIO ?= 1.6
+CORE_MARGIN ?= 1.08
+KEEPOUT_SIZE ?= 35
+FIFO_CHANNEL_WIDTH ?= 18
+DFI_CLOCK_GAP ?= 16
+BANK_CHANNEL_MIN ?= 35
+MACRO_ROW_HALO ?= 2
+TAP_DISTANCE ?= 25
+IO_LAYER_HORIZONTAL ?= M4
+IO_LAYER_VERTICAL ?= M5
+
+# PLACEMENT SETTINGS
+PLACE_DENSITY ?= 0.60
+SCAN_CHAINS ?= 16
+
+# CLOCK TREE SETTINGS
+CTS_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_SL
+CTS_MAX_SKEW ?= 40
+SKEW_LIMIT ?= 60
+INSERTION_LIMIT ?= 380
+
+FLOORPLAN_VARS := DESIGN CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN KEEPOUT_SIZE FIFO_CHANNEL_WIDTH DFI_CLOCK_GAP \
+  BANK_CHANNEL_MIN MACRO_ROW_HALO TAP_DISTANCE IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL PLATFORM_DIR
+PLACE_VARS := PLACE_DENSITY SCAN_CHAINS
+CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW
+export DESIGN THREADS RESULTS_DIR REPORTS_DIR PLATFORM_DIR RTL_DIR SYNTH_NETLIST SDC_FILE
+export $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) SKEW_LIMIT INSERTION_LIMIT
+
+LIBRARY := flow/setup.tcl flow/scan.tcl
+RUN_LAYOUT = @mkdir -p $(LOGS_DIR) && echo "$(1): $(2)" && $(PNR_CMD) -threads $(THREADS) -no_splash -exit $(2) \
+  > $(LOGS_DIR)/$(1).log 2>&1 || { tail -20 $(LOGS_DIR)/$(1).log; exit 1; }
+
+.PHONY: all floorplan place cts clock_report check_floorplan picture FORCE
+all: place cts clock_report check_floorplan picture
+
+# CONTENT STAMPS
+# A stamp holds the sums of a stage's inputs and settings and is rewritten only when they change, so a
+# stage reruns on new content, never on a new date alone.
+define stamp
+	@mkdir -p $(STAMPS_DIR)
+	@{ sha256sum $(1); printf '%s\n' $(foreach var,$(2),'$(var)=$($(var))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
+endef
+
+$(STAMPS_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(LIBRARY) flow/floorplan.tcl $(wildcard $(RTL_DIR)/*.sv),$(FLOORPLAN_VARS))
+
+$(STAMPS_DIR)/pdn.sha256: $(RESULTS_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,)
+
+$(STAMPS_DIR)/place.sha256: $(RESULTS_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(LIBRARY) flow/place.tcl $(SDC_INPUTS),$(PLACE_VARS))
+
+$(STAMPS_DIR)/cts.sha256: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/cts.tcl $(SDC_INPUTS),$(CTS_VARS))
+
+$(STAMPS_DIR)/clock_report.sha256: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call stamp,$< flow/setup.tcl scripts/clock_report.tcl $(SDC_INPUTS),SKEW_LIMIT INSERTION_LIMIT)
+
+$(STAMPS_DIR)/check_floorplan.sha256: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/scan_chains.txt scripts/check_floorplan.py,$(FLOORPLAN_VARS) SCAN_CHAINS)
+
+# STAGES
+$(RESULTS_DIR)/2_1_floorplan.odb: $(STAMPS_DIR)/floorplan.sha256
+	$(call RUN_LAYOUT,2_1_floorplan,flow/floorplan.tcl)
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMPS_DIR)/pdn.sha256
+	$(call RUN_LAYOUT,2_2_pdn,flow/pdn.tcl)
+
+$(RESULTS_DIR)/3_place.odb: $(STAMPS_DIR)/place.sha256
+	$(call RUN_LAYOUT,3_place,flow/place.tcl)
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMPS_DIR)/cts.sha256
+	$(call RUN_LAYOUT,4_cts,flow/cts.tcl)
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+
+# REPORTS
+$(REPORTS_DIR)/clock_report.txt: $(STAMPS_DIR)/clock_report.sha256
+	$(call RUN_LAYOUT,clock_report,scripts/clock_report.tcl) || { mv $@ $@.missed; exit 1; }
+	@cat $@
+clock_report: $(REPORTS_DIR)/clock_report.txt
+
+$(REPORTS_DIR)/check_floorplan.txt: $(STAMPS_DIR)/check_floorplan.sha256
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --chains $(RESULTS_DIR)/scan_chains.txt \
+	  --platform $(PLATFORM_DIR) --rtl $(RTL_DIR) --top $(DESIGN) --utilization $(CORE_UTILIZATION) \
+	  --aspect $(CORE_ASPECT_RATIO) --keepout $(KEEPOUT_SIZE) --chain-count $(SCAN_CHAINS) > $@.tmp \
+	  || { cat $@.tmp; rm $@.tmp; exit 1; }
+	@mv $@.tmp $@ && cat $@
+check_floorplan: $(REPORTS_DIR)/check_floorplan.txt
+
+$(STAMPS_DIR)/picture.sha256: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/3_place.def flow/picture.tcl,)
+
+$(RESULTS_DIR)/3_place.png: $(STAMPS_DIR)/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_FILE=$@ \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1
+picture: $(RESULTS_DIR)/3_place.png
+
+FORCE:

@@ -1,0 +1,91 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 2_1_floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, a fine mesh on M5 and M6 for the cells, and wide straps on M7 to M9 to the bumps.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between M6 and M7, and between M8 and M9, break the cut spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# Memory supply pins are horizontal M4 straps, which the M5 straps above them pick up.
+set memory_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name memories -macro -cells [lsort -unique $memory_masters] \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# BUMP FEED POINTS
+# Stand-in bumps: VDD and VSS each on a 50 um grid under 16 um pads, VSS offset by half a pitch in both
+# directions, the whole array centred on the die. Each pad feeds the M9 straps of its net that it covers, at
+# three points along each strap.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set pad_half 8.0
+set bump_pitch 50.0
+set columns [expr {int(($die_width - 2 * $pad_half - $bump_pitch / 2) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - 2 * $pad_half - $bump_pitch / 2) / $bump_pitch) + 1}]
+set first_x [expr {($die_width - $bump_pitch / 2 - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - $bump_pitch / 2 - ($rows - 1) * $bump_pitch) / 2}]
+set points [open $results/power_sources.toml w]
+puts $points "\[power\]"
+foreach {net_name offset} {VDD 0.0 VSS 25.0} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  set feeds {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$first_x + $offset + $column * $bump_pitch}]
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {$first_y + $offset + $row * $bump_pitch}]
+      foreach strap $straps {
+        lassign $strap strap_x strap_bottom strap_top
+        if {abs($strap_x - $x) > $pad_half} continue
+        foreach dy {-6.0 0.0 6.0} {
+          set feed_y [expr {$y + $dy}]
+          if {$feed_y >= $strap_bottom && $feed_y <= $strap_top} {
+            lappend feeds [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+          }
+        }
+      }
+    }
+  }
+  puts $points "sources.$net_name = \[\n  [join $feeds ",\n  "],\n\]"
+  puts "power sources: $net_name [llength $feeds] points"
+}
+close $points
+
+write_stage 2_floorplan

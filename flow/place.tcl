@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+read_stage 2_floorplan
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK CONTROLLERS AT THEIR PINS
+# Each controller is fenced into a small box on the core edge next to its clock pin, so that its
+# two cells start the tree there.
+proc fence_at_pin {controller pin_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set pin [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set half_width [expr {6 * $dbu}]
+  set depth [expr {6 * $dbu}]
+  if {[$pin yMin] <= [$core yMin]} {
+    set bottom [$core yMin]
+  } else {
+    set bottom [expr {[$core yMax] - $depth}]
+  }
+  set region [odb::dbRegion_create $block ${controller}_fence]
+  odb::dbBox_create $region [expr {$x - $half_width}] $bottom [expr {$x + $half_width}] [expr {$bottom + $depth}]
+  set group [odb::dbGroup_create $region ${controller}_group]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^${controller}\[./\]" [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "fence: $count cells of $controller beside $pin_name"
+}
+fence_at_pin u_core_occ core_clk
+fence_at_pin u_dfi_occ dfi_clk
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+# Chains are cut and ordered from the first global placement, then timing repair sees the new nets.
+stitch_scan_chains $::env(SCAN_CHAINS) $results/scan_chains.txt
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# The block has no supply pins yet; the grid is fed at the bump points, so terminals are not required.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals -error_file $reports/3_place_grid_$net.rpt
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_summary $reports/3_place_timing.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format end
+report_checks -path_delay max -scenes SS
+report_checks -path_delay min -scenes FF
+report_design_area
+
+# SCAN ENABLE TREE
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_buffers 0
+set largest_fanout 0
+set pending [list $scan_enable]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr fanout
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      incr enable_buffers
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  set largest_fanout [expr {max($largest_fanout, $fanout)}]
+}
+set scan_report [open $reports/3_place_scan.txt w]
+puts $scan_report "scan_en tree: $enable_buffers buffers, largest fanout $largest_fanout"
+close $scan_report
+
+write_stage 3_place

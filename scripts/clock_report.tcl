@@ -1,0 +1,91 @@
+source [file join [file dirname [info script]] .. flow setup.tcl]
+read_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# ARRIVALS
+# report_arrival prints "(clock ^) r early:late f early:late" for each clock edge that reaches the pin.
+proc pin_arrival {pin clock edge scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set head [expr {$edge eq "rise" ? "($clock ^) r " : "($clock v) f "}]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+# MACRO CLOCK PINS
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(clk|wclk|rclk)$} [[$iterm getMTerm] getName]]} {
+      lappend macro_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+
+# SKEW AND INSERTION PER DOMAIN
+# Insertion is the latest late arrival from the clock pin. Skew is the spread of late arrivals over the
+# domain's register and macro clock pins. The spread from the latest late to the earliest early arrival,
+# which also holds the OCV derate of the common path, is printed beside it.
+set report [open $reports/clock_report.txt w]
+set misses 0
+foreach clock {core_clk dfi_clk} {
+  set period [get_property [get_clocks $clock] period]
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    lappend sinks $pin rise register
+  }
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    lappend sinks $pin fall register
+  }
+  foreach pin $macro_pins {
+    lappend sinks $pin rise macro
+  }
+  foreach scene {SS FF} {
+    set latest ""
+    set earliest ""
+    set first_early ""
+    set registers 0
+    set macros 0
+    foreach {pin edge kind} $sinks {
+      set arrival [pin_arrival $pin $clock $edge $scene]
+      if {![llength $arrival]} continue
+      lassign $arrival early late
+      if {$edge eq "fall"} {
+        set early [expr {$early - $period / 2}]
+        set late [expr {$late - $period / 2}]
+      }
+      if {$kind eq "macro"} {
+        incr macros
+      } else {
+        incr registers
+      }
+      set name [get_full_name $pin]
+      if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late $name] }
+      if {$earliest eq "" || $late < [lindex $earliest 0]} { set earliest [list $late $name] }
+      if {$first_early eq "" || $early < [lindex $first_early 0]} { set first_early [list $early $name] }
+    }
+    set insertion [lindex $latest 0]
+    set skew [expr {$insertion - [lindex $earliest 0]}]
+    set skew_ocv [expr {$insertion - [lindex $first_early 0]}]
+    set status pass
+    if {$skew > $::env(SKEW_LIMIT) || $insertion > $::env(INSERTION_LIMIT)} {
+      set status fail
+      incr misses
+    }
+    puts $report [format "clock %s corner %s registers %d macro_pins %d insertion_ps %.1f earliest_ps %.1f skew_ps %.1f skew_ocv_ps %.1f limits %s/%s %s" \
+      $clock $scene $registers $macros $insertion [lindex $earliest 0] $skew $skew_ocv \
+      $::env(SKEW_LIMIT) $::env(INSERTION_LIMIT) $status]
+    puts $report "  latest [lindex $latest 1]"
+    puts $report "  earliest [lindex $earliest 1]"
+  }
+}
+close $report
+puts [exec cat $reports/clock_report.txt]
+exit [expr {$misses > 0}]

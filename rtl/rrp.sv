@@ -153,12 +153,14 @@ module rrp
 
   assign iss_valid[0] = sch_iss0_valid;
   assign iss_cmd[0] = sch_iss0_cmd;
-  assign sch_iss0_ready = iss_ready[0];
-  assign sch_iss0_slot_ok = iss_slot_ok[0];
+  // The synchronized resets assert asynchronously, so these gates drop the handshake outputs
+  // from the first moment of a reset rather than at the next clock edge.
+  assign sch_iss0_ready = iss_ready[0] & core_rst_n_s & dfi_rst_core_n_s;
+  assign sch_iss0_slot_ok = iss_slot_ok[0] & core_rst_n_s;
   assign iss_valid[1] = sch_iss1_valid;
   assign iss_cmd[1] = sch_iss1_cmd;
-  assign sch_iss1_ready = iss_ready[1];
-  assign sch_iss1_slot_ok = iss_slot_ok[1];
+  assign sch_iss1_ready = iss_ready[1] & core_rst_n_s & dfi_rst_core_n_s;
+  assign sch_iss1_slot_ok = iss_slot_ok[1] & core_rst_n_s;
 
   // CHANNEL SIGNALS
   logic [CHANNELS-1:0] fifo_wen;
@@ -371,21 +373,25 @@ module rrp
   );
 
   // REISSUE PORT
+  logic rpl_valid;
+
+  assign sch_rpl_valid = rpl_valid & core_rst_n_s;
+
   rrp_replay u_replay (
     .clk       (core_clk_g),
     .rst_n     (core_rst_n_s),
     .rq_valid  (rq_valid),
     .rq_ready  (rq_ready),
     .rq_cmd    (rq_cmd),
-    .rpl_valid (sch_rpl_valid),
+    .rpl_valid (rpl_valid),
     .rpl_ready (sch_rpl_ready),
     .rpl_cmd   (sch_rpl_cmd),
     .events    (replay_events)
   );
 
   // RETURN PORT
-  assign ret_valid = half_valid[0] | half_valid[1];
-  assign ret_sector_valid = {half_valid[1], half_valid[0]};
+  assign ret_valid = (half_valid[0] | half_valid[1]) & core_rst_n_s;
+  assign ret_sector_valid = half_valid & {2{core_rst_n_s}};
   assign ret_data = {half_data[1], half_data[0]};
   assign ret_tag = {half_tag[1], half_tag[0]};
   assign ret_status = {half_status[1], half_status[0]};

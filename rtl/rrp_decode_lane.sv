@@ -342,53 +342,19 @@ module rrp_decode_lane
     end
   end
 
-  logic                stage5_valid;
-  logic [SECTOR_W-1:0] stage5_data;
-  logic [META_W-1:0]   stage5_meta;
-  logic                stage5_corrected;
-  logic                stage5_uncorrectable;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage5_valid <= 1'b0;
-    end else begin
-      stage5_valid <= stage4_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage5_data <= corrected_data;
-    stage5_meta <= stage4_meta;
-    stage5_corrected <= stage4_corrected;
-    stage5_uncorrectable <= stage4_uncorrectable;
-  end
-
-  // STAGES 6 AND 7: DELAY TO THE FIXED LATENCY
-  logic                stage6_valid;
-  logic [SECTOR_W-1:0] stage6_data;
-  logic [META_W-1:0]   stage6_meta;
-  logic                stage6_corrected;
-  logic                stage6_uncorrectable;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage6_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      stage6_valid <= stage5_valid;
-      out_valid <= stage6_valid;
+      out_valid <= stage4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage6_data <= stage5_data;
-    stage6_meta <= stage5_meta;
-    stage6_corrected <= stage5_corrected;
-    stage6_uncorrectable <= stage5_uncorrectable;
-    out_data <= stage6_data;
-    out_meta <= stage6_meta;
-    out_corrected <= stage6_corrected;
-    out_uncorrectable <= stage6_uncorrectable;
+    out_data <= corrected_data;
+    out_meta <= stage4_meta;
+    out_corrected <= stage4_corrected;
+    out_uncorrectable <= stage4_uncorrectable;
   end
 
 endmodule

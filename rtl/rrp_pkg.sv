@@ -61,7 +61,7 @@ package rrp_pkg;
   localparam int META_CHANNEL_BIT = 12;
 
   // LANE RESULT FLAGS
-  localparam int LANE_LATENCY = 7;
+  localparam int LANE_LATENCY = 5;
 
   // RETURN STATUS BITS
   localparam int STATUS_CORRECTED = 0;

@@ -21,9 +21,10 @@ module rrp_writeback
   output logic [CHANNELS-1:0][BANKS-1:0][SECTOR_W-1:0] wb_data
 );
 
-  // Six entries, counting results still in the lane: a sector holds its entry for nine cycles
-  // from dispatch to the bank write, so five are needed for one sector every second cycle.
-  localparam int DEPTH = 6;
+  // Five entries, counting results still in the lane: a sector holds its entry for seven cycles
+  // from dispatch to the bank write, so four are needed for one sector every second cycle and
+  // the fifth covers a lost bank arbitration.
+  localparam int DEPTH = 5;
   localparam int POINTER_W = 3;
   localparam int COUNT_W = 3;
   localparam int GROUPS = CHANNELS * BANKS;

@@ -207,7 +207,8 @@ module rrp_regs
           log_rd_valid[ch] <= 1'b0;
           reg_ack <= 1'b1;
           reg_error <= 1'b0;
-          reg_rdata <= log_rd_data[ch];
+          // Records at or above the count are stale words of an earlier log, so they read 0.
+          reg_rdata <= ({1'b0, log_rd_index[ch]} < log_count[ch]) ? log_rd_data[ch] : '0;
         end
       end
     end

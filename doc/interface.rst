@@ -344,6 +344,11 @@ An address with ``paddr[1:0]`` not zero completes with ``pslverr`` high.
      - 0
      - [0] uncorrectable seen, [1] poisoned seen, [2] CRC failure seen, [3] FIFO overflow of
        channel 0, [4] FIFO overflow of channel 1
+   * - 0x00C
+     - reserved
+     - RO
+     - 0
+     - Reads 0
    * - 0x010 + 0x20 * N + 4 * k
      - ``COUNT_N_k``
      - RO, write clears

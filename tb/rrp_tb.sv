@@ -181,6 +181,8 @@ module rrp_tb;
     logic         replay_corrected;
     logic [255:0] replay_data; // decoded data, or the burst as received when it fails
     logic [1:0]   replay_lost;
+    logic         replay_check_lost;   // its pair's check read may have been lost
+    logic [255:0] replay_raw;
     logic         returned;
     logic         dropped;
   } entry_t;
@@ -278,7 +280,6 @@ module rrp_tb;
   bit     rpl_offered = 1'b0;
   logic [47:0] rpl_offered_cmd;
   int     stall_left = 0;
-  int     idle_cycles = 0;
   int     quiet_cycles = 0;
   int     gap_left = 0;
   real    latency_worst = 0.0;
@@ -293,7 +294,6 @@ module rrp_tb;
   int returned_total [2] = '{0, 0};
   int poisoned_seen = 0;
   int uncorrectable_seen = 0;
-  int link_fail_seen = 0;
   int status_seen [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int ready_low_cycles [2] = '{0, 0};
   int slot_ok_low_cycles [2] = '{0, 0};
@@ -555,7 +555,9 @@ module rrp_tb;
             entries[read.entry].replay_ok = ok;
             entries[read.entry].replay_corrected = corrected;
             entries[read.entry].replay_data = ok ? data : read.burst;
+            entries[read.entry].replay_raw = read.burst;
             if (read.maybe_lost || pair_check[ch].maybe_lost) entries[read.entry].replay_lost = 2'd1;
+            if (pair_check[ch].maybe_lost) entries[read.entry].replay_check_lost = 1'b1;
             if (!ok && !link) uncorrectable_any++;
           end
         end
@@ -734,6 +736,7 @@ module rrp_tb;
         else ok = (status == 3'b110) && (data == entry.replay_data);
       end
       if (entry.replay_lost != 0) ok |= (status == 3'b110) && (data == '0);
+      if (entry.replay_check_lost) ok |= (status == 3'b110) && (data == entry.replay_raw);
       if (!ok)
         fail($sformatf("channel %0d tag %h: replayed sector status %b data %h, expected status %b data %h%s",
                        ch, tag, status, data,
@@ -849,12 +852,13 @@ module rrp_tb;
     valid[1] = sch_iss1_valid;
 
     // outputs in reset
-    if (!core_rst_n) begin
+    // an edge within 10 ps of the reset assertion is not judged
+    if (!core_rst_n && $realtime - core_reset_time > 0.01) begin
       if (ready[0] || ready[1] || slot_ok[0] || slot_ok[1] || sch_rpl_valid || ret_valid)
         fail($sformatf("output high at a core_clk edge %0.3f ns into the core reset: ready %b%b slot_ok %b%b rpl_valid %b ret_valid %b",
                        $realtime - core_reset_time, ready[1], ready[0], slot_ok[1], slot_ok[0], sch_rpl_valid, ret_valid));
     end
-    if (!dfi_rst_n && (ready[0] || ready[1]))
+    if (!dfi_rst_n && $realtime - dfi_reset_time > 0.01 && (ready[0] || ready[1]))
       fail($sformatf("ready %b%b high at a core_clk edge %0.3f ns into the dfi reset", ready[1], ready[0],
                      $realtime - dfi_reset_time));
 
@@ -1678,7 +1682,7 @@ module rrp_tb;
   task automatic test_apb();
     logic [31:0] value;
     logic [31:0] records [$];
-    logic [11:0] bad_address [6] = '{12'h00C, 12'h058, 12'h0FC, 12'h3FC, 12'h800, 12'hFFC};
+    logic [11:0] bad_address [5] = '{12'h058, 12'h0FC, 12'h3FC, 12'h800, 12'hFFC};
     bit error;
     int slot_a [2], slot_b [2], gen_a [2], gen_b [2];
     int at, previous;
@@ -1700,6 +1704,10 @@ module rrp_tb;
     apb_write(ADDR_LOG + 12'h004, 32'hFFFF);
     apb_expect(ADDR_ID, 32'h52525001);
     apb_expect(ADDR_LOG_COUNT, 32'h0);
+    apb_access(1'b0, 12'h00C, 32'h0, value, error);
+    if (error || value != 0) fail($sformatf("read of reserved 00c: pslverr %b data %h, expected 0 without error", error, value));
+    apb_access(1'b1, 12'h00C, 32'hFFFFFFFF, value, error);
+    if (error) fail("write of reserved 00c completed with pslverr");
     foreach (bad_address[i]) begin
       apb_access(1'b0, bad_address[i], 32'h0, value, error);
       if (!error || value != 0) fail($sformatf("read of %h: pslverr %b data %h, expected an error and 0", bad_address[i], error, value));

@@ -46,6 +46,10 @@ stitch_scan_chains $::env(SCAN_CHAINS) $results/scan_chains.txt
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+report_timing_summary $reports/3_place_repair_design_timing.txt
+# Setup is repaired here as well, since after repair_design alone the lanes and the reorder state missed by
+# about a fifth of the period.
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 global_connect

@@ -558,14 +558,15 @@ def main():
         clock_ports[net] = found
         return found
 
-    def reaches(net, sink, depth=0):
-        # Repair may put buffers on a link; they keep its polarity.
-        if sink in pins_on[net]:
+    def reaches(net, sink, inverted=False, depth=0):
+        # Repair may put buffers or inverter pairs on a link; the sink must see the link's own polarity.
+        if sink in pins_on[net] and not inverted:
             return True
         for inst, pin in pins_on[net]:
             master = design["components"].get(inst, ("",))[0]
-            if depth < 10 and re.match(r"(BUF|HB)", master) and cells[master]["pins"].get(pin) == "INPUT":
-                if (inst, "Y") in net_of and reaches(net_of[(inst, "Y")], sink, depth + 1):
+            if depth < 100 and re.match(r"(BUF|HB|INV)", master) and cells[master]["pins"].get(pin) == "INPUT":
+                flips = inverted != master.startswith("INV")
+                if (inst, "Y") in net_of and reaches(net_of[(inst, "Y")], sink, flips, depth + 1):
                     return True
         return False
 

@@ -441,6 +441,8 @@ module rrp_reorder_tb;
 
   // WRITE-BACK DRIVER
   int last_bank0_write = 0;
+  int bank_spacing = 0;
+  int last_bank_write [BANKS] = '{default: -100};
 
   always @(posedge clk) begin
     automatic bit busy [BANKS];
@@ -450,6 +452,7 @@ module rrp_reorder_tb;
       for (int b = 0; b < BANKS; b++) begin
         automatic int pick = -1;
         if (!chance(wb_percent) && !(bank0_first && b == 0)) continue;
+        if (cycle - last_bank_write[b] < bank_spacing) continue;
         if (bank0_first && b != 0 && wb_q.size() > 0) begin
           automatic bit bank0_left = 1'b0;
           foreach (wb_q[i]) if (wb_q[i].slot % BANKS == 0) bank0_left = 1'b1;
@@ -481,6 +484,7 @@ module rrp_reorder_tb;
           wb_uncorrectable[b] <= item.uncorrectable;
           wb_data[b] <= item.data;
           if (b == 0) last_bank0_write = cycle;
+          last_bank_write[b] = cycle;
           if (item.record != 0 && logging_expected) begin
             exp_log.push_back({3'(item.record), SLOT_W'(item.slot), item.gen, 3'(item.slot), item.replay,
                                16'(log_sequence)});
@@ -589,6 +593,7 @@ module rrp_reorder_tb;
   task automatic core_reset();
     acc_percent = 0;
     wb_percent = 0;
+    hold_replays = 1'b1;
     wait_cycles(10);
     rst_n <= 1'b0;
     wait_cycles(3);
@@ -606,6 +611,7 @@ module rrp_reorder_tb;
     rst_n <= 1'b1;
     acc_percent = 100;
     wb_percent = 100;
+    hold_replays = 1'b0;
     wait_cycles(2);
   endtask
 
@@ -623,10 +629,19 @@ module rrp_reorder_tb;
     wait_cycles(2);
     if (alloc_base != '0 || !slot_ok) fail("state after reset");
 
-    // latency of one clean sector
+    // latency of one clean sector, with the tag memory free
     wb_delay = 1;
+    wb_in_order = 1'b1;
+    wb_percent = 0;
     group();
+    while (group_q.size() > 0) @(posedge clk);
+    wait_cycles(4);
+    first_wb_cycle = -1;
+    first_release_cycle = -1;
+    bank_spacing = 4;
+    wb_percent = 100;
     wait_idle();
+    bank_spacing = 0;
     latency = first_release_cycle - first_wb_cycle - 1;
     $display("write-back to return port: %0d cycles", latency);
     if (latency != 3) fail($sformatf("write-back to return latency %0d, expected 3", latency));

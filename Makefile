@@ -126,3 +126,24 @@ $(RESULTS_DIR)/3_place.png: $(STAMPS_DIR)/picture.sha256
 picture: $(RESULTS_DIR)/3_place.png
 
 FORCE:
+
+# SIGN-OFF
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/rrp.toml
+
+.PHONY: bench early ci
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j $(THREADS)
+
+early: $(RESULTS_DIR)/3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(THREADS)
+
+# The test command: function checks, the flow at full size as far as it goes, the early
+# constraint checks on the placed layout and the floorplan and scan target check.
+ci:
+	@pass=0; fail=0; \
+	for step in bench place early check_floorplan cts clock_report; do \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "step $$step passed"; \
+	  else fail=$$((fail + 1)); echo "step $$step FAILED"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0

@@ -9,4 +9,5 @@ foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
 read_def $::env(PICTURE_DEF)
 
 # The grid straps would cover the cells, so only cells, macros, pins and blockages are drawn.
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)

@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off checks. Setup figures are at the slow corner
+(SS) with 5% OCV in the func mode, for core_clk, with ideal clocks before the clock tree. Hold is
+at the fast corner (FF). Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - synthesis, lane count trial
+     - 8c2751f
+     - synthesis, 2 to 5 lanes
+     - -151 (4 lanes)
+     - -125,691
+     - n/a
+     - n/a
+     - n/a
+     - 120,407 to 170,558
+     - n/a
+   * - first placement
+     - 8c2751f
+     - placement and clock-tree trial
+     - -4.4 after repair
+     - n/a
+     - -9.8
+     - not routed
+     - not routed
+     - 149,518
+     - 21,261
+   * - CI flow, placement
+     - 9dda164
+     - placement and clock-tree trial
+     - -11.8
+     - see record
+     - -9.9
+     - not routed
+     - not routed
+     - 143,902
+     - 37,176 (placed, with taps and buffers)
+
+Records
+-------
+
+- ``lanes.rst``: the cell count against the lane count, and the choice of four lanes.
+- ``placement.rst``: the first placements and the clock-tree trial.

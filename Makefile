@@ -147,3 +147,9 @@ ci:
 	  else fail=$$((fail + 1)); echo "step $$step FAILED"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# PROTOCOL MODELS
+# Outside CI: needs the Debian package rumur and takes about eight minutes.
+.PHONY: model
+model:
+	MURPHI_THREADS=$(THREADS) sh model/murphi/run.sh

@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before design work, against the requirements alone, by working concrete
 cases through it. A second set of cases (S1 to S4) came from another reading of the plan and the
 requirements, and was checked against the design as it stood. Each row gives the failing case,
-the fix, and the test or run that covers it. A covering test marked "to run" is written into the
-test plan but has not yet been seen to pass.
+the fix, and the test or run that covers it. Each covering run says whether it passes on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +21,23 @@ test plan but has not yet been seen to pass.
      - high
      - Every queue entry and held check burst carries a group number. A replay check burst
        loads its own register. A data burst with no matching held check is a first failure.
-     - bench run ``test=protocol`` (pair between B4 and B5), pipeline model in Murphi
+     - bench run ``test=banks`` (39 pairs between sectors 4 and 5, passes), both Murphi models
    * - R2
      - With the return port stalled, all 256 slots fill. The head waits for its replay, whose
        reads wait behind new reads that need a slot, and the channel hangs.
      - high
      - ``ready`` depends only on FIFO credit and reset. A registered ``slot_ok`` gates new
        groups. Replay reads need no slot. Accepted reissues go before the next new group.
-     - bench run ``test=protocol`` (``sch_rpl_ready`` low until every slot is taken), pipeline
-       model with the faulty plan switched on and off
+     - bench run ``test=slots`` (passes), both Murphi models with the faulty plan switched on
+       and off
    * - R3
      - A core reset with 40 reads owed lets old bursts arrive after it, and the first new read is
        paired with an old burst.
      - high
      - The owed count survives a core reset and that many bursts are discarded before the queue
        is used again. A dfi reset also resets the PHY read path.
-     - bench run ``test=resets`` (0, 1, 9, 16 and 63 reads in flight), message model
+     - bench run ``test=core_reset`` (0, 1, 9, 16 and 63 reads in flight; fails, listed open),
+       both Murphi models
    * - R4
      - As scan flip-flops, the controllers' counter and select bits load chain data, so a counter
        left at 2 passes no capture pulse and a select bit can switch clocks in mid-shift.
@@ -49,33 +49,34 @@ test plan but has not yet been seen to pass.
      - A FIFO row kept 14 um off the edge leaves 41 um for the lanes, about 91% full.
      - high
      - FIFO row flush with the south edge, core fronts beside the FIFOs, lane band about 55 um.
-     - floorplan and placement run, density per region from the floorplan check
+     - placement run: every region at most 59.8% cells by the floorplan check
    * - R6
      - A two-entry output buffer serves one sector every three cycles per entry, 0.667 sectors
        per cycle against 0.658 offered, and a long stall takes thousands of cycles to drain.
      - medium
      - At least four output entries per half, counting bank reads in flight.
-     - bench run ``test=workload`` (``burst_rate`` with ``ret_ready`` stalls)
+     - bench run ``test=workload`` (``burst_rate`` 1.4815 with ``ret_ready`` stalls, passes)
    * - R7
      - A dfi reset inside group H flushes its check burst, and H4 to H7 take the previous group's
        symbols.
      - medium
      - Group numbers as in R1. Either reset invalidates both held check registers.
-     - bench run ``test=resets`` (dfi reset inside a group)
+     - bench run ``test=dfi_reset`` (a reset after each position of a group; fails on poisoned
+       data, listed open)
    * - R8
      - A duplicate of a clean replay arrives with a CRC error and the same generation, and the
        finished slot is poisoned.
      - medium
      - A return is written only when its slot is issued or replay issued with the same
        generation. Every other return is dropped and counted.
-     - reorder unit bench (duplicate return), bench run ``test=protocol``
+     - reorder unit bench (duplicate return), bench run ``test=stale`` (passes)
    * - R9
      - From the north-centre pin to sinks 300 um away, RVT clock cells give about 550 ps of
        insertion at the slow corner.
      - medium
      - LVT or SLVT clock cells, at most two cells in each controller's clock path, trunks on M6
        and M7, budget 80 + 110 + 170 ps.
-     - clock-tree trial after placement with the insertion and skew script
+     - clock-tree trial after placement: insertion 328.6 ps and 291.1 ps at SS
    * - S1
      - After a core reset the scheduler still holds an accepted reissue for slot 5. Its pair is
        issued after the reset, before a new group takes slots 0 to 7 with generation 0, and the
@@ -83,7 +84,8 @@ test plan but has not yet been seen to pass.
      - high
      - Every read accepted after a core reset and before the channel's first new check read is
        queued as a discard and its burst dropped.
-     - bench run ``test=resets`` (reissue held across a core reset), message model
+     - both Murphi models (held reissue, found when the discard is removed); bench run
+       ``test=core_reset`` (fails, listed open)
    * - S2
      - The return port leaves 318.5 ps for insertion, clock to output and the output buffer, less
        than the planned insertion. DFI data may change 0 ps after the forwarded clock edge, so
@@ -100,7 +102,7 @@ test plan but has not yet been seen to pass.
      - high
      - A core reset keeps the FIFO pointers and the count of reads accepted and not popped. Only
        a dfi reset flushes the FIFO.
-     - FIFO and core front unit benches, bench run ``test=resets``
+     - FIFO and core front unit benches (pass), bench run ``test=resets`` (fails, listed open)
    * - S4
      - A clock-select flip-flop on ``scan_clk`` powers up selecting scan while ``scan_clk`` is
        idle, so the functional clock never opens and the domain's own reset cannot act.

@@ -60,6 +60,9 @@ module rrp_reorder
   logic [SLOTS-1:0] poisoned_q;
   logic [SLOT_W:0]  occupied;
   logic [SLOT_W-1:0] head;
+  logic [SLOT_W-4:0] alloc_group;     // groups of eight start on a multiple of eight
+
+  assign alloc_base = {alloc_group, 3'b000};
 
   assign slot_gen = gen_q;
 
@@ -350,12 +353,12 @@ module rrp_reorder
       replayed_q <= '0;
       poisoned_q <= '0;
       head <= '0;
-      alloc_base <= '0;
+      alloc_group <= '0;
       occupied <= '0;
       slot_ok <= 1'b0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (acc_new_check && SLOT_W'(s) >> 3 == alloc_base >> 3 && state[s] == ST_FREE) begin
+        if (acc_new_check && (SLOT_W - 3)'(s >> 3) == alloc_group && state[s] == ST_FREE) begin
           state[s] <= ST_RESERVED;
         end
         if (acc_new_data && acc_slot == SLOT_W'(s) && state[s] == ST_RESERVED) begin
@@ -397,7 +400,7 @@ module rrp_reorder
         head <= head + SLOT_W'(1);
       end
       if (acc_new_check) begin
-        alloc_base <= alloc_base + SLOT_W'(GROUP);
+        alloc_group <= alloc_group + (SLOT_W - 3)'(1);
       end
       occupied <= occupied + (acc_new_check ? (SLOT_W + 1)'(GROUP) : '0) - (SLOT_W + 1)'(release_go);
       slot_ok <= occupied + (acc_new_check ? (SLOT_W + 1)'(GROUP) : '0) - (SLOT_W + 1)'(release_go)

@@ -38,7 +38,16 @@ module rrp_reorder_outbuf
   assign advance = ready || !out_valid;
   assign back_pop = advance && !back_empty;
   assign back_push = in_valid && !(advance && back_empty);
-  assign head_next = back_empty ? in_entry : back_mem[back_read];
+  always_comb begin
+    case (back_read)
+      2'd1:    head_next = back_mem[1];
+      2'd2:    head_next = back_mem[2];
+      default: head_next = back_mem[0];
+    endcase
+    if (back_empty) begin
+      head_next = in_entry;
+    end
+  end
   assign count = {1'b0, back_count} + {2'b00, out_valid};
 
   // HEAD REGISTER

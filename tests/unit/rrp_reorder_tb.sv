@@ -156,6 +156,8 @@ module rrp_reorder_tb;
   logic [1:0]          fail_code [SLOTS];   // 0 means uncorrectable
   bit                  issue_gen [SLOTS];
   bit                  add_duplicates [SLOTS];
+  bit                  last_known [SLOTS];      // last_gen holds the slot's previous read
+  bit                  last_gen [SLOTS];
   bit                  replay_expected [SLOTS];
   int                  item_order [SLOTS];
   int                  item_sent [SLOTS];
@@ -202,6 +204,7 @@ module rrp_reorder_tb;
   int  plan_weight [4] = '{100, 0, 0, 0};
   int  next_tag = 16'h100;
   bit  out_of_turn = 1'b0;
+  bit  late_copies = 1'b0;
   int  first_wb_cycle = -1;
   int  pairs_inside = 0;
   bit  logging_expected = 1'b0;
@@ -282,6 +285,14 @@ module rrp_reorder_tb;
   task automatic on_new_data(int slot, bit gen);
     logic [SECTOR_W-1:0] data = rnd_sector();
     int delay = 2 + int'(rnd() % wb_delay);
+    if (late_copies && last_known[slot]) begin
+      out_of_turn = 1'b1;
+      push_wb(slot, last_gen[slot], 1'b0, 1'b0, 2'd0, 1'b0, ~data, 2, 6);
+      out_of_turn = 1'b0;
+      delay = delay + 2;
+    end
+    last_known[slot] = 1'b1;
+    last_gen[slot] = gen;
     issue_gen[slot] = gen;
     exp_final[slot] = 1'b0;
     exp_tag[slot] = slot_cmd[slot][CMD_TAG_LSB +: TAG_W];
@@ -305,6 +316,7 @@ module rrp_reorder_tb;
     logic [SECTOR_W-1:0] data = rnd_sector();
     int delay = 2 + int'(rnd() % wb_delay);
     bit corrected = chance(30);
+    last_gen[slot] = gen;
     if (plan[slot] == PLAN_POISON) begin
       logic [1:0] fail = pick_fail();
       exp_data[slot] = data;
@@ -605,6 +617,7 @@ module rrp_reorder_tb;
     foreach (replay_expected[s]) replay_expected[s] = 1'b0;
     foreach (item_order[s]) item_order[s] = 0;
     foreach (item_sent[s]) item_sent[s] = 0;
+    foreach (last_known[s]) last_known[s] = 1'b0;
     check_head = 0;
     released = 0;
     data_accepts = 0;
@@ -624,6 +637,7 @@ module rrp_reorder_tb;
     foreach (item_order[s]) item_order[s] = 0;
     foreach (item_sent[s]) item_sent[s] = 0;
     foreach (exp_final[s]) exp_final[s] = 1'b0;
+    foreach (last_known[s]) last_known[s] = 1'b0;
     wait_cycles(4);
     rst_n <= 1'b1;
     wait_cycles(2);
@@ -683,6 +697,14 @@ module rrp_reorder_tb;
     wait_idle();
     foreach (add_duplicates[s]) add_duplicates[s] = 1'b0;
     check_events("stale and duplicate");
+
+    // a late copy of a slot's previous read arrives after the slot is reused
+    set_plan(50, 10, 30, 10);
+    late_copies = 1'b1;
+    for (int g = 0; g < 8; g++) group();
+    wait_idle();
+    late_copies = 1'b0;
+    check_events("late copy after reuse");
 
     // every slot taken while the head waits for its replay
     set_plan(100, 0, 0, 0);

@@ -238,8 +238,9 @@ module rrp_reorder
   );
 
   // REISSUE REQUEST
-  // One request at a time: pick the first pending slot from the head, read its
-  // command, then offer it until the replay unit takes it.
+  // One request at a time: pick the lowest pending slot, read its command, then
+  // offer it until the replay unit takes it. Fixed priority keeps the pick inside
+  // the cycle, and a slot can wait only for the other pending slots.
   localparam logic [1:0] REQ_IDLE = 2'd0;
   localparam logic [1:0] REQ_PICK = 2'd1;
   localparam logic [1:0] REQ_READ = 2'd2;
@@ -248,7 +249,6 @@ module rrp_reorder
   logic [1:0]        req_phase;
   logic [SLOT_W-1:0] req_slot;
   logic [SLOTS-1:0]  pending;
-  logic [SLOTS-1:0]  pending_ahead;
   logic [SLOT_W-1:0] pick;
   logic              cmd_write;
   logic              cmd_read;
@@ -267,20 +267,21 @@ module rrp_reorder
 
   function automatic logic [SLOT_W-1:0] first_set(input logic [SLOTS-1:0] vector);
     logic [15:0] any;
+    logic [3:0]  lower [16];
     logic [3:0]  upper;
     for (int g = 0; g < 16; g++) begin
       any[g] = vector[16*g +: 16] != '0;
+      lower[g] = first_of_16(vector[16*g +: 16]);
     end
     upper = first_of_16(any);
-    first_set = {upper, first_of_16(vector[16*upper +: 16])};
+    first_set = {upper, lower[upper]};
   endfunction
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       pending[s] = state[s] == ST_RPL_PENDING;
-      pending_ahead[s] = pending[s] && SLOT_W'(s) >= head;
     end
-    pick = pending_ahead != '0 ? first_set(pending_ahead) : first_set(pending);
+    pick = first_set(pending);
   end
 
   assign cmd_write = acc_new_data;
@@ -419,20 +420,31 @@ module rrp_reorder
   logic [LOG_PTR_W-1:0]         log_write_index;
   logic                         log_write_go;
 
-  always_comb begin
+  // Records are registered once before the log buffer to keep the write-back rule
+  // out of the buffer's admission logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        rec_valid[b] <= wb_stale[b] || wb_first_fail[b] || wb_poison[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      rec_valid[b] = wb_stale[b] || wb_first_fail[b] || wb_poison[b];
-      rec_slot[b] = wb_index[b];
-      rec_gen[b] = wb_meta[b][META_GEN_BIT];
-      rec_replay[b] = wb_meta[b][META_REPLAY_BIT];
+      rec_slot[b] <= wb_index[b];
+      rec_gen[b] <= wb_meta[b][META_GEN_BIT];
+      rec_replay[b] <= wb_meta[b][META_REPLAY_BIT];
       if (wb_stale[b]) begin
-        rec_event[b] = 3'd6;
+        rec_event[b] <= 3'd6;
       end else if (wb_poison[b]) begin
-        rec_event[b] = 3'd5;
+        rec_event[b] <= 3'd5;
       end else if (wb_fail[b] != FAIL_NONE) begin
-        rec_event[b] = {1'b0, wb_fail[b]};
+        rec_event[b] <= {1'b0, wb_fail[b]};
       end else begin
-        rec_event[b] = 3'd4;
+        rec_event[b] <= 3'd4;
       end
     end
   end

@@ -38,7 +38,8 @@ module rrp_reorder_log
   logic [31:0]      record_word [BANKS];
   logic [PTR_W-1:0] record_ptr [BANKS];
 
-  assign room = (PTR_W + 1)'(DEPTH) - used + (PTR_W + 1)'(write_go);
+  // Room leaves out this cycle's write, so admission does not wait on the tag memory port.
+  assign room = (PTR_W + 1)'(DEPTH) - used;
 
   always_comb begin
     taken = '0;

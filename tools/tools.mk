@@ -28,6 +28,17 @@ synth: $(SYNTH_DIR)/1_synth.v
 
 FORCE:
 
+# UNIT COUNTS
+# One synthesis run with the unit borders kept for grouping, counted per top-level unit (design plan, section Size).
+UNITS_DIR ?= build/units
+
+.PHONY: unit_counts
+unit_counts:
+	@mkdir -p $(UNITS_DIR)
+	THREADS=$(THREADS) RESULTS_DIR=$(UNITS_DIR) $(SYNTH_CMD) tools/synth_units.tcl $(SYNTH_ARGS) > $(UNITS_DIR)/1_synth.log 2>&1
+	python3 scripts/unit_counts.py $(UNITS_DIR)/1_synth.v > $(UNITS_DIR)/unit_counts.txt
+	@cat $(UNITS_DIR)/unit_counts.txt
+
 # HOOKS
 # The routed repair uses the layout tool's own command.
 ECO_HOOK ?= tools/hooks/eco.tcl

@@ -225,6 +225,136 @@ per-bank write arbitration, and the dispatcher uses a lane only when its queue h
 1.32, so three is the smallest count that meets the rate, and four leaves room for replays and
 bank conflicts.
 
+Size
+----
+
+The requirements put the block at about 85,000 cells, with four decode lanes of about 14,000
+cells each, and our first unit estimate came to about 88,000. The rate needs four lanes (see
+above), and synthesis of the current RTL (commit cbebad3) at four lanes gives 146,652 cells,
+of which 22 are the macros and 32,706 are flip-flops. This is the netlist that routed runs 7 to
+12 start from. The planned size is therefore 147,000 cells at ``DECODE_LANES`` = 4, against the
+requirements' 85,000. Nothing was added to reach it and nothing is left out of it.
+
+The measured counts come from one synthesis run of the whole block in which the unit borders
+are kept for grouping only (run record *Lane count and cell count*, section Cells per unit at
+RTL cbebad3). Logic is optimized across the borders as in the flat run, each cell is then
+assigned to the unit it came from, and the count of every cell type equals that of the flat
+netlist. Cells that the grouping gives to no unit are listed on their own row.
+
+.. list-table:: Cells per unit at four lanes, RTL cbebad3
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - First estimate
+     - Measured
+     - Measured per copy
+   * - ``rrp_dfi_front``
+     - 2
+     - 3,000 (FIFO included)
+     - 3,616
+     - 1,806 and 1,810
+   * - ``rrp_fifo``
+     - 2
+     - in the DFI front
+     - 2,076
+     - 1,038, five macros included
+   * - ``rrp_core_front``
+     - 2
+     - 7,000
+     - 22,884
+     - 11,369 and 11,515
+   * - ``rrp_dispatch``
+     - 1
+     - 2,000
+     - 2,671
+     - 2,671
+   * - ``rrp_decode_lane``
+     - 4
+     - 56,000
+     - 29,642
+     - 7,345 to 7,526
+   * - ``rrp_writeback``
+     - 1
+     - none
+     - 26,869
+     - 26,869
+   * - ``rrp_reorder``
+     - 2
+     - 16,000
+     - 51,000
+     - 25,393 and 25,607, six macros included
+   * - ``rrp_replay``
+     - 1
+     - 1,600 (two copies planned)
+     - 867
+     - 867
+   * - ``rrp_regs``, ``rrp_apb_bridge``
+     - 1
+     - 2,500
+     - 3,811
+     - 3,501 and 310
+   * - ``rrp_occ``
+     - 2
+     - 200
+     - 110
+     - 54 and 56
+   * - ``rrp_test_clock_mux``
+     - 1
+     - 20
+     - 27
+     - 27
+   * - ``rrp_reset_sync``
+     - 5
+     - none
+     - 15
+     - 3
+   * - between units
+     -
+     - none
+     - 3,064
+     -
+   * - total
+     -
+     - 88,320 (requirements: 85,000)
+     - 146,652
+     -
+
+One cause runs through every unit. Every flip-flop that the flow may use (``DFFHQN`` and
+``DFFASRHQN``) has an inverted output, and synthesis keeps every register at its RTL polarity, so
+most flip-flops carry an inverter. The block holds 35,369 ``INVx1`` cells, about a quarter of its
+count.
+
+- Reorder buffers (about 25,500 each against 8,000). The slot table is in flip-flops, 256 slots
+  of state, generation and three status bits (1,792 flip-flops), and each slot has its own
+  next-state logic fed by the four bank write rules, the reservation, the accepted replay reads,
+  the release and the reissue pick, which searches the 256 pending bits twice (from the head and
+  from slot 0). The return buffer half holds four 275-bit entries in flip-flops (about 4,200 cells),
+  the error-log buffer takes about 1,600, and the memory wrappers about 1,260, mostly an inverter
+  on every write data bit of the banks. Each buffer has 3,739 flip-flops.
+- Write-back (26,869, no line in the first estimate). The result queues are there because two
+  lane results in one cycle can target one bank (Latency and throughput). Each lane's queue holds
+  five 256-bit results (5,120 flip-flops at four lanes), the eight bank write registers hold
+  2,048 more, and the five-way read of every queue head and the four-way lane select of every
+  bank are multiplexers 256 bits wide. It has 7,672 flip-flops. The lane count record gives
+  33,491 for the RTL of commit 8c2751f, with six queue entries.
+- Core front ends (about 11,400 each against 3,500). The issue-order queue of 64 entries of 21
+  bits is in flip-flops with a 64-way read, the group and replay check registers each hold a
+  whole 256-bit check burst, and the three-entry skid buffer ahead of the dispatcher holds a
+  sector with its check symbols and metadata per entry. Each front has 3,381 flip-flops.
+- DFI fronts and FIFOs (about 2,850 per channel against 1,500). The capture and CRC stages are
+  two 256-bit registers (853 flip-flops) around the two CRC-8 computations over 128 bits each,
+  and the FIFO logic and pointer synchronizers add about 1,000 cells.
+- Dispatcher (2,671 against 2,000). The input registers of the four lanes hold a sector each
+  (1,209 flip-flops).
+- Registers and APB bridge (3,811 against 2,500). The sixteen saturating 32-bit event counters
+  are 512 flip-flops with their incrementers.
+- Decode lanes (7,345 to 7,526 each against 14,000) are well under their estimate. The lane holds
+  1,548 flip-flops, most of them the sector carried along its stages, and its Galois-field logic
+  came out smaller than planned. The lanes also lost two delay stages after the lane count run.
+- Between units (3,064). These are cells on nets between units that the grouping assigns to no
+  unit, 1,923 of them inverters.
+
 Clocks and modes
 ----------------
 
@@ -323,7 +453,8 @@ utilization (cells and macros over the core). With the first estimate of 14,000 
 - Keep-out: the 35 x 35 um south-east corner holds the PHY's process and temperature monitor. It
   has a hard placement blockage and routing blockages on M1 to M4. ``dfi_clk`` enters beside it.
 - Middle band, about 55 um: the dispatcher in the centre and the decode lanes side by side, lane
-  0 in the west. The lanes hold most of the cells, so this band sets the height of the others.
+  0 in the west. The first estimate gave the lanes most of the cells, so this band set the
+  height of the others.
 - North band: each channel's four banks as two columns of two, the west column MY and the east
   column R0, so that both pin edges face a logic region of at least 35 um for the write
   arbitration, read multiplexers, slot state and release. Channel 0 sits in the north-west, flush

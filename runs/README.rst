@@ -128,11 +128,21 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0
      - 173,522
      - 42,490 (with taps)
+   * - synthesis, cells per unit
+     - cbebad3
+     - synthesis, unit borders kept for grouping
+     - -177 (synthesis estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 146,652
+     - 20,896
 
 Records
 -------
 
-- ``lanes.rst``: the cell count against the lane count, and the choice of four lanes.
+- ``lanes.rst``: the cell count against the lane count, the choice of four lanes, and the cells per unit.
 - ``placement.rst``: the first placements and the clock-tree trial.
 - ``routing.rst``: clock-tree repair by mode, DFI hold, the routed runs and the power grid.
 - ``closing.rst``: the return buffer head, routed shift hold, the memory and M7 grid, and the test command's time.

@@ -43,5 +43,64 @@ it has not been simulated. It stays the first candidate when the size is taken u
 Since this run the lane lost its two delay stages and the result queues one entry, which gave
 143,902 cells at four lanes (commit 9dda164).
 
-What is still open: the size is about 1.7 times the plan. The reorder buffer and the write-back
+Cells per unit at RTL cbebad3
+-----------------------------
+
+The flat netlist keeps unit names on its registers and macros only, and 113,915 of its 146,652
+cells carry none. To count the cells per unit we synthesized the RTL of commit cbebad3 once more
+with the synthesis script and one added setting, which keeps every unit's border for grouping
+only: logic is still optimized across the borders, and each cell is then put into the unit it
+came from. The run (``make unit_counts``, four threads, 29 s, results in ``build/units``) gave the flat run's
+counts exactly, 146,652 cells and 32,706 registers, with the same count of every cell type.
+Counts are summed over each top-level unit with the units below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``g_channel[0].u_reorder``, ``g_channel[1].u_reorder``
+     - 25,393, 25,607
+     - 3,739 each
+   * - ``u_writeback``
+     - 26,869
+     - 7,672
+   * - ``g_channel[0].u_core_front``, ``g_channel[1].u_core_front``
+     - 11,369, 11,515
+     - 3,381 each
+   * - ``g_lane[0]`` to ``g_lane[3]``
+     - 7,373, 7,345, 7,398, 7,526
+     - 1,548 each
+   * - ``u_dispatch``
+     - 2,671
+     - 1,209
+   * - ``g_channel[0].u_dfi_front``, ``g_channel[1].u_dfi_front``
+     - 1,810, 1,806
+     - 853 each
+   * - ``g_channel[0].u_fifo``, ``g_channel[1].u_fifo``
+     - 1,038 each
+     - 327 each
+   * - ``u_regs``, ``u_apb_bridge``
+     - 3,501, 310
+     - 593, 122
+   * - ``u_replay``
+     - 867
+     - 254
+   * - ``u_core_occ``, ``u_dfi_occ``, ``u_apb_clock_mux``
+     - 54, 56, 27
+     - 21, 21, 12
+   * - five reset synchronizers
+     - 15
+     - 10
+   * - top level, between units
+     - 3,064
+     - 0
+
+Inside a reorder buffer the return buffer half takes 4,179 to 4,204 cells (1,108 registers), the
+error-log buffer 1,574 to 1,622, and the memory wrappers 1,258 to 1,261, mostly inverters on the
+bank write data. Of the 3,064 cells at the top level, 1,923 are inverters.
+
+What is still open: the size is about 1.7 times the requirements' estimate of 85,000, and the
+design plan now takes 147,000 at four lanes (section Size). The reorder buffer and the write-back
 are where a smaller design must come from.

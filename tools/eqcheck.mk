@@ -33,7 +33,7 @@ $(STAMPS_DIR)/eqcheck.sha256: $(NETLIST) FORCE
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs in in/. The report is written on every outcome and ends in PASS or FAIL.
-$(REPORTS_DIR)/eqcheck.txt: $(STAMPS_DIR)/eqcheck.sha256
+$(REPORTS_DIR)/equivalence.txt: $(STAMPS_DIR)/eqcheck.sha256
 	@mkdir -p $(REPORTS_DIR) && rm -f $@
 	@test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis stages in $(EQUIV_HINTS)"; exit 1; }
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -55,6 +55,6 @@ $(REPORTS_DIR)/eqcheck.txt: $(STAMPS_DIR)/eqcheck.sha256
 	  --removed-ports "$(EQUIV_REMOVED_PORTS)" > $@ || true
 	@cat $@
 
-.PHONY: eqcheck FORCE
-eqcheck: $(REPORTS_DIR)/eqcheck.txt
+.PHONY: equivalence FORCE
+equivalence: $(REPORTS_DIR)/equivalence.txt
 	@test "$$(tail -n 1 $<)" = PASS

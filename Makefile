@@ -74,7 +74,7 @@ LIBRARY := flow/setup.tcl flow/scan.tcl
 RUN_LAYOUT = @mkdir -p $(LOGS_DIR) && echo "$(1): $(2)" && $(3) $(PNR_CMD) -threads $(THREADS) -no_splash -exit $(2) \
   > $(LOGS_DIR)/$(1).log 2>&1 || { tail -20 $(LOGS_DIR)/$(1).log; exit 1; }
 
-.PHONY: all floorplan place cts global_route route final gds power_sources doc_picture clock_report check_floorplan picture FORCE
+.PHONY: all floorplan place cts global_route route final routed_reports dfi_margin gds power_sources doc_picture clock_report check_floorplan picture FORCE
 all: place cts clock_report check_floorplan picture
 
 # CONTENT STAMPS
@@ -151,12 +151,38 @@ $(RESULTS_DIR)/5_route.odb: $(STAMPS_DIR)/eco.sha256
 $(RESULTS_DIR)/6_final.odb: $(STAMPS_DIR)/final.sha256
 	$(call RUN_LAYOUT,6_final,flow/final.tcl)
 
+# ROUTED REPORTS
+# Slack of the final layout with its own parasitics, in a session for each mode and corner, and a
+# session that counts unrouted nets and reruns the router's checker on the final layout.
+REPORT_MODES ?= func shift capture
+REPORT_CORNERS ?= SS FF
+TIMING_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/6_report_$(mode)_$(corner).txt))
+ROUTING_REPORT := $(REPORTS_DIR)/6_report_routing.txt
+ROUTER_REPORTS := $(REPORTS_DIR)/5_2_route_drc.rpt $(REPORTS_DIR)/6_final_drc.rpt
+
+$(STAMPS_DIR)/report.sha256: $(RESULTS_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(RESULTS_DIR)/6_final.spef flow/report.tcl $(SDC_INPUTS),)
+
+$(ROUTING_REPORT): $(STAMPS_DIR)/report.sha256
+	$(call RUN_LAYOUT,6_report_routing,flow/report.tcl,REPORT_TASK=routing REPORT_STAGE=6_final REPORT_FILE=$@)
+
+$(REPORTS_DIR)/6_report_%.txt: $(STAMPS_DIR)/report.sha256
+	$(call RUN_LAYOUT,6_report_$*,flow/report.tcl,REPORT_TASK=timing REPORT_STAGE=6_final REPORT_FILE=$@ \
+	  REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)))
+
+# The setup margin of the DFI read inputs at the slow corner, for the records. The gate does not read it.
+$(REPORTS_DIR)/6_ports_dfi_SS.txt: $(STAMPS_DIR)/report.sha256
+	$(call RUN_LAYOUT,6_ports_dfi_SS,flow/report.tcl,REPORT_TASK=ports REPORT_STAGE=6_final REPORT_FILE=$@ \
+	  REPORT_MODE=func REPORT_CORNER=SS REPORT_PORTS='dfi_rd*')
+dfi_margin: $(REPORTS_DIR)/6_ports_dfi_SS.txt
+
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 global_route: $(RESULTS_DIR)/5_1_grt.odb
 route: $(RESULTS_DIR)/5_route.odb
 final: $(RESULTS_DIR)/6_final.odb
+routed_reports: $(TIMING_REPORTS) $(ROUTING_REPORT)
 
 # REPORTS
 $(REPORTS_DIR)/clock_report.txt: $(STAMPS_DIR)/clock_report.sha256
@@ -173,24 +199,29 @@ $(REPORTS_DIR)/check_floorplan.txt: $(STAMPS_DIR)/check_floorplan.sha256
 	@mv $@.tmp $@ && cat $@
 check_floorplan: $(REPORTS_DIR)/check_floorplan.txt
 
-$(STAMPS_DIR)/picture.sha256: $(RESULTS_DIR)/3_place.odb FORCE
-	$(call stamp,$(RESULTS_DIR)/3_place.def flow/picture.tcl,)
+# PICTURES
+# The viewer writes the shapes of a stage's DEF, and scripts/picture.py draws cells by module, macros,
+# pins, the keep-out and the top straps.
+PICTURE_WIDTH ?= 2400
+DOC_PICTURE ?= doc/images/rrp_routed.png
+DOC_PICTURE_WIDTH ?= 1200
+PICTURE_STAGES := 3_place 6_final
 
-$(RESULTS_DIR)/3_place.png: $(STAMPS_DIR)/picture.sha256
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_FILE=$@ \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1
-$(STAMPS_DIR)/picture_final.sha256: $(RESULTS_DIR)/6_final.odb FORCE
-	$(call stamp,$(RESULTS_DIR)/6_final.def flow/picture.tcl,)
+$(PICTURE_STAGES:%=$(STAMPS_DIR)/picture_%.sha256): $(STAMPS_DIR)/picture_%.sha256: $(RESULTS_DIR)/%.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/$*.def flow/picture.tcl,)
 
-$(RESULTS_DIR)/6_final.png: $(STAMPS_DIR)/picture_final.sha256
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$@ \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/picture_final.log 2>&1
-picture: $(RESULTS_DIR)/3_place.png $(RESULTS_DIR)/6_final.png
+$(PICTURE_STAGES:%=$(RESULTS_DIR)/%_shapes.tsv): $(RESULTS_DIR)/%_shapes.tsv: $(STAMPS_DIR)/picture_%.sha256
+	@mkdir -p $(LOGS_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/$*.def PICTURE_DATA=$@ \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/picture_$*.log 2>&1 || { tail -20 $(LOGS_DIR)/picture_$*.log; exit 1; }
+
+$(PICTURE_STAGES:%=$(RESULTS_DIR)/%.png): $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%_shapes.tsv scripts/picture.py
+	$(PYTHON) scripts/picture.py $< $@ --width $(PICTURE_WIDTH)
+picture: $(PICTURE_STAGES:%=$(RESULTS_DIR)/%.png)
 
 # The README's picture of the routed block, committed, drawn narrower than the build's own.
-doc_picture: $(RESULTS_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=doc/images/rrp_routed.png PICTURE_WIDTH=1400 \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/doc_picture.log 2>&1
+doc_picture: $(RESULTS_DIR)/6_final_shapes.tsv scripts/picture.py
+	$(PYTHON) scripts/picture.py $< $(DOC_PICTURE) --width $(DOC_PICTURE_WIDTH)
 
 # GDS
 # The layout viewer merges the routed DEF with the kit's cell layouts. The memories are abstracts with no
@@ -229,29 +260,28 @@ SIGNOFF_CONFIG ?= signoff/rrp.toml
 SIGNOFF_JOBS ?= 2
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_JOBS ?= 6
-LAYOUT_CHECKS ?= macros,grid,routing,slack
-LAYOUT_JOBS ?= 4
 
-.PHONY: bench early layout_checks signoff ci
+.PHONY: bench early routed_gate signoff ci
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(FUNCTION_JOBS)
 
 early: $(RESULTS_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(THREADS)
 
-# The routed layout's macro, grid, routing and slack checks, which a misses list in signoff/pending may
-# excuse. The constraint checks run on the placed layout in early: on the routed one they take most of
-# an hour.
-layout_checks: $(RESULTS_DIR)/6_final.gds power_sources
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout -j $(LAYOUT_JOBS)
+# The routed layout judged from the flow's own reports: negative slack, router violations and unrouted
+# nets fail unless signoff/pending lists them, and so does a report that is missing or cannot be read.
+routed_gate: routed_reports
+	@$(PYTHON) scripts/routed_gate.py --name $(DESIGN) --pending signoff/pending --modes "$(REPORT_MODES)" \
+	  --corners "$(REPORT_CORNERS)" --timing $(TIMING_REPORTS) --routing $(ROUTING_REPORT) \
+	  --router $(ROUTER_REPORTS) > $(REPORTS_DIR)/routed_gate.txt; status=$$?; cat $(REPORTS_DIR)/routed_gate.txt; exit $$status
 
 # The whole sign-off run and the project's own checks beside it. At this size the run needs most of the
 # machine's memory, so it takes two jobs.
-signoff: $(RESULTS_DIR)/6_final.gds power_sources clock_report check_floorplan eqcheck checks
+signoff: $(RESULTS_DIR)/6_final.gds power_sources clock_report check_floorplan equivalence checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS)
 
-# The test command: the function checks and unit benches beside the flow at full size to GDS, the early
-# checks and the floorplan check on the placed layout, then the routed layout's checks beside the
-# equivalence proof, the simulation checks and the clock report.
+# The test command: the function checks and unit benches beside the flow at full size, the early checks
+# and the floorplan check on the placed layout, then the routed gate beside the GDS, the equivalence
+# proof, the simulation checks and the clock report.
 ci:
 	scripts/ci.sh

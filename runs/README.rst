@@ -128,6 +128,16 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0
      - 173,522
      - 42,490 (with taps)
+   * - run 11, routed gate and DFI margin
+     - cbebad3
+     - routed gate of the test command on the final layout
+     - +15.5 (gate, func SS)
+     - 0
+     - +7.9
+     - n/a
+     - 0 (checker on the final layout)
+     - 173,522
+     - n/a
    * - synthesis, cells per unit
      - cbebad3
      - synthesis, unit borders kept for grouping
@@ -145,4 +155,6 @@ Records
 - ``lanes.rst``: the cell count against the lane count, the choice of four lanes, and the cells per unit.
 - ``placement.rst``: the first placements and the clock-tree trial.
 - ``routing.rst``: clock-tree repair by mode, DFI hold, the routed runs and the power grid.
+- ``ci.rst``: the routed gate that replaces the sign-off layout checks in the test command, its
+  figures against sign-off, the DFI setup margin at SS, and the test command's time.
 - ``closing.rst``: the return buffer head, routed shift hold, the memory and M7 grid, and the test command's time.

@@ -41,23 +41,23 @@ skipped() {
 function_group=$!
 
 # FLOW AND LAYOUT CHECKS
-# The early checks and the floorplan check read the placed layout while routing goes on. The
-# equivalence proof, the simulation checks and the clock report read the routed netlist beside
-# the routed layout's sign-off checks.
+# The early checks and the floorplan check read the placed layout while routing goes on. The GDS,
+# the equivalence proof, the simulation checks and the clock report read the routed layout beside
+# the routed gate, which judges the flow's own slack, router and routing reports.
 layout_group=
 if step place place; then
   ( step early early; step check_floorplan check_floorplan ) &
   placed_group=$!
-  if step route route && step gds gds; then
-    ( step eqcheck eqcheck; step checks checks; step clock_report clock_report ) &
+  if step route final; then
+    ( step gds gds; step equivalence equivalence; step checks checks; step clock_report clock_report ) &
     layout_group=$!
-    step layout_checks layout_checks
+    step routed_gate routed_gate
   else
-    skipped gds eqcheck checks clock_report layout_checks
+    skipped gds equivalence checks clock_report routed_gate
   fi
   wait "$placed_group"
 else
-  skipped early check_floorplan route gds eqcheck checks clock_report layout_checks
+  skipped early check_floorplan route gds equivalence checks clock_report routed_gate
 fi
 [ -n "$layout_group" ] && wait "$layout_group"
 wait "$function_group"

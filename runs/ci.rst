@@ -1,0 +1,254 @@
+Routed gate of the test command
+===============================
+
+The test command of commit 020016b took 79 minutes (run 12 in ``closing.rst``), 54 of them in the
+sign-off checks of the routed layout (macros, grid, routing, slack). The requirements ask less of
+CI on the routed layout: no unrouted net, no router violation and no negative slack that
+``signoff/pending`` does not list, then the equivalence proof. We replaced those sign-off checks
+in ``make ci`` by a gate that reads the flow's own reports. The sign-off layout checks stay in
+``make signoff``. The early run, the floorplan check and the equivalence proof are unchanged.
+
+The gate
+--------
+
+``make routed_gate`` makes seven reports of ``6_final`` in ``build/rrp/reports`` and judges them
+with ``scripts/routed_gate.py``:
+
+- ``6_report_MODE_CORNER.txt``, one session for each of func, shift and capture at SS and FF.
+  Each session reads that corner's Liberty, the final layout, its own SPEF and the mode's SDC, with
+  clocks propagated. It gives the worst slack of each kind of check and lists every endpoint below
+  zero.
+- ``6_report_routing.txt``, the signal nets with two or more pins and no wire, and the count of
+  the router's checker run again on the final layout (``6_final_drc.rpt``), fill included.
+- ``5_2_route_drc.rpt``, the detailed route's own report.
+
+Each miss gets a key in sign-off's form, such as ``rrp:slack:setup/func/SS``,
+``rrp:routing:rules/Short/M2`` or ``rrp:routing:opens``, and fails unless a row of
+``signoff/pending`` matches it (``NAME:CHECK`` or ``NAME:CHECK:ITEM``, with ``*`` in the name and
+item). A report that is missing, has no closing ``end`` line, lacks the setup or hold section,
+holds a line the gate cannot parse, or disagrees with itself fails the gate as well. The checker
+must look at the whole layout as one area, because a checker that works in tiles can report false
+markers at their edges, and the gate would count them.
+
+Note that the gate leaves out what only sign-off judges: the trace for opens and shorts, pins
+outside the die, pulse width and minimum period, the TT corner, the macro and grid checks and the
+fresh extraction. ``make signoff`` still runs them.
+
+Run 11
+------
+
+We copied the routed layout of run 11 and checked that every stage stamp matched, so that only the
+reports were made. ``make THREADS=4 routed_reports`` took 64 s for the seven sessions (1.6 GB at
+most), and the gate 2 s. It passed::
+
+    slack func     SS  hold 21.74  output_hold 109.46  output_setup 16.26  recovery 524.62  setup 15.46
+    slack func     FF  hold 7.86  output_hold 50.39  output_setup 149.80  recovery 619.80  setup 163.38
+    slack shift    SS  hold 21.74  output_setup 6017.94  setup 380.28
+    slack shift    FF  hold 7.86  output_setup 6313.48  setup 556.83
+    slack capture  SS  hold 21.74  output_hold 109.46  output_setup 14.57  recovery 662.74  setup 15.46
+    slack capture  FF  hold 7.86  output_hold 50.39  output_setup 150.59  recovery 694.79  setup 163.38
+    unrouted nets: 0
+    router violations: 0 in build/rrp/reports/5_2_route_drc.rpt
+    router violations: 0 in build/rrp/reports/6_final_drc.rpt
+
+The worst setup is ``dfi_rd0_data[170]`` into ``g_channel[0].u_dfi_front.capture_data[170]``, and
+the worst hold ``g_lane[1].u_lane.stage2_syndrome[0]`` at its scan input. The routing session
+counted 177,013 nets and took 7 s.
+
+Against sign-off
+----------------
+
+``closing.rst`` records that sign-off's slack check passed all 60 items on this layout (run 12),
+but not its figures. At SS and FF the difference can therefore only be stated as a verdict: the
+gate and sign-off both find no negative slack in any mode. The gate's func figures equal the
+flow's own final report of run 11 (+15.5 ps setup at SS, +7.9 ps hold at FF) to the rounding.
+
+An unfinished whole sign-off run on the run 11 layout had written its func timing at TT, so we
+ran the gate's timing session once at TT (``REPORT_CORNER=TT``) to compare like with like:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func at TT, run 11
+     - Gate session (ps)
+     - Sign-off (ps)
+     - Gate minus sign-off (ps)
+   * - setup, ``g_channel[1].u_core_front.queue_count[5]``
+     - +113.19
+     - +115.60
+     - -2.4
+   * - hold, ``g_channel[0].u_reorder.pick_any_q[1]`` (scan input)
+     - +13.47
+     - +13.31
+     - +0.2
+   * - output setup, worst scheduler output
+     - +103.72
+     - +129.04
+     - -25.3
+   * - output hold, ``apb_irq``
+     - +74.24
+     - +73.56
+     - +0.7
+   * - recovery, ``u_core_occ.u_clock_mux.clk0_busy``
+     - +587.00
+     - +588.36
+     - -1.4
+
+Sign-off extracts the layout again and reads its own copy of the sequential Liberty. Register to
+register the two agree within 2.4 ps, and hold within 0.2 ps, the gate reading less slack in setup
+and slightly more in hold. The scheduler outputs read 25 ps worse in the gate. Both sessions take
+the port budget from about the same mean arrival of ``core_clk`` (219.4 ps in the gate, 217.8 ps in
+sign-off), so the gap lies in the delays of the path from ``u_dfi_rst_core_sync.second`` to the
+port, from the extraction or from sign-off's copy of the sequential Liberty. We did not separate
+the two. On earlier layouts the flow's own timing was also the more pessimistic, with -10.6 ps of
+setup against sign-off's -8.1 ps on run 4 and -14.3 ps of shift hold against -7.5 ps at SS in run
+7. Note that a hold miss of a fraction of a picosecond could pass the gate and fail ``make
+signoff``.
+
+Bad inputs
+----------
+
+We judged doctored copies of the run 11 reports (``build/gate_bad``), one fault a case, and
+``make routed_gate`` once with the func SS report changed in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Exit
+     - Gate's line
+   * - reports as made
+     - 0
+     - ``PASS``
+   * - setup -4.54 ps in func at SS
+     - 1
+     - ``FAIL rrp:slack:setup/func/SS: -4.54 ps at ...capture_data[170]$_DFF_P_/D``
+   * - the same, with a pending row ``rrp:slack:setup/func/SS``
+     - 0
+     - ``pending rrp:slack:setup/func/SS: ...``
+   * - one short on M2 in ``6_final_drc.rpt``, counted 1
+     - 1
+     - ``FAIL rrp:routing:rules/Short/M2: 1 in 6_final_drc.rpt``
+   * - the same short, counted 0 by the checker
+     - 1
+     - ``FAIL unreadable: ... 1 violations read, but the checker counted 0``
+   * - one unrouted net
+     - 1
+     - ``FAIL rrp:routing:opens: 1 unrouted nets, first _150810_``
+   * - hold section taken out of func FF
+     - 1
+     - ``FAIL unreadable: ... no hold check``
+   * - a line the gate does not know, in a timing and a router report
+     - 1
+     - ``FAIL unreadable: ... unparsed row 'slack summary follows'``
+   * - capture FF report missing
+     - 1
+     - ``FAIL unreadable: [Errno 2] No such file or directory``
+   * - shift SS report without its end line
+     - 1
+     - ``FAIL unreadable: ... no end line, so the session did not finish``
+   * - router report that cannot be read (a folder)
+     - 1
+     - ``FAIL unreadable: [Errno 21] Is a directory``
+   * - ``make routed_gate`` with setup -4.54 ps in func SS
+     - 2 (make)
+     - ``FAIL rrp:slack:setup/func/SS``
+
+DFI setup margin at SS
+----------------------
+
+The DFI inputs are timed from the ``dfi_clk`` pin (350 ps of the 1,000 ps period outside), and
+their hold at FF is met with chains of delay cells. ``make dfi_margin`` reports the worst setup
+slack from each ``dfi_rd*`` input in func at SS on the final layout with its SPEF
+(``6_ports_dfi_SS.txt``, 12 s). On run 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Count
+     - Worst (ps)
+     - Best (ps)
+   * - ``dfi_rd0_data``
+     - 256
+     - +15.46 (bit 170)
+     - +227.81
+   * - ``dfi_rd1_data``
+     - 256
+     - +21.68 (bit 40)
+     - +221.86
+   * - ``dfi_rd0_edc``
+     - 16
+     - +21.88 (bit 15)
+     - +151.30
+   * - ``dfi_rd1_edc``
+     - 16
+     - +25.84 (bit 1)
+     - +52.37
+   * - ``dfi_rd0_valid``, ``dfi_rd1_valid``
+     - 2
+     - +45.37, +62.67
+     -
+   * - all
+     - 546
+     - +15.46
+     - +227.81
+
+The spread over the 546 inputs is 212.35 ps. The median is +45.4 ps, a tenth of the inputs are
+under +27.4 ps and 32 are under +25 ps. The worst DFI input is also the worst setup endpoint of the
+block at SS, so the hold chains, not the core logic, set the setup margin there.
+
+Test command time
+-----------------
+
+We started the test command on a clean clone of this work with an empty home folder and
+``THREADS=8``. The machine was shared with a sign-off rtl check (22 GB) and the function checks of
+another branch. Within ten minutes the kernel killed two synthesis processes of its mutant check
+for memory, so the bench step would have failed whatever the layout, and the load reached 30 on 15
+cores. We stopped the run after 615 s, with placement done (170 s, against 132 s in run 12), the
+early run past its placement check and the flow in the tree repair. The test command's time is
+therefore not measured. From run 12's steps and the gate's own time, the new order should take
+about 28 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 12 (s)
+     - Estimate (s)
+     - Ends at (s)
+   * - place
+     - 132
+     - 132
+     - 132
+   * - bench, beside the flow
+     - 911
+     - 911
+     - 911
+   * - early and floorplan check, from placement
+     - 1,539
+     - 1,539
+     - 1,671
+   * - route to ``6_final`` (run 12 made ``6_final`` in its gds step)
+     - 1,295
+     - about 1,320
+     - about 1,450
+   * - routed gate (78 s measured with 8 threads on run 11)
+     -
+     - 78
+     - about 1,530
+   * - GDS, equivalence proof, simulation checks, clock report, beside the gate
+     - 118
+     - 118
+     - about 1,570
+   * - layout checks
+     - 3,241
+     - removed
+     -
+   * - whole test command
+     - 4,716
+     - about 1,680
+     -
+
+The early run on the placed layout is then the longest path, so it decides whether the 30-minute
+aim holds.

@@ -8,10 +8,14 @@ reads that fail, and returns the sectors to the L2 crossbar in issue order per c
 hardened flat in ASAP7 with 22 SRAM macros and signed off in functional, scan shift and
 at-speed capture modes.
 
-![Routed block, all routing layers drawn, macros light green, keep-out in the south-east corner](doc/images/rrp_routed.png)
+![Routed block, cells coloured by module, memories pale blue, keep-out hatched in the south-east corner](doc/images/rrp_routed.png)
 
-The picture is the routed layout of run 11 (the flow of commit 020016b, `make doc_picture`). The block is
-not signed off: the misses are listed below and in `signoff/pending`.
+The picture is the routed layout of run 11 (the flow of commit 020016b, `make doc_picture`). Cells are
+coloured by the module that owns most of the named cells around them: DFI fronts and FIFO logic orange,
+core fronts yellow, decode lanes in two blues, dispatcher purple, reorder units green, write-back red,
+registers and clock control brown. Grey is logic that keeps no module name. Pins are ticks outside the
+die edge and the M9 straps are faint lines. The block is not signed off: the misses are listed below
+and in `signoff/pending`.
 
 ## Status
 
@@ -41,7 +45,7 @@ named in the Run column were run, and the others were not rerun.
 | Static IR drop | at most 2% per rail | 1.57% VDD (11.0 mV), 2.58% VSS (18.1 mV, south-west corner) | sign-off `power,ir`, run 11 |
 | Router violations, opens, shorts | none | 0 router violations, no opens or shorts | sign-off `routing`, run 12 |
 | DRC and LVS | no error beyond a stock block's, clean | pass on run 4; not run on the grid of commit 020016b | sign-off `drc,lvs` in the whole run on run 4 |
-| Equivalence, layout netlist to RTL | proven | proven, 4,455 points | `make eqcheck`, run 12 |
+| Equivalence, layout netlist to RTL | proven | proven, 4,455 points | `make equivalence`, run 12 |
 | rtl check, final netlist to RTL | pass | pass, 159 of 102,561 points by 20,000 random cycles | sign-off `rtl` alone on run 7 |
 | Scan shift, reset X check, clock controllers | pass | pass | `make checks`, run 12 |
 | Floorplan and scan targets | pass | pass | `make check_floorplan`, run 12 |
@@ -68,9 +72,9 @@ Open items (the drop miss stands in `signoff/pending` with its figure):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off function checks (lock, design, bench, coverage, mutants) and the unit benches beside the flow at full size to GDS, `--early` and the floorplan and scan target check on the placed layout, then the routed layout's macros, grid, routing and slack checks beside the equivalence proof, the simulation checks and the clock report; `build/ci/steps.txt` gives each step's time |
+| `make ci` | the test command: the sign-off function checks (lock, design, bench, coverage, mutants) and the unit benches beside the flow at full size to GDS, `--early` and the floorplan and scan target check on the placed layout, then the routed gate (slack in every mode at SS and FF, router violations and unrouted nets, from the flow's own reports; a miss fails unless `signoff/pending` lists it) beside the GDS, the equivalence proof, the simulation checks and the clock report; `build/ci/steps.txt` gives each step's time |
 | `make gds` | synthesis, floorplan, grid, scan, placement, clock trees, routing, ECO, fill and GDS into `build/rrp/` |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | the whole sign-off run, the routed layout's sign-off checks among them, and the project's own checks |
 | `make views` | the hand-off views in `build/rrp/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan chain description |
 | `make model` | the two Murphi models of the replay and ordering protocol (outside CI; needs the Debian package `rumur`) |
 

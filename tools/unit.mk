@@ -63,4 +63,26 @@ unit:
 	cat $(UNIT_REPORT); \
 	[ $$failed -eq 0 ]
 
+# LANE USE PROBE
+# The block bench with a probe bound into the dispatcher and the write-back, over the runs listed in
+# tests/probes/lane_use_runs.txt. It prints lane use per channel and never fails on its figures.
+PROBE_DIR ?= build/probe
+PROBE_REPORT ?= $(REPORTS_DIR)/lane_use.txt
+
+.PHONY: lane_probe
+lane_probe:
+	@mkdir -p $(PROBE_DIR) $(dir $(PROBE_REPORT))
+	@printf '%s\n' $(UNIT_RTL) $(UNIT_MODELS) $(addprefix -v ,$(UNIT_CELLS)) tb/rrp_tb_pkg.sv tb/rrp_tb.sv \
+	  tests/probes/lane_use.sv > $(PROBE_DIR)/design.f
+	@rm -f $(PROBE_REPORT); failed=0; \
+	while IFS='|' read -r name plusargs; do \
+	  [ -n "$$name" ] || continue; \
+	  timeout $(UNIT_TIMEOUT) $(SIM_CMD) sim --threads $(THREADS) --build-threads $(THREADS) \
+	    -f $(PROBE_DIR)/design.f --top rrp_tb $$plusargs < /dev/null > $(PROBE_DIR)/$$name.log 2>&1 || failed=1; \
+	  lines=$$(grep -c '^PROBE' $(PROBE_DIR)/$$name.log); \
+	  [ "$$lines" -eq 2 ] || failed=1; \
+	  printf '%s\n' "$$name" >> $(PROBE_REPORT); grep '^PROBE' $(PROBE_DIR)/$$name.log >> $(PROBE_REPORT); \
+	done < tests/probes/lane_use_runs.txt; \
+	cat $(PROBE_REPORT); [ $$failed -eq 0 ]
+
 .DEFAULT_GOAL := $(unit_saved_goal)

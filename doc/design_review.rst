@@ -109,4 +109,5 @@ the fix, and the test or run that covers it. Each covering run says whether it p
      - high
      - Clock-select flip-flops have an asynchronous reset from the domain's raw reset pin that
        forces the functional clock while ``test_mode`` is low.
-     - clock controller simulation from random power-up states with ``scan_clk`` idle
+     - clock controller simulation from random power-up states with ``scan_clk`` idle, and bench
+       runs ``apb_clock_zeros``, ``apb_clock_ones`` and ``apb_clock_random`` (pass)

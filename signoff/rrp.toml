@@ -46,6 +46,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched in the layout"
 
+# EXTRA BENCH RUNS
+# design.json holds the twelve runs that the bench may have, so the runs of the APB clock switch stand
+# here. They start from all zeros, all ones and a random state, with scan_clk low from time zero.
+[[extra_bench]]
+top = "rrp_tb"
+files = ["tb/rrp_tb_pkg.sv", "tb/rrp_tb.sv"]
+plusargs = { apb_clock_zeros = "+test=apb_clock +verilator+rand+reset+0", apb_clock_ones = "+test=apb_clock +verilator+rand+reset+1", apb_clock_random = "+test=apb_clock +verilator+rand+reset+2 +verilator+seed+3" }
+
 # GENERATED FILES
 [[rebuilt]]
 committed = "signoff/power_sources.toml"

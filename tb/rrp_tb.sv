@@ -1148,6 +1148,20 @@ module rrp_tb;
     join
   endtask
 
+  // PREADY IN THE APB RESET
+  // The reset reaches pready through the synchronizer and one clock edge, so pready is judged from the
+  // second apb_clk edge of the reset.
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n || test_mode) apb_reset_edges = 0;
+    else begin
+      apb_reset_edges++;
+      if (apb_reset_edges >= 2 && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready %b at apb_clk edge %0d of the APB reset", apb_pready, apb_reset_edges));
+    end
+  end
+
   // APB MASTER
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error);
@@ -2026,6 +2040,86 @@ module rrp_tb;
     wait_core(4);
   endtask
 
+  // APB CLOCK SWITCH
+  int stops_with_pready = 0;
+
+  // Test mode is entered during an APB read with scan_clk idle, and left by the resets. The APB domain
+  // stops as it stands, with pready high if the read has just ended, and only the APB reset can clear it.
+  task automatic stop_in_read(real delay_ns);
+    logic [31:0] value;
+    bit error;
+    bit held;
+    @(negedge apb_clk);
+    fork
+      apb_access(1'b0, ADDR_ID, 32'd0, value, error);
+    join_none
+    @(posedge apb_clk);
+    #(delay_ns);
+    test_mode = 1'b1;
+    #(6.0 * APB_PERIOD);
+    held = 1'b1;
+    repeat (3) @(posedge apb_clk) if (apb_pready !== 1'b1) held = 1'b0;
+    if (held) stops_with_pready++;
+    if (trace) note($sformatf("test mode %0.2f ns into the read, pready held %b", delay_ns, held));
+    disable fork;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+
+    // leave between apb_clk edges, so that the checker's first edge of the reset is a real one
+    @(negedge apb_clk);
+    test_mode = 1'b0;
+    pulse_resets(1'b1, 1'b1, 1'b1);
+    apb_expect(ADDR_ID, 32'h52525001);
+  endtask
+
+  // scan_clk is held low from time zero, so the start state alone sets the APB clock switch at the
+  // power-up, and the resets must open the APB clock without a scan_clk edge.
+  task automatic test_apb_clock();
+    watchdog_ns = 8000.0;
+    power_up();
+
+    // first accesses after the power-up
+    apb_expect(ADDR_ID, 32'h52525001);
+    apb_expect(ADDR_CTRL, 32'h00000001, 32'h1F);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'h1F);
+    apb_write(ADDR_CTRL, 32'h0B);
+    apb_expect(ADDR_CTRL, 32'h0B, 32'h1F);
+    if (apb_irq !== 1'b0) fail($sformatf("apb_irq %b after the power-up with nothing seen", apb_irq));
+
+    // APB reset alone
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    apb_expect(ADDR_ID, 32'h52525001);
+    apb_expect(ADDR_CTRL, 32'h0B, 32'h1F);
+
+    // test mode entered during a read, at 1 ns steps over about five APB periods
+    for (int step = 0; step < 24; step++) stop_in_read(2.25 + 1.0 * step);
+    note($sformatf("apb_clock: the APB clock stopped with pready high in %0d of 24 entries", stops_with_pready));
+    if (stops_with_pready == 0) fail("apb_clock: no test-mode entry stopped the APB clock with pready high");
+
+    // APB domain switched to scan_clk, scan_clk stopped, test mode left by the resets
+    @(negedge apb_clk);
+    test_mode = 1'b1;
+    #(5.0 * APB_PERIOD);
+    scan_clk_on = 1'b1;
+    #(6.0 * SCAN_PERIOD);
+    scan_clk_on = 1'b0;
+    #(SCAN_PERIOD);
+    if (scan_clk !== 1'b0) fail("scan_clk did not stop low");
+    @(negedge apb_clk);
+    test_mode = 1'b0;
+    pulse_resets(1'b1, 1'b1, 1'b1);
+    apb_expect(ADDR_ID, 32'h52525001);
+    apb_expect(ADDR_CTRL, 32'h00000001, 32'h1F);
+    apb_write(ADDR_CTRL, 32'h03);
+    apb_expect(ADDR_CTRL, 32'h03, 32'h1F);
+
+    // traffic after the exit
+    errors_off();
+    run_groups(2, 2, "apb_clock");
+    check_counters("apb_clock");
+  endtask
+
   initial begin
     for (int ch = 0; ch < 2; ch++) begin
       dfi_valid[ch] = 1'b0;
@@ -2051,6 +2145,7 @@ module rrp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    if (test_name == "apb_clock") scan_clk_on = 1'b0;
     void'($urandom(seed));
     salt = 32'h5EED0000 ^ 32'(seed);
     gf_init();
@@ -2068,6 +2163,7 @@ module rrp_tb;
       "dfi_reset":    test_dfi_reset();
       "resets":       test_resets();
       "apb":          test_apb();
+      "apb_clock":    test_apb_clock();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -33,7 +33,7 @@ named in the Run column were run, and the others were not rerun.
 | Latency, error-free burst | at most 24 core cycles | 22.03 | sign-off `bench`, `test=latency` |
 | Bench runs | all 12 pass | 12 pass | sign-off `bench` |
 | Coverage | 90% of lines and branches | 97.6% / 95.7% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 20 of 20 | sign-off `mutants` |
 | Cells | 147,000 planned at four lanes (design plan, Size), against the requirements' estimate of about 85,000 | 146,652 synthesized, 173,522 routed without fill and taps | synthesis report, `make unit_counts`, `make clock_report` |
 | Setup and hold, every mode and corner | no negative slack | met: 60 of 60 items, setup and hold in func, shift and capture at SS, TT and FF | sign-off `slack`, run 12 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met in every mode and corner (10 pins over at SS on run 4, before the repair's slew margin) | sign-off `electrical`, run 11 |
@@ -60,9 +60,8 @@ Open items (the drop miss stands in `signoff/pending` with its figure):
   block draws 271 mW on 0.062 mm2 (`runs/closing.rst`).
 - DRC and LVS have not been run on the grid of commit 020016b (memory straps on M5, M6 and M7
   straps of 0.544 um); they passed on run 4.
-- Three mutants survive: two in the write-back that no bench run reaches because channel 1
-  never uses lane 0, and one lost reset of an APB clock-switch flop that a start from all ones
-  hides.
+- Two mutants survive in the write-back. They act only when channel 1 uses lane 0 or channel 0
+  uses lane 3, which no input brings about (`runs/bench.rst`).
 - The whole sign-off run has not been repeated since routed run 4. With two jobs it lost the rtl
   check to memory once; the check passes alone.
 - The routed layout's constraint checks are not in the test command: on a routed layout they

@@ -1,5 +1,8 @@
 include = ["signoff/rrp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# Every tool's time-out is tripled: alone, the rtl check took 38 minutes and 30 GB, and the routed
+# constraint audits were still running after 22 minutes a mode (run 11).
+patience = 3
 
 [vars]
 results = "rrp"                  # the flow's results folder under build/

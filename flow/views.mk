@@ -4,27 +4,32 @@ VIEWS_ODB ?= $(RESULTS_DIR)/6_final.odb
 VIEWS_GDS ?= $(RESULTS_DIR)/6_final.gds
 VIEWS_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
 VIEWS_SDC_DIR ?= $(RESULTS_DIR)/views_sdc
-VIEWS_CORNERS ?= SS FF
+VIEWS_MODEL_DIR ?= $(RESULTS_DIR)/views_model
+VIEWS_RESOLVED_DIR ?= $(RESULTS_DIR)/views_resolved
+VIEWS_CORNERS ?= SS TT FF
 VIEWS_MODES ?= func shift capture
 CONSTRAINTS_DIR ?= constraints
-RTL_DIR ?= rtl
 LOGS_DIR ?= $(RESULTS_DIR)/logs
 STAMPS_DIR ?= $(RESULTS_DIR)/stamps
+PYTHON ?= python3
 
 VIEWS_CONSTRAINTS = $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
+VIEWS_SCRIPTS := flow/views.tcl scripts/integration_sdc.py scripts/derate_lib.py
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) \
   $(VIEWS_MODES:%=_%.sdc)) $(VIEWS_DIR)/scan_chains.txt
+VIEWS_FIRST_CORNER = $(firstword $(VIEWS_CORNERS))
 
+# Each session's wall time and peak memory go beside its log.
+VIEWS_TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(1): %e s wall %M kB peak" -o $(LOGS_DIR)/views_$(1).time)
 RUN_VIEWS = @mkdir -p $(LOGS_DIR) $(VIEWS_DIR) && echo "views: $(1)" && \
-  DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(RTL_DIR) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) $(2) \
-  $(PNR_CMD) -threads $(THREADS) -no_splash -exit flow/views.tcl > $(LOGS_DIR)/views_$(1).log 2>&1 \
+  DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) THREADS=$(THREADS) \
+  VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_MODES="$(VIEWS_MODES)" $(2) \
+  $(call VIEWS_TIMER,$(1)) $(PNR_CMD) -threads $(THREADS) -no_splash -exit flow/views.tcl > $(LOGS_DIR)/views_$(1).log 2>&1 \
   || { tail -20 $(LOGS_DIR)/views_$(1).log; exit 1; }
 
+# The database comes first, so that the flow has written the chain description before it is summed.
 $(STAMPS_DIR)/views.sha256: $(VIEWS_ODB) FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(VIEWS_ODB) flow/views.tcl $(VIEWS_CONSTRAINTS); \
-	  printf '%s\n' 'VIEWS_CORNERS=$(VIEWS_CORNERS)' 'VIEWS_MODES=$(VIEWS_MODES)' 'PLATFORM_DIR=$(PLATFORM_DIR)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $(@F)"; fi
+	$(call stamp,$(VIEWS_ODB) $(VIEWS_CHAINS) $(VIEWS_SCRIPTS) $(VIEWS_CONSTRAINTS),VIEWS_CORNERS VIEWS_MODES PLATFORM_DIR)
 
 # TIMING CONSTRAINTS
 # The timing models are written from copies of the constraints without set_driving_cell, because
@@ -34,26 +39,51 @@ $(VIEWS_SDC_DIR)/func.sdc: $(STAMPS_DIR)/views.sha256
 	for file in $(VIEWS_CONSTRAINTS); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_SDC_DIR)/$${file##*/}; done
 	@! grep -n set_driving_cell $(VIEWS_SDC_DIR)/*
 
-# LAYOUT VIEWS
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS_DIR)/views.sha256
-	$(call RUN_VIEWS,abstract,VIEWS_TASK=abstract VIEWS_CORNER=$(firstword $(VIEWS_CORNERS)))
+# ABSTRACT, NETLIST AND SCAN CHAINS
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/scan_chains.txt &: $(STAMPS_DIR)/views.sha256
+	$(call RUN_VIEWS,abstract,VIEWS_TASK=abstract VIEWS_CORNER=$(VIEWS_FIRST_CORNER) VIEWS_CHAINS=$(VIEWS_CHAINS))
 
+# TIMING MODELS AND PARASITICS
+# One session for each corner, run one after another. The model leaves the derates off its clock-to-output
+# and combinational arcs, so the script puts the constraints' derates on them.
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(STAMPS_DIR)/views.sha256 $(VIEWS_SDC_DIR)/func.sdc
-	$(call RUN_VIEWS,$*,VIEWS_TASK=timing VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC_DIR)/func.sdc)
+	@mkdir -p $(VIEWS_MODEL_DIR)
+	$(call RUN_VIEWS,$*,VIEWS_TASK=timing VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC_DIR)/func.sdc \
+	  VIEWS_MODEL=$(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib)
+	$(PYTHON) scripts/derate_lib.py --model $(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib --constraints $(VIEWS_CONSTRAINTS) \
+	  --out $(VIEWS_DIR)/$(DESIGN)_$*.lib
 
-# The mode constraints are written at the slow corner, whose parasitics set the port budgets.
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS_DIR)/views.sha256 $(VIEWS_DIR)/$(DESIGN)_$(firstword $(VIEWS_CORNERS)).spef
-	$(call RUN_VIEWS,$*,VIEWS_TASK=mode VIEWS_MODE=$* VIEWS_CORNER=$(firstword $(VIEWS_CORNERS)) \
-	  VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(firstword $(VIEWS_CORNERS)).spef VIEWS_SDC=$(CONSTRAINTS_DIR)/$*.sdc)
+# MODE CONSTRAINTS
+# The mode's own constraints are resolved on the routed layout with every corner loaded, only to find
+# the reference registers and their clock arrival; the integration copy names ports and clocks alone.
+# The extraction rules have one model, so the first corner's parasitics serve every corner.
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS_DIR)/views.sha256 $(VIEWS_DIR)/$(DESIGN)_$(VIEWS_FIRST_CORNER).spef
+	@mkdir -p $(VIEWS_RESOLVED_DIR)
+	$(call RUN_VIEWS,$*,VIEWS_TASK=mode VIEWS_MODE=$* VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(VIEWS_FIRST_CORNER).spef VIEWS_SDC=$(CONSTRAINTS_DIR)/$*.sdc \
+	  VIEWS_RAW_DIR=$(VIEWS_RESOLVED_DIR))
+	$(PYTHON) scripts/integration_sdc.py --mode $* --resolved $(VIEWS_RESOLVED_DIR)/$*.sdc \
+	  --arrivals $(VIEWS_RESOLVED_DIR)/$*.arrivals --out $@
 
 # COPIES
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-$(VIEWS_DIR)/scan_chains.txt: $(VIEWS_CHAINS)
-	@mkdir -p $(@D)
-	cmp -s $< $@ || cp $< $@
-
-.PHONY: views FORCE
+.PHONY: views views_check FORCE
 views: $(VIEW_FILES)
+
+# READ-BACK
+# Reads every view back with KLayout and OpenSTA and compares the timing models with the routed
+# netlist and its parasitics. VIEWS_CHECK_DIR names another folder of views to check.
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+VIEWS_CHECK_WORK ?= $(RESULTS_DIR)/views_check
+VIEWS_CHECK_REPORT ?= $(REPORTS_DIR)/views_check.txt
+VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_CHECK_TOLERANCE ?= 5
+STA ?= sta
+views_check: $(VIEW_FILES)
+	$(PYTHON_KLAYOUT) scripts/views_check.py --views $(VIEWS_CHECK_DIR) --design $(DESIGN) --platform $(PLATFORM_DIR) \
+	  --corners $(VIEWS_CHECK_CORNERS) --modes $(VIEWS_MODES) --tolerance $(VIEWS_CHECK_TOLERANCE) \
+	  --block-sdc $(VIEWS_SDC_DIR)/func.sdc --keepout $(KEEPOUT_SIZE) --threads $(THREADS) --sta $(STA) \
+	  --work $(VIEWS_CHECK_WORK) --report $(VIEWS_CHECK_REPORT)

@@ -1,7 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 set design $::env(DESIGN)
 set views $::env(VIEWS_DIR)
-set corner $::env(VIEWS_CORNER)
 set task $::env(VIEWS_TASK)
 if {$task ni {abstract timing mode}} {
   error "VIEWS_TASK is abstract, timing or mode, not $task"
@@ -10,24 +9,115 @@ file mkdir $views
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# A session loads one corner. With both loaded, the timing model takes the slow clock-to-output at the
-# fast corner too, which hides hold misses at the top.
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+# A timing session loads one corner. With several loaded, the timing model takes the slow clock-to-output
+# at the fast corner too, which hides hold misses at the top.
+proc corner_libraries {corner} {
+  set libraries {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      lappend libraries $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+    }
+    lappend libraries $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
+    lappend libraries $::platform/lib/NLDM/$macro.lib
+  }
+  return $libraries
 }
-foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+
+if {$task eq "mode"} {
+  set corners $::env(VIEWS_CORNERS)
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [corner_libraries $corner] {
+      read_liberty -corner $corner $library
+    }
+  }
+} else {
+  set corners [list $::env(VIEWS_CORNER)]
+  foreach library [corner_libraries $::env(VIEWS_CORNER)] {
+    read_liberty $library
+  }
 }
 
 read_db $::env(VIEWS_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# ABSTRACT AND NETLIST
+# ABSTRACT
+# The abstract blocks every layer that the block uses over the whole die, except the keep-out, which
+# stays open on the layers that the floorplan keeps free (M1 to M4), as the top must see it.
+proc subtract_box {boxes hole} {
+  lassign $hole hole_left hole_bottom hole_right hole_top
+  set kept {}
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$hole_left >= $right || $hole_right <= $left || $hole_bottom >= $top || $hole_top <= $bottom} {
+      lappend kept $box
+      continue
+    }
+    if {$hole_left > $left} { lappend kept [list $left $bottom $hole_left $top] }
+    if {$hole_right < $right} { lappend kept [list $hole_right $bottom $right $top] }
+    set middle_left [expr {max($left, $hole_left)}]
+    set middle_right [expr {min($right, $hole_right)}]
+    if {$hole_bottom > $bottom} { lappend kept [list $middle_left $bottom $middle_right $hole_bottom] }
+    if {$hole_top < $top} { lappend kept [list $middle_left $hole_top $middle_right $top] }
+  }
+  return $kept
+}
+
+proc open_keepout {lef_in lef_out} {
+  set holes {}
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    dict lappend holes [[$box getTechLayer] getName] \
+      [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $::dbu} }]
+  }
+  set handle [open $lef_in]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  set out [open $lef_out w]
+  set in_obs 0
+  set layer ""
+  set opened {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$in_obs && [dict exists $holes $layer] \
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent left bottom right top]} {
+      set boxes [list [list $left $bottom $right $top]]
+      foreach hole [dict get $holes $layer] {
+        set boxes [subtract_box $boxes $hole]
+      }
+      foreach box $boxes {
+        puts $out [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent {*}$box]
+      }
+      lappend opened $layer
+      continue
+    }
+    puts -nonewline $out $line[expr {$line eq [lindex $lines end] ? "" : "\n"}]
+  }
+  close $out
+  set missing [lmap layer [dict keys $holes] { if {$layer in $opened} continue; set layer }]
+  if {[llength $missing]} {
+    error "abstract: no obstruction to open the keep-out in on [join $missing {, }]"
+  }
+  puts "abstract: keep-out opened on [join [lsort -unique $opened] {, }]"
+}
+
+if {$task eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef.full
+  open_keepout $views/$design.lef.full $views/$design.lef
+  file delete $views/$design.lef.full
+}
+
+# NETLIST
 # Fillers, decaps and taps have no logic, so they are left out of the netlist.
 if {$task eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   set physical_cells {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -39,26 +129,175 @@ if {$task eq "abstract"} {
   write_verilog -remove_cells $physical_cells $views/$design.v
 }
 
-# PARASITICS AND TIMING MODEL
-# The port budgets of the constraints count from the mean clock arrival, so the parasitics are read
-# before the constraints.
+# SCAN CHAINS
+# Each chain is traced in the routed layout from its scan_in port through buffers, inverters and
+# delay cells to the next SI pin, and so on to its scan_out port.
+proc scan_successor {net} {
+  set found {}
+  set pending [list $net 0]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net inversions]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet] [expr {$inversions + ($kind eq "INV")}]
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan trace: [llength $found] successors of net [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+proc trace_chain {index} {
+  set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  set inversions 0
+  while 1 {
+    lassign [scan_successor $net] kind item steps
+    incr inversions $steps
+    if {$kind eq "port"} break
+    lappend flops $item
+    # SDFH drives the inverse of its stored value on QN.
+    incr inversions
+    set net [[$item findITerm QN] getNet]
+  }
+  return [list $flops $item $inversions]
+}
+
+proc mode_value {mode port} {
+  set handle [open $::env(CONSTRAINTS_DIR)/$mode.sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp "set_case_analysis\\s+(\[01\])\\s+\\\[get_ports\\s+$port\\\]" $text -> value]} {
+    error "$mode.sdc holds no case analysis on $port"
+  }
+  return $value
+}
+
+if {$task eq "abstract"} {
+  set listed {}
+  set handle [open $::env(VIEWS_CHAINS)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)} $line -> index domain length scan_in scan_out]} {
+      set current $index
+      dict set listed $index domain $domain
+      dict set listed $index length $length
+      dict set listed $index flops {}
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      dict with listed $current { lappend flops $name }
+    }
+  }
+  close $handle
+
+  # Shift clock and edge of every flop, as the timer sees them under the shift constraints.
+  read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
+  set scan_pins [get_pins -hierarchical */SI]
+  set ends [sta::find_timing_paths -to $scan_pins -path_delay min -group_path_count [llength $scan_pins] \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set shift_clocks {}
+  foreach end $ends {
+    set inst [[sta::sta_to_db_pin [$end pin]] getInst]
+    set clocks [lmap clock [get_property [[[$end pin] instance] find_pin CLK] clocks] { get_name $clock }]
+    set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+    dict set shift_clocks [$inst getName] "[join $clocks +] $edge"
+  }
+
+  set out [open $views/scan_chains.txt w]
+  puts $out "# Scan chains of the routed layout, each traced from its scan_in port to its scan_out port."
+  puts $out "# Each stage inverts: SDFH holds the inverse of SI and drives it on QN, which feeds the next SI."
+  puts $out "# mode NAME test_mode=VALUE scan_en=VALUE, as the constraints of each mode hold the ports"
+  foreach mode $::env(VIEWS_MODES) {
+    puts $out "mode $mode test_mode=[mode_value $mode test_mode] scan_en=[mode_value $mode scan_en]"
+  }
+  puts $out "# chain INDEX DOMAIN LENGTH SCAN_IN SCAN_OUT clock=SHIFT_CLOCK edge=EDGE inversions=SCAN_IN_TO_SCAN_OUT"
+  set total 0
+  foreach index [lsort -integer [dict keys $listed]] {
+    lassign [trace_chain $index] flops scan_out inversions
+    set names [lmap flop $flops { $flop getName }]
+    if {$names ne [dict get $listed $index flops]} {
+      error "scan trace: chain $index in the layout differs from $::env(VIEWS_CHAINS)"
+    }
+    set clocks [lsort -unique [lmap name $names {
+      if {[dict exists $shift_clocks $name]} { dict get $shift_clocks $name } else { list none }
+    }]]
+    if {[llength $clocks] != 1 || [llength [lindex $clocks 0]] != 2 || [string match *+* [lindex $clocks 0]]} {
+      error "scan trace: chain $index shifts on [join $clocks {, }]"
+    }
+    lassign [lindex $clocks 0] clock edge
+    puts $out "chain $index [dict get $listed $index domain] [llength $names] scan_in\[$index\] $scan_out clock=$clock edge=$edge inversions=$inversions"
+    foreach name $names {
+      puts $out "  $name"
+    }
+    incr total [llength $names]
+  }
+  close $out
+  puts "scan chains: [dict size $listed] chains, $total flops traced"
+}
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so every corner's parasitics are the same.
 if {$task eq "timing"} {
-  set spef $views/${design}_$corner.spef
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $views/${design}_$::env(VIEWS_CORNER).spef
   write_spef $spef
   read_spef $spef
+} elseif {$task eq "mode"} {
+  read_spef $::env(VIEWS_SPEF)
+}
 
+# TIMING MODEL
+# Port budgets count from the mean clock arrival, so the parasitics are read before the constraints.
+# The model takes its arcs against the clock pins and sets no input or output delay of its own.
+if {$task eq "timing"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $design $::env(VIEWS_MODEL)
 }
 
 # MODE CONSTRAINTS
+# The constraints as the timer resolves them on the routed layout, with the clock arrival at each
+# reference register, for the script that writes the integration copy.
 if {$task eq "mode"} {
-  read_spef $::env(VIEWS_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc $views/${design}_$::env(VIEWS_MODE).sdc
+  set mode $::env(VIEWS_MODE)
+  write_sdc -digits 4 $::env(VIEWS_RAW_DIR)/$mode.sdc
+
+  set out [open $::env(VIEWS_RAW_DIR)/$mode.arrivals w]
+  set handle [open $::env(VIEWS_RAW_DIR)/$mode.sdc]
+  set references [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} [read $handle]]
+  close $handle
+  foreach {match clock pin} $references {
+    dict set pins $clock $pin
+  }
+  dict for {clock pin} $pins {
+    foreach corner $corners {
+      set mean [mean_clock_arrival $clock $corner]
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+      regexp "\\([get_name [get_clocks $clock]] \\^\\) r (\\S+):(\\S+)" $text -> early late
+      puts $out [format "%s %s %s mean %.2f reference %.2f %.2f" $clock $corner $pin $mean $early $late]
+    }
+  }
+  close $out
 }

@@ -5,7 +5,7 @@ import pathlib
 import re
 import sys
 
-CHAIN = re.compile(r"^chain (\d+) (\w+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
+CHAIN = re.compile(r"^chain (\d+) (\w+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]( \w+=\S+)*$")
 INVERTING = "Each stage inverts"
 
 
@@ -18,9 +18,12 @@ def parse(path):
         if line.startswith("#"):
             inverting |= INVERTING in line
             continue
+        # The hand-off copy also holds the port values of each mode.
+        if line.startswith("mode "):
+            continue
         match = CHAIN.match(line)
         if match:
-            index, domain, length, scan_in, scan_out = match.groups()
+            index, domain, length, scan_in, scan_out = match.groups()[:5]
             chains.append({"index": int(index), "domain": domain, "length": int(length),
                            "in": int(scan_in), "out": int(scan_out), "flops": []})
         elif line.startswith("  ") and chains and len(line.split()) == 1:

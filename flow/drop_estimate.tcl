@@ -108,12 +108,30 @@ proc land_pad {net other center_x center_y half} {
   }
 }
 
-# DROP_LANDING = "x y net ..." lands the pads centred there (16 um).
+# DROP_LANDING = "x y net ..." lands the pads centred there (16 um). Each pad of the analysed net
+# then feeds every strap of its net under it, at three points 6 um apart, as the flow's list does.
 if {[info exists ::env(DROP_LANDING)]} {
   foreach {x y pad_net} $::env(DROP_LANDING) {
     set other [expr {$pad_net eq "VDD" ? "VSS" : "VDD"}]
     land_pad [$block findNet $pad_net] [$block findNet $other] $x $y 8.0
   }
+  set ::env(DROP_SOURCES) $::env(DROP_DIR)/$tag.vsrc
+  set feeds [open $::env(DROP_SOURCES) w]
+  set volts [expr {$net_name eq "VDD" ? 0.7 : 0.0}]
+  foreach {x y pad_net} $::env(DROP_LANDING) {
+    if {$pad_net ne $net_name} continue
+    foreach box [strap_boxes [$block findNet $net_name] M9] {
+      set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {abs($strap_x - $x) > 8.0} continue
+      foreach dy {-6.0 0.0 6.0} {
+        set feed_y [expr {$y + $dy}]
+        if {$feed_y * $dbu >= [$box yMin] && $feed_y * $dbu <= [$box yMax]} {
+          puts $feeds "$strap_x, $feed_y, 2.0, $volts"
+        }
+      }
+    }
+  }
+  close $feeds
 }
 
 # DROP_STRAPS = "x_limit y_limit vss_width vdd_width" redraws the M9 straps west of x_limit and the

@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 set stage $::env(CLOCK_STAGE)
 read_stage $stage
 set ::clock_tree_built 1
-read_constraints
+read_constraints {func shift}
+set_mode func
 set_propagated_clock [all_clocks]
 if {[file exists $results/$stage.spef]} {
   read_spef $results/$stage.spef
@@ -37,10 +38,13 @@ foreach inst [$block getInsts] {
 # SKEW AND INSERTION PER DOMAIN
 # Insertion is the latest late arrival from the clock pin. Skew is the spread of late arrivals over the
 # domain's register and macro clock pins. The spread from the latest late to the earliest early arrival,
-# which also holds the OCV derate of the common path, is printed beside it.
+# which also holds the OCV derate of the common path, is printed beside it. The mean late arrival is
+# what the port budgets of the domain count from. scan_clk is measured in shift, where it clocks every
+# domain, and only core_clk and dfi_clk have limits.
 set report [open $reports/clock_report.txt w]
 set misses 0
-foreach clock {core_clk dfi_clk} {
+foreach {clock mode limited} {core_clk func 1 dfi_clk func 1 apb_clk func 0 scan_clk shift 0} {
+  set_mode $mode
   set period [get_property [get_clocks $clock] period]
   set sinks {}
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
@@ -52,12 +56,13 @@ foreach clock {core_clk dfi_clk} {
   foreach pin $macro_pins {
     lappend sinks $pin rise macro
   }
-  foreach scene {SS FF} {
+  foreach scene [mode_scenes $mode] corner {SS FF} {
     set latest ""
     set earliest ""
     set first_early ""
     set registers 0
     set macros 0
+    set total 0.0
     foreach {pin edge kind} $sinks {
       set arrival [pin_arrival $pin $clock $edge $scene]
       if {![llength $arrival]} continue
@@ -71,26 +76,39 @@ foreach clock {core_clk dfi_clk} {
       } else {
         incr registers
       }
+      set total [expr {$total + $late}]
       set name [get_full_name $pin]
       if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late $name] }
       if {$earliest eq "" || $late < [lindex $earliest 0]} { set earliest [list $late $name] }
       if {$first_early eq "" || $early < [lindex $first_early 0]} { set first_early [list $early $name] }
     }
+    if {$registers + $macros == 0} {
+      puts $report "clock $clock corner $corner mode $mode no clock pin reached fail"
+      incr misses
+      continue
+    }
     set insertion [lindex $latest 0]
     set skew [expr {$insertion - [lindex $earliest 0]}]
     set skew_ocv [expr {$insertion - [lindex $first_early 0]}]
-    set status pass
-    if {$skew > $::env(SKEW_LIMIT) || $insertion > $::env(INSERTION_LIMIT)} {
-      set status fail
-      incr misses
+    set mean [expr {$total / ($registers + $macros)}]
+    if {!$limited} {
+      set limits none
+      set status measured
+    } else {
+      set limits $::env(SKEW_LIMIT)/$::env(INSERTION_LIMIT)
+      set status pass
+      if {$skew > $::env(SKEW_LIMIT) || $insertion > $::env(INSERTION_LIMIT)} {
+        set status fail
+        incr misses
+      }
     }
-    puts $report [format "clock %s corner %s registers %d macro_pins %d insertion_ps %.1f earliest_ps %.1f skew_ps %.1f skew_ocv_ps %.1f limits %s/%s %s" \
-      $clock $scene $registers $macros $insertion [lindex $earliest 0] $skew $skew_ocv \
-      $::env(SKEW_LIMIT) $::env(INSERTION_LIMIT) $status]
+    puts $report [format "clock %s corner %s mode %s registers %d macro_pins %d insertion_ps %.1f mean_ps %.1f earliest_ps %.1f skew_ps %.1f skew_ocv_ps %.1f limits %s %s" \
+      $clock $corner $mode $registers $macros $insertion $mean [lindex $earliest 0] $skew $skew_ocv $limits $status]
     puts $report "  latest [lindex $latest 1]"
     puts $report "  earliest [lindex $earliest 1]"
   }
 }
+set_mode func
 
 # UTILIZATION AND THRESHOLD MIX
 # Fillers, taps and decaps are left out; utilization counts cells and macros over the core area.

@@ -65,7 +65,7 @@ unit:
 
 # LANE USE PROBE
 # The block bench with a probe bound into the dispatcher and the write-back, over the runs listed in
-# tests/probes/lane_use_runs.txt. It prints lane use per channel and never fails on its figures.
+# tests/cases/lane_use_runs.txt. It prints lane use per channel and never fails on its figures.
 PROBE_DIR ?= build/probe
 PROBE_REPORT ?= $(REPORTS_DIR)/lane_use.txt
 
@@ -82,7 +82,7 @@ lane_probe:
 	  lines=$$(grep -c '^PROBE' $(PROBE_DIR)/$$name.log); \
 	  [ "$$lines" -eq 2 ] || failed=1; \
 	  printf '%s\n' "$$name" >> $(PROBE_REPORT); grep '^PROBE' $(PROBE_DIR)/$$name.log >> $(PROBE_REPORT); \
-	done < tests/probes/lane_use_runs.txt; \
+	done < tests/cases/lane_use_runs.txt; \
 	cat $(PROBE_REPORT); [ $$failed -eq 0 ]
 
 .DEFAULT_GOAL := $(unit_saved_goal)

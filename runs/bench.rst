@@ -59,7 +59,7 @@ wins bank 3. Both act only when channel 1 uses lane 0 or channel 0 uses lane 3. 
 
 We confirmed this with a probe bound into the dispatcher and the write-back. The sign-off bench
 may not reach inside the design, so the probe stands apart from it (``tests/probes/lane_use.sv``,
-run by ``make lane_probe`` over ``tests/probes/lane_use_runs.txt``). Over the fifteen
+run by ``make lane_probe`` over ``tests/cases/lane_use_runs.txt``). Over the fifteen
 runs and two runs with a slower core clock (the FIFO then delivers a sector on nearly every cycle)
 it counted:
 

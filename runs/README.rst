@@ -138,6 +138,16 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0 (checker on the final layout)
      - 173,522
      - n/a
+   * - run 13, FIFO placement trial
+     - cbebad3
+     - GDS, flow only (channel 0 FIFOs 34.56 um east)
+     - -160.8
+     - -7,626.5
+     - +7.0
+     - see ``drop.rst``
+     - not checked
+     - n/a
+     - n/a
    * - synthesis, cells per unit
      - cbebad3
      - synthesis, unit borders kept for grouping
@@ -158,3 +168,7 @@ Records
 - ``ci.rst``: the routed gate that replaces the sign-off layout checks in the test command, its
   figures against sign-off, the DFI setup margin at SS, and the test command's time.
 - ``closing.rst``: the return buffer head, routed shift hold, the memory and M7 grid, and the test command's time.
+- ``drop.rst``: the static drop on VSS, its current by group and budget by layer, and three attempts.
+- ``bench.rst``: the APB clock switch runs and why two write-back mutants survive.
+- ``views.rst``: the hand-off views and how each was read back.
+- ``signoff.rst``: the whole sign-off run of run 11 with each check's time and result.

@@ -126,7 +126,7 @@ Attempts
      - 2.01%
      - 1.86%
      - miss, although the widths break the kit's rules, so a legal share of the tracks gives less
-   * - 3, FIFO placement (flow run fp1, estimate for the drop)
+   * - 3, FIFO placement (run 13, estimate for the drop)
      - channel 0's FIFO group moved 34.56 um east, between the VSS bump columns at 44.7 and
        94.7 um as channel 1's is
      - 1.95%
@@ -136,9 +136,11 @@ Attempts
 Attempt 3 is the only one that meets the limit, and it does so by current, not by metal: with the
 two westmost memories idle, the run 11 layout already read 1.94%. Its worst place moves to the
 DFI hold cells under the south-west VSS pad (x = 46, y = 11 um, 13.7 mV). Its drop estimate takes run 11's
-instance power by name, so cells that the new run's repair added draw nothing in it. Its flow run (the
+instance power by name, so cells that the new run's repair added draw nothing in it. Its flow run, run 13 (the
 floorplan's channel 0 FIFO origin at the core edge plus 34.56 um, 8 threads, 23 minutes from the
-floorplan) ended at -160.8 ps of setup at SS and 7.0 ps of hold at FF in the flow's own report::
+floorplan, a change of the channel 0 start in ``flow/floorplan.tcl`` that is not committed because
+the layout is not taken) ended at -160.8 ps of setup at SS and 7.0 ps of hold at FF in the flow's
+own report::
 
     g_channel[0].u_reorder.u_tag_mem.u_ram  ->  g_channel[0].u_reorder.held_tag[7]   -160.8 ps
       four HB4xp67 and one HB2xp67 hold cells, 510 ps, after the memory's 240 ps read

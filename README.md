@@ -74,7 +74,12 @@ Open items (the drop miss stands in `signoff/pending` with its figure):
 | `make ci` | the test command: the sign-off function checks (lock, design, bench, coverage, mutants) and the unit benches beside the flow at full size to GDS, `--early` and the floorplan and scan target check on the placed layout, then the routed gate (slack in every mode at SS and FF, router violations and unrouted nets, from the flow's own reports; a miss fails unless `signoff/pending` lists it) beside the GDS, the equivalence proof, the simulation checks and the clock report; `build/ci/steps.txt` gives each step's time |
 | `make gds` | synthesis, floorplan, grid, scan, placement, clock trees, routing, ECO, fill and GDS into `build/rrp/` |
 | `make signoff` | the whole sign-off run, the routed layout's sign-off checks among them, and the project's own checks |
-| `make views` | the hand-off views in `build/rrp/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan chain description |
+| `make views` | the hand-off views in `build/rrp/views/` (list below) |
+| `make views_check` | reads the views back with KLayout and the timer and compares each corner's timing view with routed timing (`build/rrp/reports/views_check.txt`, about 11 minutes; outside the test command) |
+| `make routed_gate` | the test command's routed gate alone |
+| `make equivalence` | the equivalence proof of the layout netlist against synthesis |
+| `make clock_report` | insertion, mean arrival and skew of every clock at SS and FF, utilization and SLVT share |
+| `make unit_counts`, `make lane_probe` | the cells per unit, and lane use per channel over the bench runs (records only) |
 | `make model` | the two Murphi models of the replay and ordering protocol (outside CI; needs the Debian package `rumur`) |
 
 `build/` holds every result and may be a link to a cache folder. Each stage is redone only when
@@ -84,8 +89,23 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 platform in `$FLOW_HOME`, KLayout, Verilator and the team's synthesis, layout, simulation and
 equivalence tools, which `tools/README.rst` lists with their versions and the steps they run.
 
+## Hand-off views
+
+`make views` builds them from a clean checkout into `build/rrp/views/`. None is committed.
+
+| file | contents |
+|---|---|
+| `rrp.gds` | the final layout with filler cells (the memories are the kit's empty abstracts) |
+| `rrp.lef` | abstract: outline, every pin with its edge, layer and shape, M1 to M7 obstructed, the keep-out open on M1 to M4, VDD and VSS with the grid |
+| `rrp.v` | the final netlist without filler, tap and decap cells |
+| `rrp_SS.lib`, `rrp_TT.lib`, `rrp_FF.lib` | func timing models, one corner a session, from the routed layout, arcs against the clock pins |
+| `rrp_SS.spef`, `rrp_TT.spef`, `rrp_FF.spef` | parasitics of the final layout per corner |
+| `rrp_func.sdc`, `rrp_shift.sdc`, `rrp_capture.sdc` | constraints per mode as integration reads them, with the block's assumptions about the outside in comments |
+| `scan_chains.txt` | each chain with its domain, length, ports, flip-flop order, shift clock and edge, and test_mode and scan_en per mode |
+
 ## Documents
 
+- `doc/integration.rst`: integration notes, with pins, keep-out, power feed and drop, clocks, resets and test
 - `doc/plan.rst`: the design plan, with data flow, budgets, clocking, floorplan and the RTL freeze
 - `doc/interface.rst`: ports, formats, registers, ordering and resets
 - `doc/design_review.rst`: the review cases and what covers each

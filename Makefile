@@ -260,9 +260,6 @@ SIGNOFF_CONFIG ?= signoff/rrp.toml
 SIGNOFF_JOBS ?= 2
 # --record writes the run's figures to runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
-# Every process of the run is limited in address space, so that a check that outgrows the machine
-# stops alone instead of the kernel killing the run (signoff/pending, rrp:rtl).
-SIGNOFF_MEMORY_BYTES ?= 38000000000
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_JOBS ?= 6
 
@@ -283,7 +280,7 @@ routed_gate: routed_reports
 # The whole sign-off run and the project's own checks beside it. At this size the run needs most of the
 # machine's memory, so it takes two jobs.
 signoff: $(RESULTS_DIR)/6_final.gds power_sources clock_report check_floorplan equivalence checks
-	prlimit --as=$(SIGNOFF_MEMORY_BYTES) $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The test command: the function checks and unit benches beside the flow at full size, the early checks
 # and the floorplan check on the placed layout, then the routed gate beside the GDS, the equivalence

@@ -149,7 +149,10 @@ own report::
 The capture clock of that register arrives about 100 ps late through one badly placed leaf, so
 hold repair strung delay cells on a memory read path that setup cannot afford. ``ret_ready`` to
 the channel 1 return buffer head also missed, by 102.3 ps. Global routing's incremental pass
-reported an overflow of 23,036 against 20,084 in run 11. Fixing that leaf and repeating the routed checks is the next step for this layout,
+reported an overflow of 23,036 against 20,084 in run 11. Run 14 added ``repair_clock_nets`` after the tree and gave a byte-identical tree database, so the
+50 um branch from ``clkbuf_5_7__f__035587_`` (x = 126.7 um) to three leaves at x = 77 um lies within
+that command's wire limit. Fixing that branch in the tree builder's clustering and repeating the
+routed checks is the next step for this layout,
 which also needs sign-off's drop, DRC and LVS before it can replace run 11. Until then the row
 ``rrp:ir:drop/VSS`` stays in ``signoff/pending`` with sign-off's 2.58% on run 11.
 

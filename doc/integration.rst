@@ -413,6 +413,10 @@ The block is not signed off. What stands open, with its figure and cause:
 - Static drop on VSS is 2.58% (18.1 mV) against 2% (sign-off on run 11), at the channel 0 FIFO
   memory and the cells of the south-west corner. The cause and the bump that would close it are
   given under Power. VDD is within the limit at 1.57%.
+- No whole sign-off run completes on the build machine, because the sign-off process passes 42 GB
+  during its rtl check. That check passes alone, and every other check passed in separate runs,
+  except the routed constraint, clock and routing checks, which had not ended when this was
+  written (run record *Sign-off of run 11*).
 - Two mutants of the write-back survive. They act only when channel 1 uses lane 0 or channel 0
   uses lane 3, which no input brings about (run record *Bench runs for the surviving mutants*).
 - The timing views hold func timing only (see Clocks).

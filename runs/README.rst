@@ -138,6 +138,16 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0 (checker on the final layout)
      - 173,522
      - n/a
+   * - run 11, sign-off checks
+     - cbebad3
+     - every check in two --only runs and the rtl check alone
+     - slack 60 of 60 passed
+     - 0
+     - passed
+     - n/a
+     - 3 of 3 passed (deck)
+     - 173,522
+     - n/a
    * - run 13, FIFO placement trial
      - cbebad3
      - GDS, flow only (channel 0 FIFOs 34.56 um east)

@@ -19,53 +19,70 @@ and in `signoff/pending`.
 
 ## Status
 
+The block is not signed off. Two items stay open in `signoff/pending`: the static drop on VSS
+(2.58% against 2%), and the rtl check as a `tool:` row, because no whole sign-off run completes
+on this machine (the sign-off process passes 42 GB during that check, `runs/signoff.rst`).
+
 RTL is frozen at commit 3397ef1 (die 314.496 x 197.370 um, 62,072 um2), with one later change
-(commit cbebad3, the return buffer head, for a setup miss in the sign-off slack report). Layout
-figures come from the flow of commit 020016b with 8 threads, run by the test command on a clean
-clone (run 12 in `runs/closing.rst`), and from sign-off checks on the same flow run with 3 threads
-(run 11, which the flow repeats: runs 9 and 10, with 4 and 8 threads, gave equal layouts). The last
-whole sign-off run was on routed run 4 (RTL 3397ef1, `runs/routing.rst`); since then the checks
-named in the Run column were run, and the others were not rerun.
+(commit cbebad3, the return buffer head). The layout is run 11, the flow of commit 020016b, which
+the test command repeats (run 12). Its sign-off figures come from the rtl check alone (commit
+bd7933f, same RTL and layout) and from every other check in two `--only` runs of one clean clone
+at commit 81c57dd (`runs/signoff.rst`). The bench figures come from the function checks of commit 10fb010
+(`runs/bench.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at least 1.48 bursts per core cycle | 1.4815 | sign-off `bench`, `test=workload` |
-| Latency, error-free burst | at most 24 core cycles | 22.03 | sign-off `bench`, `test=latency` |
-| Bench runs | all 12 pass | 12 pass | sign-off `bench` |
-| Coverage | 90% of lines and branches | 97.6% / 95.7% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 20 of 20 | sign-off `mutants` |
+| Sustained rate | at least 1.48 bursts per core cycle | 1.4815 | sign-off `bench`, `test=workload`, 10fb010 |
+| Latency, error-free burst | at most 24 core cycles | 22.03 | sign-off `bench`, `test=latency`, 10fb010 |
+| Bench runs | all pass | 12 runs and 3 extra runs pass (18 of 18 items) | sign-off `bench` |
+| Coverage | 90% of lines and branches | 97.7% / 96.1% | sign-off `coverage`, 10fb010 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 20 of 20 | sign-off `mutants`, 10fb010; passed again on run 11 |
 | Cells | 147,000 planned at four lanes (design plan, Size), against the requirements' estimate of about 85,000 | 146,652 synthesized, 173,522 routed without fill and taps | synthesis report, `make unit_counts`, `make clock_report` |
-| Setup and hold, every mode and corner | no negative slack | met: 60 of 60 items, setup and hold in func, shift and capture at SS, TT and FF | sign-off `slack`, run 12 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met in every mode and corner (10 pins over at SS on run 4, before the repair's slew margin) | sign-off `electrical`, run 11 |
-| Skew, core_clk / dfi_clk | at most 60 ps | 43.8 / 30.9 ps at SS, 37.2 / 24.3 ps at FF | `make clock_report`, run 12 |
-| Insertion, core_clk / dfi_clk | at most 380 ps | 343.4 / 273.7 ps at SS | `make clock_report`, run 12 |
+| Setup and hold, every mode and corner | no negative slack | met: 60 of 60 items in func, shift and capture at SS, TT and FF | sign-off `slack`; routed gate +15.5 ps setup (SS), +7.9 ps hold (FF) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | sign-off `electrical` |
+| Skew, core_clk / dfi_clk | at most 60 ps | 43.8 / 30.9 ps at SS, 37.2 / 24.3 ps at FF | `make clock_report` |
+| Insertion, core_clk / dfi_clk | at most 380 ps | 343.4 / 273.7 ps at SS, 222.6 / 177.4 ps at FF | `make clock_report` |
+| DFI setup margin at SS | no negative slack | worst +15.5 ps (`dfi_rd0_data[170]`), spread 212 ps | `make dfi_margin`, `runs/ci.rst` |
 | Utilization | 62% at the floorplan | 61.98% at the floorplan, 69.4% routed | floorplan report, `make clock_report` |
-| Aspect ratio | about 1.6:1 | 314.5 x 197.4 um (1.59:1) | floorplan report |
-| SLVT share | at most 35% of cells | 6.5% | `make clock_report`, run 12 |
-| Static IR drop | at most 2% per rail | 1.57% VDD (11.0 mV), 2.58% VSS (18.1 mV, south-west corner) | sign-off `power,ir`, run 11 |
-| Router violations, opens, shorts | none | 0 router violations, no opens or shorts | sign-off `routing`, run 12 |
-| DRC and LVS | no error beyond a stock block's, clean | pass on run 4; not run on the grid of commit 020016b | sign-off `drc,lvs` in the whole run on run 4 |
-| Equivalence, layout netlist to RTL | proven | proven, 4,455 points | `make equivalence`, run 12 |
-| rtl check, final netlist to RTL | pass | pass, 159 of 102,561 points by 20,000 random cycles | sign-off `rtl` alone on run 7 |
-| Scan shift, reset X check, clock controllers | pass | pass | `make checks`, run 12 |
-| Floorplan and scan targets | pass | pass | `make check_floorplan`, run 12 |
-| Constraints (sdc, constrained, exceptions) | pass | pass | `--early` on the placed layout, run 12 |
+| Die area | at most 62,100 um2, frozen | 314.496 x 197.370 um, 62,072 um2 (1.59:1) | floorplan report |
+| SLVT share | at most 35% of cells | 6.5% | `make clock_report` |
+| Static IR drop | at most 2% per rail | 1.57% VDD (11.0 mV), **2.58% VSS** (18.1 mV, south-west corner) | sign-off `power,ir` on run 11 |
+| Router violations, opens, shorts | none | 0 router violations, no unrouted net | routed gate; sign-off `routing` passed on run 12, not ended in this run |
+| DRC and LVS | no error beyond a stock block's, clean | pass, 3 of 3 and 7 of 7 items | sign-off `drc`, `lvs` |
+| Equivalence, layout netlist | proven | proven, 4,455 points | `make equivalence` |
+| rtl check, final netlist to RTL | pass | pass alone, 7 of 7 items, 159 of 102,561 points by 20,000 random cycles; cannot run in a whole run here | sign-off `rtl` alone, `runs/signoff.rst` |
+| Gate-level simulation, crossings, macros, grid, corners, parasitics | pass | pass | sign-off |
+| Constraints (sdc, constrained, exceptions), clocks | pass | pass with `--early` on the placed layout (run 12); not ended on the routed layout | sign-off |
 
 This is one flat level, so there is no hierarchy to time flat.
 
-Open items (the drop miss stands in `signoff/pending` with its figure):
+### Exit criteria
 
-- Static drop on VSS is 2.58% against 2% (run 11), at the channel 0 FIFO memory and the cells of
-  the south-west corner, 50 um from the nearest VSS bump of the stand-in array. VDD is 1.57%. The
-  block draws 271 mW on 0.062 mm2 (`runs/closing.rst`).
-- DRC and LVS have not been run on the grid of commit 020016b (memory straps on M5, M6 and M7
-  straps of 0.544 um); they passed on run 4.
+| Exit criterion | Measured | Run |
+|---|---|---|
+| All three modes closed at both corners, skew and insertion met for both fast domains | slack 60 of 60 items at SS, TT and FF; core_clk 43.8 ps skew and 343.4 ps insertion, dfi_clk 30.9 and 273.7 ps at SS | sign-off `slack`, `make clock_report` |
+| One launch and capture pair per capture at the functional frequency, no glitch entering or leaving scan | 30 capture windows per controller with two pulses each, launch 8.2 to 8.9 ns (core) and 11.0 to 12.0 ns (dfi) after the fall of scan_en, 0 errors on exit from every start | `make checks` (clock controller simulation) |
+| Latency bound and sustained rate with replays, by the testbench | 22.03 core cycles (at most 24), 1.4815 bursts per core cycle with replays in flight (at least 1.48) | sign-off `bench` |
+
+### Open items
+
+- Static drop on VSS is 2.58% against 2% at the channel 0 FIFO memory in the south-west corner,
+  where the band south of the first VSS bump row draws 103 mW. Four fifths of the drop is in the
+  M8 and M9 straps, which are at the kit's widest. Bump landing (2.61%) and more top tracks for
+  VSS (2.01%, a bound) missed. Moving channel 0's FIFOs between the VSS bumps reads 1.95% but
+  missed setup by 160.8 ps in its first run (run 13, `runs/drop.rst`). With this grid a VSS bump
+  at x = 44.7, y = 11.2 um would give 1.92% (`doc/integration.rst`).
+- No whole sign-off run completes on this machine (the rtl check row above). The rtl check passes
+  alone (7 of 7 items, 2,252 s, 30.4 GB).
 - Two mutants survive in the write-back. They act only when channel 1 uses lane 0 or channel 0
   uses lane 3, which no input brings about (`runs/bench.rst`).
-- The whole sign-off run has not been repeated since routed run 4. With two jobs it lost the rtl
-  check to memory once; the check passes alone.
-- The routed layout's constraint checks are not in the test command: on a routed layout they
-  did not finish in 85 minutes. The test command runs them with `--early` on the placed layout.
+- The hand-off timing views hold func timing only (`runs/views.rst`).
+
+### Release 1.0
+
+Release 1.0 has not been made. Its whole sign-off run cannot complete here, and the VSS drop is
+open. The candidate is run 11 with the sign-off configuration of commit 81c57dd, whose checks are
+above.
 
 ## Using the repository
 

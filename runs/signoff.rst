@@ -99,8 +99,8 @@ sign-off prints for each check, counted from its run's start.
      -
      -
    * - ir, routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
-     - not ended when this record was written (20:30): the constraint audits of func and shift
-       had run 23 and 20 minutes
+     - not ended when this record was written (20:50): the constraint audits of func and shift,
+       one thread each, had run 43 and 40 minutes
      -
      - six jobs
 

@@ -196,6 +196,8 @@ module rrp
   logic [CHANNELS-1:0] rq_valid;
   logic [CHANNELS-1:0] rq_ready;
   logic [CHANNELS-1:0][RPL_W-1:0] rq_cmd;
+  logic [CHANNELS-1:0][RPL_W-2:0] reorder_rq_cmd;
+  logic [CHANNELS-1:0][1:0] reorder_scan_out;
 
   logic [CHANNELS-1:0] half_valid;
   logic [CHANNELS-1:0][SECTOR_W-1:0] half_data;
@@ -271,9 +273,13 @@ module rrp
     );
 
     // REORDER BUFFER
-    rrp_reorder #(.CHANNEL(ch)) u_reorder (
+    // One hardened reorder serves both channels, so the channel bit of its reissue request is added here.
+    rrp_reorder u_reorder (
       .clk              (core_clk_g),
       .rst_n            (core_rst_n_s),
+      .scan_en          (scan_en),
+      .scan_in          (scan_in[12 + 2 * ch +: 2]),
+      .scan_out         (reorder_scan_out[ch]),
       .acc_valid        (acc_valid[ch]),
       .acc_kind         (acc_kind[ch]),
       .acc_slot         (acc_slot[ch]),
@@ -290,7 +296,7 @@ module rrp
       .wb_data          (wb_data[ch]),
       .rq_valid         (rq_valid[ch]),
       .rq_ready         (rq_ready[ch]),
-      .rq_cmd           (rq_cmd[ch]),
+      .rq_cmd           (reorder_rq_cmd[ch]),
       .ret_ready        (ret_ready),
       .half_valid       (half_valid[ch]),
       .half_data        (half_data[ch]),
@@ -304,6 +310,8 @@ module rrp
       .log_count        (log_count[ch]),
       .events           (reorder_events[ch])
     );
+
+    assign rq_cmd[ch] = {1'(ch), reorder_rq_cmd[ch]};
 
     assign events[ch] = front_events[ch] | reorder_events[ch] | replay_events[ch];
 
@@ -453,7 +461,9 @@ module rrp
   );
 
   // SCAN OUTPUTS
-  // The chains are stitched in the layout, which drives these ports.
-  assign scan_out = '0;
+  // The top's twelve chains are stitched in the layout, which drives these ports. Chains 12 to 15 are
+  // the two of each reorder partition.
+  assign scan_out[11:0] = '0;
+  assign scan_out[15:12] = {reorder_scan_out[1], reorder_scan_out[0]};
 
 endmodule

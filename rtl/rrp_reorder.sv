@@ -1,11 +1,12 @@
 // Reorder buffer of one channel: slot table, data banks and release in issue order.
 module rrp_reorder
   import rrp_pkg::*;
-#(
-  parameter int CHANNEL = 0
-) (
+(
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic [1:0]                     scan_in,
+  output logic [1:0]                     scan_out,
   input  logic                           acc_valid,
   input  logic [1:0]                     acc_kind,
   input  logic [SLOT_W-1:0]              acc_slot,
@@ -22,7 +23,7 @@ module rrp_reorder
   input  logic [BANKS-1:0][SECTOR_W-1:0] wb_data,
   output logic                           rq_valid,
   input  logic                           rq_ready,
-  output logic [RPL_W-1:0]               rq_cmd,
+  output logic [RPL_W-2:0]               rq_cmd,     // channel bit added by the top
   input  logic                           ret_ready,
   output logic                           half_valid,
   output logic [SECTOR_W-1:0]            half_data,
@@ -347,7 +348,6 @@ module rrp_reorder
     end
     if (req_phase == REQ_READ) begin
       rq_cmd <= '0;
-      rq_cmd[RPL_CHANNEL_BIT] <= 1'(CHANNEL);
       rq_cmd[RPL_SLOT_LSB +: SLOT_W] <= req_slot;
       rq_cmd[RPL_GEN_BIT] <= gen_q[req_slot];
       rq_cmd[RPL_SECTOR_LSB +: 3] <= cmd_rdata[CMD_SECTOR_LSB +: 3];
@@ -611,5 +611,9 @@ module rrp_reorder
     events[EV_POISONED] = event_pulse[2];
     events[EV_STALE] = event_pulse[3];
   end
+
+  // SCAN OUTPUTS
+  // The two chains are stitched in the layout, which drives these ports.
+  assign scan_out = '0;
 
 endmodule

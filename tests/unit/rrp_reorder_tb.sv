@@ -61,7 +61,8 @@ module rrp_reorder_tb;
   logic [BANKS-1:0][SECTOR_W-1:0] wb_data = '0;
   logic                           rq_valid;
   logic                           rq_ready;
-  logic [RPL_W-1:0]               rq_cmd;
+  logic [RPL_W-2:0]               rq_cmd;
+  logic [1:0]                     scan_out;
   logic                           ret_ready = 1'b0;
   logic                           half_valid;
   logic [SECTOR_W-1:0]            half_data;
@@ -83,9 +84,12 @@ module rrp_reorder_tb;
   logic [RPL_W-1:0]               rpl_cmd;
   logic [CHANNELS-1:0][EV_W-1:0]  replay_events;
 
-  rrp_reorder #(.CHANNEL(CHANNEL)) dut (
+  rrp_reorder dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .scan_in          (2'b00),
+    .scan_out         (scan_out),
     .acc_valid        (acc_valid),
     .acc_kind         (acc_kind),
     .acc_slot         (acc_slot),
@@ -121,7 +125,7 @@ module rrp_reorder_tb;
     all_rq_valid = '0;
     all_rq_valid[CHANNEL] = rq_valid;
     all_rq_cmd = '0;
-    all_rq_cmd[CHANNEL] = rq_cmd;
+    all_rq_cmd[CHANNEL] = {1'(CHANNEL), rq_cmd};
   end
 
   assign rq_ready = all_rq_ready[CHANNEL];

@@ -7,6 +7,8 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_CLOCKS ?= core_clk dfi_clk apb_clk scan_clk
 EQUIV_CONSTANTS ?= scan_en=0 test_mode=0
 EQUIV_REMOVED_PORTS ?= scan_out
+# Hardened partitions stay boxes, compared at their pins.
+EQUIV_BLACKBOXES ?=
 EQUIV_BUDGET_S ?= 1800
 EQUIV_RTL ?= rtl/rrp_pkg.sv $(filter-out rtl/rrp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PYTHON ?= python3
@@ -28,7 +30,8 @@ $(STAMPS_DIR)/eqcheck.sha256: $(NETLIST) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(NETLIST) $(EQUIV_RTL) $(EQUIV_HINTS)/hints.lec tools/eqcheck.mk tools/eqcheck/*; \
 	  printf '%s\n' 'EQUIV_LIBS=$(strip $(EQUIV_LIBS))' 'EQUIV_CLOCKS=$(EQUIV_CLOCKS)' \
-	  'EQUIV_CONSTANTS=$(EQUIV_CONSTANTS)' 'EQUIV_REMOVED_PORTS=$(EQUIV_REMOVED_PORTS)' 'EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)'; } > $@.new
+	  'EQUIV_CONSTANTS=$(EQUIV_CONSTANTS)' 'EQUIV_REMOVED_PORTS=$(EQUIV_REMOVED_PORTS)' 'EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)' \
+	  'EQUIV_BLACKBOXES=$(EQUIV_BLACKBOXES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
@@ -38,7 +41,7 @@ $(REPORTS_DIR)/equivalence.txt: $(STAMPS_DIR)/eqcheck.sha256
 	@test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis stages in $(EQUIV_HINTS)"; exit 1; }
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_CMD) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(THREADS) \
-	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(EQUIV_DIR)/in/ref.findings \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(addprefix --blackbox ,$(EQUIV_BLACKBOXES)) --findings $(EQUIV_DIR)/in/ref.findings \
 	  -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/remove_ports.py $(NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(DESIGN) \
 	  $(addprefix --port ,$(EQUIV_REMOVED_PORTS))

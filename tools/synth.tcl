@@ -1,5 +1,7 @@
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/rrp"}]
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "rrp"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 set platform /opt/orfs/flow/platforms/asap7
 file mkdir $results
 set_thread_count $threads
@@ -49,15 +51,22 @@ foreach word $argv {
     lappend parameters -parameter $word
   }
 }
-read_rtl -top rrp {*}$parameters $sources
-link_design rrp
+# The top keeps each hardened reorder partition as an instance of its own.
+set boxes {}
+if {$design eq "rrp"} {
+  set boxes {-blackbox rrp_reorder}
+}
+read_rtl -top $design {*}$parameters {*}$boxes $sources
+link_design $design
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $constraints/func.sdc
 # Synthesis still passes a clock through a gate whose enable is held at 0, so scan_clk would reach every register.
 # Shift at 10 ns needs no effort here, so its paths are left out of the build.
-set_false_path -from [get_clocks scan_clk]
-set_false_path -to [get_clocks scan_clk]
+if {[llength [get_clocks -quiet scan_clk]]} {
+  set_false_path -from [get_clocks scan_clk]
+  set_false_path -to [get_clocks scan_clk]
+}
 # The instantiated clock gates stay, including those whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
@@ -70,6 +79,9 @@ report_results
 report_checks -path_count 5 -digits 1
 report_cell_usage
 write_netlist $results/1_synth.v
-write_cell_counts -netlist $results/1_synth.v -top rrp \
-  -macro_lib $platform/lib/NLDM/fakeram7_64x256.lib \
-  $results/synth_cells.txt
+# The counter cannot read a black box, so the top's count comes from the cell usage report above.
+if {![llength $boxes]} {
+  write_cell_counts -netlist $results/1_synth.v -top $design \
+    -macro_lib $platform/lib/NLDM/fakeram7_64x256.lib \
+    $results/synth_cells.txt
+}

@@ -10,18 +10,19 @@ SYNTH_DIR ?= build/rrp
 STAMPS_DIR ?= $(SYNTH_DIR)/stamps
 SYNTH_ARGS ?=
 SYNTH_RTL := rtl/rrp_pkg.sv $(filter-out rtl/rrp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_INPUTS := $(SYNTH_RTL) tools/synth.tcl $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+SYNTH_INPUTS = $(SYNTH_RTL) tools/synth.tcl $(sort $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl))
 
 # The stamp holds the inputs' checksums and is rewritten only when one changes, so dates alone never rebuild.
 # It is written through a file of the writing process, since the test command checks it from two make calls at once.
 $(STAMPS_DIR)/synth.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); echo "SYNTH_ARGS=$(SYNTH_ARGS)"; } > $@.$$$$; \
+	@{ sha256sum $(SYNTH_INPUTS); echo "DESIGN=$(DESIGN) SYNTH_ARGS=$(SYNTH_ARGS)"; } > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 $(SYNTH_DIR)/1_synth.v: $(STAMPS_DIR)/synth.sha256
 	@mkdir -p $(@D)
-	THREADS=$(THREADS) RESULTS_DIR=$(SYNTH_DIR) $(SYNTH_CMD) tools/synth.tcl $(SYNTH_ARGS) > $(SYNTH_DIR)/1_synth.log 2>&1
+	DESIGN=$(DESIGN) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) THREADS=$(THREADS) RESULTS_DIR=$(SYNTH_DIR) \
+	  $(SYNTH_CMD) tools/synth.tcl $(SYNTH_ARGS) > $(SYNTH_DIR)/1_synth.log 2>&1
 
 .PHONY: synth FORCE
 synth: $(SYNTH_DIR)/1_synth.v

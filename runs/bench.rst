@@ -45,23 +45,102 @@ Write-back survivors
 
 Survivor 6 holds bit 0 of lane 0's fail cause at 0 where lane 0 writes bank 0 of channel 1.
 Survivor 24 writes the round-robin pointer of channel 0, bank 3, into that of bank 2 when lane 3
-wins bank 3. Both act only when channel 1 uses lane 0 or channel 0 uses lane 3. No input of the block brings this about, so no bench test can catch them.
+wins bank 3. Both act only when channel 1 uses lane 0 or channel 0 uses lane 3. We proved that no
+input of the block brings this about, so no bench test can catch them and they stay as survivors.
 
-- The lanes have a fixed latency, and each channel dispatches at most one sector per cycle, so
-  two queue heads of one channel never ask for a bank in the same cycle.
-- Every result is therefore written in the cycle after it leaves its lane, a result queue holds at
-  most one result, and no lane runs out of room.
-- A lane given a sector is busy for one cycle only, so at most two lanes are busy and the
-  dispatcher always has two free lanes. Channel 0 takes the lowest and channel 1 the highest, so
-  channel 0 uses lanes 0 and 1, and channel 1 lanes 2 and 3.
-- Back-pressure on the return port does not reach the lanes, because lane writes have priority
-  over release reads on a bank and the write-back has no ready input.
+The channels are kept apart by these rules:
 
-We confirmed this with a probe bound into the dispatcher and the write-back. The sign-off bench
-may not reach inside the design, so the probe stands apart from it (``tests/probes/lane_use.sv``,
-run by ``make lane_probe`` over ``tests/cases/lane_use_runs.txt``). Over the fifteen
-runs and two runs with a slower core clock (the FIFO then delivers a sector on nearly every cycle)
-it counted:
+- The core front of each channel writes its own number into the channel bit of every sector it
+  offers, and the write-back chooses the bank arbiter by that bit and the two low slot bits.
+- A lane given a sector is not free in the next cycle, the lanes have a fixed latency of five
+  cycles and each channel is given at most one lane per cycle. Every lane stage therefore holds at
+  most one sector of each channel, and a lane holds at most one sector in any two adjacent stages.
+- Two queue heads of one channel never ask for the same bank in one cycle. Every result is written
+  in the cycle after it leaves its lane, a result queue holds at most one result, and a lane counts
+  at most four results against its five entries, so every lane always has room.
+- At most two lanes are busy, so the dispatcher always has two free lanes and both channels are
+  always ready. Channel 0 takes the lowest free lane and channel 1 the highest, so channel 0 uses
+  lanes 0 and 1, and channel 1 lanes 2 and 3.
+- The write-back has no ready input, so back-pressure on the return port can only hold sectors
+  back before the dispatcher. The dispatcher, the lanes and the write-back share the core reset.
+
+We proved these rules with SymbiYosys. The wrapper ``tests/formal/lane_choice.sv`` wires the
+unchanged dispatcher, four decode lanes and the write-back as the top does. The core reset is
+asserted in the first cycle and is free after that, so resets can fall anywhere in traffic. The
+valid, data, check and metadata of both channels are free in every cycle, with no handshake rule,
+which also covers any back-pressure from the return port. The one assumption is the first rule
+above, that a valid sector carries its own channel number. Tasks ``channel0`` and ``channel1``
+prove it for the core front with all of its inputs free. The front is read there without its own
+concurrent assertions, because the reader rejects their form. They only check the front and
+constrain nothing, so the proof loses nothing by it.
+
+The wrapper asserts that channel 1 is never given lane 0, channel 0 never lane 3, each channel
+keeps to its own half of the lanes, both channels are always ready, and no bank of channel 1 is
+granted to lane 0 nor any bank of channel 0 to lane 3. The k-induction needs these further
+assertions, which are proved with the rest:
+
+- the occupancy of each lane equals the sectors in its stages and queue, and is four or less with
+  the sector entering,
+- a queue holds at most one result, and that result is popped in the same cycle,
+- the queue pointers and the head request agree with the count,
+- no two adjacent stages of a lane are valid,
+- lane 0 carries channel 0 only and lane 3 channel 1 only,
+- each stage holds at most one sector per channel.
+
+The task ``pdr`` proves the same assertions by property-directed reachability, which does not need
+the added ones. A copy of the wrapper without them also passed it (24 s). Six covers, among them
+both channels accepted together and bank writes after a reset in traffic, show that the
+environment still allows real traffic.
+
+The whole job runs from the top of the repository with::
+
+   sby -f -j 2 --prefix build/lane_proof/lane_choice tests/formal/lane_choice.sby
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Depth
+     - Result
+     - Time
+   * - ``prove``
+     - smtbmc, yices
+     - 4, k-induction
+     - pass
+     - 10 s
+   * - ``pdr``
+     - abc pdr
+     - unbounded
+     - pass
+     - 14 s
+   * - ``channel0``, ``channel1``
+     - abc pdr
+     - unbounded
+     - pass
+     - 10 s each
+   * - ``cover``
+     - smtbmc, yices
+     - 14
+     - all 6 reached, the last at step 11
+     - 148 s
+
+The whole command took 2 min 28 s with two processes at most and about 180 MB of memory.
+
+Each check was seen to fail on a bad input:
+
+- A copy of the dispatcher that gives channel 1 the lowest free lane whenever channel 0 takes
+  none failed ``prove`` in its base case at step 1, on channel 1 given lane 0. The task ``pdr``
+  failed on the same step.
+- A copy of the write-back that drops a lane's room at two results failed ``pdr`` at step 5 (run
+  without the added assertions), on channel 0 given lane 3 and a channel not ready.
+- The task ``channel1`` failed when its front was built for channel 0.
+
+Before the proof we counted lane use with a probe bound into the dispatcher and the write-back. The
+sign-off bench may not reach inside the design, so the probe stands apart from it
+(``tests/probes/lane_use.sv``, run by ``make lane_probe`` over ``tests/cases/lane_use_runs.txt``).
+Over the fifteen runs and two runs with a slower core clock (the FIFO then delivers a sector on
+nearly every cycle) it counted:
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +174,16 @@ it counted:
 The other thirteen runs gave the same pattern, with zero in every far lane and never more than
 one result queued in a lane. The mutant figure stays above its bar without these two (28 of 30
 with the extra bench, 27 of 30 by the design's own bench, against 26).
+
+Some things stay open:
+
+- The proof starts at the first core reset, so states before it and states loaded through the
+  scan chains are not covered.
+- The wrapper repeats the top's wiring of these modules rather than reading ``rtl/rrp.sv``, so a
+  change of that wiring is not seen. It is proved for four decode lanes only.
+- The proof reaches into signals inside the modules, so a renamed signal stops the job at
+  elaboration.
+- The sign-off check's own proofs on the survivors were not run again.
 
 Results
 -------

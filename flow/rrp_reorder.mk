@@ -1,0 +1,52 @@
+# REORDER PARTITION
+# One hardened reorder buffer, placed twice at the top (R0 in the north-west, MY in the north-east).
+CONSTRAINTS_DIR = constraints/rrp_reorder
+SDC_INPUTS = $(addprefix $(CONSTRAINTS_DIR)/,func.sdc shift.sdc capture.sdc common.tcl)
+FLOORPLAN_SCRIPT = flow/floorplan_rrp_reorder.tcl
+PDN_SCRIPT = flow/pdn_rrp_reorder.tcl
+# A partition holds no partition of its own.
+PARTITIONS =
+export PARTITIONS
+
+# FLOORPLAN
+# 140.832 x 114.48 um puts the six memories and about 3,100 um2 of cells at 64% (design plan, Levels).
+PARTITION_SIZE = 140.832 114.48
+PARTITION_MARGIN_X = 0.432
+PARTITION_MARGIN_Y = 0.54
+CHECK_UTILIZATION = 64
+BANK_CHANNEL_WIDTH = 44
+BANK_DATA_PIN_SPAN = 80
+BANK_DATA_PIN_OFFSET = 5
+MEMORY_GAP = 2
+IO_LAYER_HORIZONTAL = M4
+IO_LAYER_VERTICAL = M5
+
+# GRID
+# M7 straps are the supply pins; the pitch leaves M7 tracks for the partition's own routing.
+MID_STRAP_WIDTH = 0.544
+MID_STRAP_PITCH = 5.4
+
+# PLACEMENT AND SCAN
+SCAN_CHAINS = 2
+
+# REPAIR
+# Hold inside the partition was 4 to 6 ps worse in flat timing than alone, so the margin is twice the top's.
+HOLD_MARGIN = 10
+
+# VIEWS
+# The timing views hold the functional and the scan arcs, from constraints with scan_en free. The top's
+# constraints derate the partition's arcs, so the views are left as written.
+VIEWS_TIMING_SDC = views.sdc
+VIEWS_DERATE =
+
+# EQUIVALENCE
+EQUIV_CLOCKS = clk
+EQUIV_CONSTANTS = scan_en=0
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN_ARGS = --size $(PARTITION_SIZE) --bank-channel $(BANK_CHANNEL_MIN)
+
+# SIGN-OFF
+# The partition is fed over its M7 supply pins, so it has no bump feed points of its own.
+SUPPLY_SOURCES =
+OWN_CHECKS = check_floorplan equivalence scan_sim

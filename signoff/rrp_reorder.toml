@@ -1,0 +1,106 @@
+include = "signoff/rrp_reorder.limits.toml"
+design = "designs/rrp_reorder.json"
+
+[vars]
+results = "rrp_reorder"          # the flow's results folder under build/
+
+[files]
+synth = "build/$results/1_synth.v"
+def = "build/$results/6_final.def"
+gds = "build/$results/6_final.gds"
+
+# MODES
+# The clock pin carries core_clk in func and capture and scan_clk in shift.
+[[mode]]
+name = "func"
+sdc = ["constraints/rrp_reorder/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rrp_reorder/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rrp_reorder/capture.sdc"]
+
+# PORT BUDGETS
+# The partition's own budgets, derived in the design plan (Levels) from the flat layout's paths across its
+# edge. Each counts from the mean clock arrival at the partition's registers.
+[[timing.port]]
+name = ["wb_valid*", "wb_slot*", "wb_meta*", "wb_corrected*", "wb_uncorrectable*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.12]
+
+[[timing.port]]
+name = ["wb_data*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.18]
+
+[[timing.port]]
+name = ["acc_*", "rst_n", "rq_ready", "log_enable", "log_rd_valid", "log_rd_index*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["ret_ready"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["half_*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["alloc_base*", "slot_ok", "slot_gen*", "rq_valid", "rq_cmd*", "log_rd_done", "log_rd_data*", "log_count*", "events*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the partition's two chains stitched in the layout"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "the chain outputs are strobed only while shifting, when the partition runs on scan_clk"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["alloc_base[0]", "alloc_base[1]", "alloc_base[2]"]
+reason = "a new group takes eight slots starting on a multiple of eight, so the slot base's three low bits are 0"

@@ -1,5 +1,9 @@
 DESIGN ?= rrp
 THREADS ?= 8
+
+# LEVEL SETTINGS
+# Each level's own scripts, sizes and margins; the defaults below are the top's.
+include flow/$(DESIGN).mk
 RESULTS_DIR ?= build/$(DESIGN)
 REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOGS_DIR ?= $(RESULTS_DIR)/logs
@@ -10,6 +14,8 @@ SYNTH_DIR ?= $(RESULTS_DIR)
 SYNTH_NETLIST ?= $(SYNTH_DIR)/1_synth.v
 CONSTRAINTS_DIR ?= constraints
 SDC_INPUTS ?= $(addprefix $(CONSTRAINTS_DIR)/,func.sdc shift.sdc capture.sdc common.tcl)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PDN_SCRIPT ?= flow/pdn.tcl
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -23,6 +29,7 @@ endif
 
 # FLOORPLAN SETTINGS
 CORE_UTILIZATION ?= 62
+CHECK_UTILIZATION ?= $(CORE_UTILIZATION)
 CORE_ASPECT_RATIO ?= 1.6
 CORE_MARGIN ?= 1.08
 # The core of the RTL freeze; empty sizes the core from the netlist at CORE_UTILIZATION.
@@ -56,19 +63,20 @@ HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 10
 SLEW_MARGIN ?= 20
 ROUTING_ADJUSTMENT ?= 0.25
+DROUTE_END_ITER ?= 64
 SKEW_LIMIT ?= 60
 INSERTION_LIMIT ?= 380
 SLVT_LIMIT ?= 35
 CLOCK_STAGE ?= 6_final
 
-FLOORPLAN_VARS := DESIGN CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_SIZE KEEPOUT_SIZE FIFO_CHANNEL_WIDTH DFI_CLOCK_GAP \
+FLOORPLAN_VARS := DESIGN PARTITION_SIZE PARTITION_MARGIN_X PARTITION_MARGIN_Y BANK_CHANNEL_WIDTH BANK_DATA_PIN_SPAN BANK_DATA_PIN_OFFSET MEMORY_GAP CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_SIZE KEEPOUT_SIZE FIFO_CHANNEL_WIDTH DFI_CLOCK_GAP \
   BANK_CHANNEL_MIN MACRO_ROW_HALO TAP_DISTANCE IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL PLATFORM_DIR
 PLACE_VARS := PLACE_DENSITY SCAN_CHAINS
 CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW
 REPAIR_VARS := SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN SLEW_MARGIN
 ROUTE_VARS := ROUTING_ADJUSTMENT
 export DESIGN THREADS RESULTS_DIR REPORTS_DIR PLATFORM_DIR RTL_DIR SYNTH_NETLIST CONSTRAINTS_DIR
-export TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE
+export TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) DROUTE_END_ITER SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE
 
 LIBRARY := flow/setup.tcl flow/scan.tcl
 RUN_LAYOUT = @mkdir -p $(LOGS_DIR) && echo "$(1): $(2)" && $(3) $(PNR_CMD) -threads $(THREADS) -no_splash -exit $(2) \
@@ -76,6 +84,11 @@ RUN_LAYOUT = @mkdir -p $(LOGS_DIR) && echo "$(1): $(2)" && $(3) $(PNR_CMD) -thre
 
 .PHONY: all floorplan place cts global_route route final routed_reports dfi_margin gds power_sources doc_picture clock_report check_floorplan picture FORCE
 all: place cts clock_report check_floorplan picture
+
+define newline
+
+
+endef
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and settings and is rewritten only when they change, so a
@@ -86,11 +99,22 @@ define stamp
 	if cmp -s $@.$$$$$$$$ $@; then rm $@.$$$$$$$$; else mv $@.$$$$$$$$ $@; echo "changed: $(@F)"; fi
 endef
 
-$(STAMPS_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(LIBRARY) flow/floorplan.tcl $(wildcard $(RTL_DIR)/*.sv),$(FLOORPLAN_VARS))
+# PARTITIONS
+# The top reads each partition's abstract and timing views, which the partition's own run makes first. Its
+# folders are named on the command line, since the top's exported settings would otherwise reach it.
+PARTITION_MAKE = $(MAKE) --no-print-directory DESIGN=$(1) RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports \
+  LOGS_DIR=build/$(1)/logs STAMPS_DIR=build/$(1)/stamps SYNTH_DIR=build/$(1) SYNTH_NETLIST=build/$(1)/1_synth.v
+# PARTITION_BUILD= on the command line takes the views in PARTITION_VIEWS as they are, for a trial.
+PARTITION_BUILD ?= yes
+.PHONY: partitions
+partitions:
+	$(if $(PARTITION_BUILD),$(foreach partition,$(PARTITIONS),+$(call PARTITION_MAKE,$(partition)) partition_views$(newline)))
+
+$(STAMPS_DIR)/floorplan.sha256: $(SYNTH_NETLIST) partitions FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(LIBRARY) $(FLOORPLAN_SCRIPT) $(PARTITION_INPUTS) $(wildcard $(RTL_DIR)/*.sv),$(FLOORPLAN_VARS))
 
 $(STAMPS_DIR)/pdn.sha256: $(RESULTS_DIR)/2_1_floorplan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH)
+	$(call stamp,$< flow/setup.tcl $(PDN_SCRIPT),TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH)
 
 $(STAMPS_DIR)/place.sha256: $(RESULTS_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$< $(LIBRARY) flow/place.tcl $(SDC_INPUTS),$(PLACE_VARS))
@@ -105,7 +129,7 @@ $(STAMPS_DIR)/global_route.sha256: $(RESULTS_DIR)/4_cts.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/global_route.tcl $(SDC_INPUTS),$(REPAIR_VARS) $(ROUTE_VARS))
 
 $(STAMPS_DIR)/detail_route.sha256: $(RESULTS_DIR)/5_1_grt.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl,)
+	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl,DROUTE_END_ITER)
 
 $(STAMPS_DIR)/eco.sha256: $(RESULTS_DIR)/5_2_route.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(ECO_HOOK) $(SDC_INPUTS),$(REPAIR_VARS))
@@ -117,14 +141,14 @@ $(STAMPS_DIR)/clock_report.sha256: $(RESULTS_DIR)/$(CLOCK_STAGE).odb FORCE
 	$(call stamp,$< flow/setup.tcl scripts/clock_report.tcl $(SDC_INPUTS),SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE)
 
 $(STAMPS_DIR)/check_floorplan.sha256: $(RESULTS_DIR)/3_place.odb FORCE
-	$(call stamp,$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/scan_chains.txt scripts/check_floorplan.py,$(FLOORPLAN_VARS) SCAN_CHAINS)
+	$(call stamp,$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/scan_chains.txt scripts/check_floorplan.py $(CHECK_FLOORPLAN_INPUTS),$(FLOORPLAN_VARS) SCAN_CHAINS CHECK_UTILIZATION CHECK_FLOORPLAN_ARGS)
 
 # STAGES
 $(RESULTS_DIR)/2_1_floorplan.odb: $(STAMPS_DIR)/floorplan.sha256
-	$(call RUN_LAYOUT,2_1_floorplan,flow/floorplan.tcl)
+	$(call RUN_LAYOUT,2_1_floorplan,$(FLOORPLAN_SCRIPT))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMPS_DIR)/pdn.sha256
-	$(call RUN_LAYOUT,2_2_pdn,flow/pdn.tcl)
+	$(call RUN_LAYOUT,2_2_pdn,$(PDN_SCRIPT))
 
 $(RESULTS_DIR)/3_place.odb: $(STAMPS_DIR)/place.sha256
 	$(call RUN_LAYOUT,3_place,flow/place.tcl)
@@ -193,8 +217,8 @@ clock_report: $(REPORTS_DIR)/clock_report.txt
 $(REPORTS_DIR)/check_floorplan.txt: $(STAMPS_DIR)/check_floorplan.sha256
 	@mkdir -p $(REPORTS_DIR)
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --chains $(RESULTS_DIR)/scan_chains.txt \
-	  --platform $(PLATFORM_DIR) --rtl $(RTL_DIR) --top $(DESIGN) --utilization $(CORE_UTILIZATION) \
-	  --aspect $(CORE_ASPECT_RATIO) --keepout $(KEEPOUT_SIZE) --chain-count $(SCAN_CHAINS) > $@.tmp \
+	  --platform $(PLATFORM_DIR) --rtl $(RTL_DIR) --top $(DESIGN) --utilization $(CHECK_UTILIZATION) \
+	  --chain-count $(SCAN_CHAINS) $(CHECK_FLOORPLAN_ARGS) > $@.tmp \
 	  || { cat $@.tmp; rm $@.tmp; exit 1; }
 	@mv $@.tmp $@ && cat $@
 check_floorplan: $(REPORTS_DIR)/check_floorplan.txt
@@ -255,20 +279,22 @@ power_sources: $(RESULTS_DIR)/power_sources_signoff.toml
 FORCE:
 
 # SIGN-OFF
+# Each level has its own configuration and its whole run writes to build/signoff/LEVEL, where the top's
+# levels check finds the partition's verdict.
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/rrp.toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 2
 # --record writes the run's figures to runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_JOBS ?= 6
 
-.PHONY: bench early routed_gate signoff ci
+.PHONY: bench early routed_gate signoff signoff_level own_checks ci
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(FUNCTION_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/$(DESIGN)_function -j $(FUNCTION_JOBS)
 
 early: $(RESULTS_DIR)/3_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/$(DESIGN)_early -j $(THREADS)
 
 # The routed layout judged from the flow's own reports: negative slack, router violations and unrouted
 # nets fail unless signoff/pending lists them, and so does a report that is missing or cannot be read.
@@ -277,13 +303,20 @@ routed_gate: routed_reports
 	  --corners "$(REPORT_CORNERS)" --timing $(TIMING_REPORTS) --routing $(ROUTING_REPORT) \
 	  --router $(ROUTER_REPORTS) > $(REPORTS_DIR)/routed_gate.txt; status=$$?; cat $(REPORTS_DIR)/routed_gate.txt; exit $$status
 
-# The whole sign-off run and the project's own checks beside it. At this size the run needs most of the
-# machine's memory, so it takes two jobs.
-signoff: $(RESULTS_DIR)/6_final.gds power_sources clock_report check_floorplan equivalence checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# The project's own checks of a level, and its whole sign-off run.
+OWN_CHECKS ?= clock_report check_floorplan equivalence checks
+own_checks: $(OWN_CHECKS)
+SUPPLY_SOURCES ?= power_sources
+signoff_level: $(RESULTS_DIR)/6_final.gds $(SUPPLY_SOURCES) own_checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Every level from the partitions up, each with its own checks and whole run.
+signoff:
+	$(foreach partition,$(PARTITIONS),+$(call PARTITION_MAKE,$(partition)) signoff_level$(newline))
+	+$(MAKE) --no-print-directory signoff_level
 
 # The test command: the function checks and unit benches beside the flow at full size, the early checks
 # and the floorplan check on the placed layout, then the routed gate beside the GDS, the equivalence
-# proof, the simulation checks and the clock report.
+# proof, the simulation checks and the clock report, at each level from the partition up.
 ci:
 	scripts/ci.sh

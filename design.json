@@ -100,7 +100,8 @@
     "fakeram7_64x256",
     "fakeram7_256x32",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rrp_reorder"
   ],
   "platform": "asap7",
   "flow": {

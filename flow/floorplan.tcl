@@ -70,63 +70,55 @@ proc place_memory {inst x y orient} {
   puts $::floorplan_report [format "macro %s %s %.3f %.3f" [$inst getName] $orient $x $y]
 }
 
-# Macro origins must sit on multiples of the M4 pitch to put their pins on the tracks, so flush edges
-# are rounded inwards to that grid.
+# Macro origins must sit on multiples of the M4 and M5 pitch (0.048 um) to put their pins on the tracks.
 set track_pitch 0.048
 set keepout $::env(KEEPOUT_SIZE)
 set fifo_channel $::env(FIFO_CHANNEL_WIDTH)
-set bank_width 33.25
-set bank_height 46.8
-set memory_width 16.72
 
-# South band: each channel's FIFOs flush with the south edge, in pairs that face a shared logic channel.
+# REORDER PARTITIONS
+# Channel 0 in the north-west (R0) and channel 1 mirrored in the north-east (MY), both flush with the
+# core's north edge, so that each return half runs straight up to its ret_ pins and the inner edges face
+# the clock controller in the north centre. Origins are rounded inwards to the M5 track grid. A mirrored
+# pin at x lands at origin + width - x, which is on an M5 track only when the origin is half a pitch off
+# the grid, so channel 1's origin is rounded to that.
+set partitions {}
+foreach channel {0 1} {
+  lappend partitions [lindex [macros_of rrp_reorder $channel] 0]
+}
+set master [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$master getWidth] / double($dbu)}]
+set partition_height [expr {[$master getHeight] / double($dbu)}]
+set partition_bottom [expr {floor(($core_top - $partition_height) / $track_pitch) * $track_pitch}]
+set west_origin [expr {ceil($core_left / $track_pitch) * $track_pitch}]
+place_memory [lindex $partitions 0] $west_origin $partition_bottom R0
+set half_pitch [expr {$track_pitch / 2}]
+set east_origin [expr {floor(($core_right - $partition_width - $half_pitch) / $track_pitch + 1e-6) * $track_pitch + $half_pitch}]
+place_memory [lindex $partitions 1] $east_origin $partition_bottom MY
+puts $floorplan_report [format "centre_opening_um %.3f %.3f" [expr {$west_origin + $partition_width}] $east_origin]
+
+# FIFO MEMORIES
+# The ten FIFO memories draw most of the south band's power, so each group is centred on the first VSS
+# bump row, with the DFI capture logic beneath it. Each group pairs its memories around shared logic
+# channels. Channel 0 is flush with the west edge; channel 1 stops short of the keep-out, leaving a gap
+# for the dfi clock pin and its controller.
+lassign [bump_grid $die_width $die_height] first_x first_y columns rows
+set vss_row [expr {$first_y + $::bump_offset}]
 set fifo_width 8.36
-set fifo_bottom [expr {ceil($core_bottom / $track_pitch) * $track_pitch}]
-set x $core_left
+set fifo_height 28.0
+set fifo_bottom [expr {round(($vss_row - $fifo_height / 2) / $track_pitch) * $track_pitch}]
+puts $floorplan_report [format "fifo_rows_um %.3f %.3f first_vss_row_um %.3f" $fifo_bottom [expr {$fifo_bottom + $fifo_height}] $vss_row]
+set x [expr {ceil($core_left / $track_pitch) * $track_pitch}]
 set gaps {1 0 1 0 0}
 foreach inst [macros_of fakeregfile_64x64 0] orient {MY R0 MY R0 MY} gap $gaps {
   place_memory $inst $x $fifo_bottom $orient
   set x [expr {$x + $fifo_width + $gap * $fifo_channel}]
 }
-# Channel 1 stops short of the keep-out, leaving a row gap for the dfi clock pin and its controller.
-set x [expr {$die_width - $keepout - $::env(DFI_CLOCK_GAP)}]
+set x [expr {floor(($die_width - $keepout - $::env(DFI_CLOCK_GAP)) / $track_pitch) * $track_pitch}]
 foreach inst [macros_of fakeregfile_64x64 1] orient {R0 MY R0 MY R0} gap $gaps {
   set x [expr {$x - $fifo_width}]
   place_memory $inst $x $fifo_bottom $orient
   set x [expr {$x - $gap * $fifo_channel}]
 }
-
-# North band: banks in two columns per channel with the logic region between their pin edges.
-set logic_width [expr {max($::env(BANK_CHANNEL_MIN), ($core_width - 4 * $bank_width - 2 * $memory_width) / 3.0)}]
-set logic_width [expr {floor($logic_width / $site_width) * $site_width}]
-set bank_top_row [expr {floor(($core_top - $bank_height) / $track_pitch) * $track_pitch}]
-# Stacked macros keep a gap of one halo, since the router could not reach the pins at an abutted corner.
-set stack_gap $::env(MACRO_ROW_HALO)
-set bank_rows [list $bank_top_row [expr {floor(($bank_top_row - $bank_height - $stack_gap) / $track_pitch) * $track_pitch}]]
-set column_x(0) [list $core_left [expr {$core_left + $bank_width + $logic_width}]]
-set column_x(1) [list [expr {$core_right - 2 * $bank_width - $logic_width}] [expr {$core_right - $bank_width}]]
-foreach channel {0 1} {
-  set banks [macros_of fakeram7_64x256 $channel]
-  foreach inst $banks index {0 1 2 3} {
-    set column [expr {$index / 2}]
-    set orient [lindex {MY R0} $column]
-    place_memory $inst [lindex $column_x($channel) $column] [lindex $bank_rows [expr {$index % 2}]] $orient
-  }
-}
-
-# Tag and command memories abut the inner bank columns, pins towards the centre.
-set tag_height 42.0
-set tag_row [expr {floor(($core_top - $tag_height) / $track_pitch) * $track_pitch}]
-set tag [lindex [macros_of fakeram7_256x32 0] 0]
-set command [lindex [macros_of fakeram_256x64 0] 0]
-set x [expr {$core_left + 2 * $bank_width + $logic_width}]
-place_memory $tag $x $tag_row MY
-place_memory $command $x [expr {floor(($tag_row - $tag_height - $stack_gap) / $track_pitch) * $track_pitch}] MY
-set tag [lindex [macros_of fakeram7_256x32 1] 0]
-set command [lindex [macros_of fakeram_256x64 1] 0]
-set x [lindex $column_x(1) 0]
-place_memory $tag [expr {$x - 8.36}] $tag_row R0
-place_memory $command [expr {$x - $memory_width}] [expr {floor(($tag_row - $tag_height - $stack_gap) / $track_pitch) * $track_pitch}] R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -179,24 +171,43 @@ proc ports_matching {pattern} {
   return $names
 }
 
-set fifo_top [expr {$fifo_bottom + 28.0}]
-set bank_bottom [lindex $bank_rows 1]
+set fifo_top [expr {$fifo_bottom + $fifo_height}]
 set centre [expr {$die_width / 2}]
 set dfi_clock_x [expr {$die_width - $keepout - $::env(DFI_CLOCK_GAP) / 2.0}]
 set io_gap 2.0
 
-set_io_pin_constraint -pin_names [concat [ports_matching core_clk] [ports_matching core_rst_n]] \
-  -region top:[expr {$centre - 3}]-[expr {$centre + 3}]
-set_io_pin_constraint -pin_names [ports_matching ret_*] -region top:*
+# Each return data, tag and status pin stands on the M5 track of the partition pin that drives it, and
+# the two shapes meet at the partition's north edge.
+set pin_layer [[ord::get_db_tech] findLayer $::env(IO_LAYER_VERTICAL)]
+set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
+set pin_depth 0.2
+set abutted 0
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getBTermCount] != 1} continue
+    set bterm [lindex [$net getBTerms] 0]
+    if {![string match ret_* [$bterm getName]]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name [$bterm getName] -layer $::env(IO_LAYER_VERTICAL) \
+      -location [list $x [expr {$die_height - $pin_depth / 2}]] -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+    incr abutted
+  }
+}
+puts $floorplan_report "return_pins_abutted $abutted"
+
+set_io_pin_constraint -pin_names [concat [ports_matching core_clk] [ports_matching core_rst_n] [ports_matching ret_valid] \
+  [ports_matching ret_ready] [ports_matching ret_sector_valid*]] -region top:[expr {$centre - 8}]-[expr {$centre + 8}]
 set_io_pin_constraint -pin_names [concat [ports_matching dfi_clk] [ports_matching dfi_rst_n]] \
   -region bottom:[expr {$dfi_clock_x - 2}]-[expr {$dfi_clock_x + 2}]
 set_io_pin_constraint -pin_names [ports_matching dfi_rd0_*] -region bottom:$io_gap-[expr {$centre - $io_gap}]
 set_io_pin_constraint -pin_names [ports_matching dfi_rd1_*] \
   -region bottom:[expr {$centre + $io_gap}]-[expr {$dfi_clock_x - $::env(DFI_CLOCK_GAP) / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching sch_*] \
-  -region left:[expr {$fifo_top + $io_gap}]-[expr {$bank_bottom - $io_gap}]
+  -region left:[expr {$fifo_top + $io_gap}]-[expr {$partition_bottom - $io_gap}]
 set_io_pin_constraint -pin_names [concat [ports_matching apb_*] [ports_matching scan_*] [ports_matching test_mode]] \
-  -region right:[expr {$keepout + $io_gap}]-[expr {$bank_bottom - $io_gap}]
+  -region right:[expr {$keepout + $io_gap}]-[expr {$partition_bottom - $io_gap}]
 place_pins -hor_layers $::env(IO_LAYER_HORIZONTAL) -ver_layers $::env(IO_LAYER_VERTICAL) -corner_avoidance 2
 
 # SCAN FLOPS

@@ -42,9 +42,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # several points up to the core grid's M6, because one core M5 strap per net crosses a 8.4 um
 # memory and the FIFO memories showed the worst drop.
 set memory_masters {}
+set partition_masters {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend memory_masters [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  if {[string match fake* $master]} {
+    lappend memory_masters $master
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend partition_masters $master
   }
 }
 define_pdn_grid -name memories -macro -cells [lsort -unique $memory_masters] \
@@ -54,24 +58,23 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing [expr {$macro_pitch
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# The partitions' supply pins are their M7 straps, which the core grid's M8 straps cross and land on.
+if {[llength $partition_masters]} {
+  define_pdn_grid -name partitions -macro -cells [lsort -unique $partition_masters] -voltage_domains CORE
+  add_pdn_connect -grid partitions -layers {M7 M8}
+}
+
 pdngen
 
 # BUMP FEED POINTS
-# Stand-in bumps: VDD and VSS each on a 50 um grid under 16 um pads, VSS offset by half a pitch in both
-# directions, the whole array centred on the die. Each pad feeds the M9 straps of its net that it covers, at
-# three points along each strap.
+# Each stand-in pad feeds the M9 straps of its net that it covers, at three points along each strap.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set pad_half 8.0
-set bump_pitch 50.0
-set columns [expr {int(($die_width - 2 * $pad_half - $bump_pitch / 2) / $bump_pitch) + 1}]
-set rows [expr {int(($die_height - 2 * $pad_half - $bump_pitch / 2) / $bump_pitch) + 1}]
-set first_x [expr {($die_width - $bump_pitch / 2 - ($columns - 1) * $bump_pitch) / 2}]
-set first_y [expr {($die_height - $bump_pitch / 2 - ($rows - 1) * $bump_pitch) / 2}]
+lassign [bump_grid $die_width $die_height] first_x first_y columns rows
 set points [open $results/power_sources.toml w]
 puts $points "\[power\]"
-foreach {net_name offset} {VDD 0.0 VSS 25.0} {
+foreach {net_name offset} [list VDD 0.0 VSS $bump_offset] {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {

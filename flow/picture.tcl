@@ -6,6 +6,11 @@ foreach flavor {R L SL} {
 foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
+if {[info exists ::env(PARTITIONS)]} {
+  foreach partition $::env(PARTITIONS) {
+    read_lef $::env(PARTITION_VIEWS)/$partition.lef
+  }
+}
 read_def $::env(PICTURE_DEF)
 
 # The viewer's own drawing shows every routing layer, or with them off, cells too small to see at

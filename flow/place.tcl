@@ -33,8 +33,19 @@ proc fence_at_pin {controller pin_name} {
   }
   puts "fence: $count cells of $controller beside $pin_name"
 }
-fence_at_pin u_core_occ core_clk
-fence_at_pin u_dfi_occ dfi_clk
+# The partitions have no clock controller of their own.
+proc has_cells {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${prefix}.*" [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+if {[has_cells u_core_occ]} {
+  fence_at_pin u_core_occ core_clk
+  fence_at_pin u_dfi_occ dfi_clk
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -44,7 +55,22 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 stitch_scan_chains $::env(SCAN_CHAINS) $results/scan_chains.txt
 
 # PORT BUFFERS
-# Every switching port gets a buffer of its own beside its pin.
+# Every switching port gets a buffer of its own beside its pin, except the return pins that abut a
+# partition's pin: the partition buffers its own outputs, and no cell fits between the two.
+set abutted_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getITermCount] != 1} continue
+  set iterm [lindex [$net getITerms] 0]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && ![string match fake* [$master getName]]} {
+    lappend abutted_nets [$net getName]
+  }
+}
+if {[llength $abutted_nets]} {
+  set_dont_touch [get_nets $abutted_nets]
+}
+puts "port buffers: [llength $abutted_nets] ports wired straight to a partition"
 buffer_ports
 
 # REPAIR AND LEGALIZATION

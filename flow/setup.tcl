@@ -16,6 +16,13 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
+# HARDENED PARTITIONS
+# The top reads each partition's abstract, and its timing view of each corner, written in a session of its own.
+set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : ""}]
+foreach partition $partitions {
+  read_lef $::env(PARTITION_VIEWS)/$partition.lef
+}
+
 # CORNERS
 # The memories have a single Liberty view, which both corners read.
 define_corners SS FF
@@ -29,6 +36,9 @@ foreach corner {SS FF} {
   }
   foreach macro $macro_masters {
     lappend corner_libs($corner) $platform/lib/NLDM/$macro.lib
+  }
+  foreach partition $partitions {
+    lappend corner_libs($corner) $::env(PARTITION_VIEWS)/${partition}_$corner.lib
   }
   foreach lib $corner_libs($corner) {
     read_liberty -corner $corner $lib
@@ -114,4 +124,18 @@ proc repair_hold {} {
   unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
   set_dont_use {HB*xp67_ASAP7_75t_*}
+}
+
+# STAND-IN BUMPS
+# VDD and VSS each on a 50 um grid under 16 um pads, VSS offset by half a pitch in both directions, the
+# whole array centred on the die. Gives the first VDD pad centre and the number of columns and rows.
+set bump_pitch 50.0
+set bump_offset 25.0
+set pad_half 8.0
+proc bump_grid {die_width die_height} {
+  set columns [expr {int(($die_width - 2 * $::pad_half - $::bump_pitch / 2) / $::bump_pitch) + 1}]
+  set rows [expr {int(($die_height - 2 * $::pad_half - $::bump_pitch / 2) / $::bump_pitch) + 1}]
+  set first_x [expr {($die_width - $::bump_pitch / 2 - ($columns - 1) * $::bump_pitch) / 2}]
+  set first_y [expr {($die_height - $::bump_pitch / 2 - ($rows - 1) * $::bump_pitch) / 2}]
+  return [list $first_x $first_y $columns $rows]
 }

@@ -8,6 +8,11 @@ VIEWS_MODEL_DIR ?= $(RESULTS_DIR)/views_model
 VIEWS_RESOLVED_DIR ?= $(RESULTS_DIR)/views_resolved
 VIEWS_CORNERS ?= SS TT FF
 VIEWS_MODES ?= func shift capture
+# The constraints that the timing models are written from.
+VIEWS_TIMING_SDC ?= func.sdc
+# A hand-off view carries the constraints' derates on its arcs; a partition's view is derated by the
+# top's own constraints, so it stays as written.
+VIEWS_DERATE ?= yes
 CONSTRAINTS_DIR ?= constraints
 LOGS_DIR ?= $(RESULTS_DIR)/logs
 STAMPS_DIR ?= $(RESULTS_DIR)/stamps
@@ -34,7 +39,7 @@ $(STAMPS_DIR)/views.sha256: $(VIEWS_ODB) FORCE
 # TIMING CONSTRAINTS
 # The timing models are written from copies of the constraints without set_driving_cell, because
 # the model would count the input driver into every arc, the clock ports' included.
-$(VIEWS_SDC_DIR)/func.sdc: $(STAMPS_DIR)/views.sha256
+$(VIEWS_SDC_DIR)/$(VIEWS_TIMING_SDC): $(STAMPS_DIR)/views.sha256
 	@rm -rf $(VIEWS_SDC_DIR) && mkdir -p $(VIEWS_SDC_DIR)
 	for file in $(VIEWS_CONSTRAINTS); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_SDC_DIR)/$${file##*/}; done
 	@! grep -n set_driving_cell $(VIEWS_SDC_DIR)/*
@@ -46,12 +51,12 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/scan_chains.txt
 # TIMING MODELS AND PARASITICS
 # One session for each corner, run one after another. The model leaves the derates off its clock-to-output
 # and combinational arcs, so the script puts the constraints' derates on them.
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(STAMPS_DIR)/views.sha256 $(VIEWS_SDC_DIR)/func.sdc
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.arrival &: $(STAMPS_DIR)/views.sha256 $(VIEWS_SDC_DIR)/$(VIEWS_TIMING_SDC)
 	@mkdir -p $(VIEWS_MODEL_DIR)
-	$(call RUN_VIEWS,$*,VIEWS_TASK=timing VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC_DIR)/func.sdc \
+	$(call RUN_VIEWS,$*,VIEWS_TASK=timing VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC_DIR)/$(VIEWS_TIMING_SDC) \
 	  VIEWS_MODEL=$(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib)
-	$(PYTHON) scripts/derate_lib.py --model $(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib --constraints $(VIEWS_CONSTRAINTS) \
-	  --out $(VIEWS_DIR)/$(DESIGN)_$*.lib
+	$(if $(VIEWS_DERATE),$(PYTHON) scripts/derate_lib.py --model $(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib \
+	  --constraints $(VIEWS_CONSTRAINTS) --out $(VIEWS_DIR)/$(DESIGN)_$*.lib,cp $(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib $(VIEWS_DIR)/$(DESIGN)_$*.lib)
 
 # MODE CONSTRAINTS
 # The mode's own constraints are resolved on the routed layout with every corner loaded, only to find
@@ -70,8 +75,13 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-.PHONY: views views_check FORCE
+.PHONY: views views_check partition_views FORCE
 views: $(VIEW_FILES)
+
+# What the top reads of a partition: abstract, timing view per corner and GDS.
+PARTITION_VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) \
+  $(VIEWS_CORNERS:%=_%.arrival))
+partition_views: $(PARTITION_VIEW_FILES)
 
 # READ-BACK
 # Reads every view back with KLayout and OpenSTA and compares the timing models with the routed

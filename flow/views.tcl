@@ -152,10 +152,10 @@ proc scan_successor {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet] [expr {$inversions + ($kind eq "INV")}]
+          lappend pending [$output getNet] [expr {$inversions + ($kind in {INV CKINV})}]
         }
       }
     }
@@ -183,6 +183,9 @@ proc trace_chain {index} {
 }
 
 proc mode_value {mode port} {
+  if {[$::block findBTerm $port] eq "NULL"} {
+    return none
+  }
   set handle [open $::env(CONSTRAINTS_DIR)/$mode.sdc]
   set text [read $handle]
   close $handle
@@ -272,6 +275,12 @@ if {$task eq "timing"} {
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $design $::env(VIEWS_MODEL)
+  # The mean register arrival from the clock pin, which the top's tree allows for.
+  set handle [open $views/${design}_$::env(VIEWS_CORNER).arrival w]
+  foreach clock [all_clocks] {
+    puts $handle [format "%.1f" [mean_clock_arrival [get_name $clock]]]
+  }
+  close $handle
 }
 
 # MODE CONSTRAINTS

@@ -6,6 +6,7 @@ import glob
 import os
 import re
 import sys
+import traceback
 from collections import defaultdict
 
 SIGNAL_TOP_LAYER = 7
@@ -14,12 +15,35 @@ TAP_DISTANCE_UM = 30.0
 MACRO_EDGE_GAP_UM = 14.0
 # Macros snap to the M4 tracks, so flush means within one M4 pitch.
 FLUSH_UM = 0.048
-BANK_CHANNEL_MIN_UM = 35.0
 SLVT_SHARE_MAX_PCT = 35.0
+ROW_HEIGHT_UM = 0.27
+# M4 (horizontal) and M5 (vertical) tracks share this pitch and offset.
+TRACK_PITCH_UM = 0.048
+TRACK_OFFSET_UM = 0.012
+KIT_MEMORIES = ("fakeram7_64x256", "fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64")
 UNSCANNED_MODULES = {"rrp_sync", "rrp_reset_sync", "rrp_occ", "rrp_test_clock_mux", "rrp_clock_mux"}
-DOMAIN_CLOCKS = {"core": "core_clk", "dfi": "dfi_clk", "apb": "apb_clk"}
+DOMAIN_CLOCKS = {
+    "rrp": {"core": "core_clk", "dfi": "dfi_clk", "apb": "apb_clk"},
+    "rrp_reorder": {"core": "clk"},
+}
 # Pins of clock cells that carry no clock.
 NON_CLOCK_PINS = {"ENA", "SE", "D", "SI"}
+
+# TOP LEVEL
+PARTITION_MASTER = "rrp_reorder"
+FIFO = "fakeregfile_64x64"
+CENTRE_PIN_REACH_UM = 10.0
+FIFOS_PER_CHANNEL = 5
+FIFO_ROW_TOLERANCE_UM = 2.0
+# Stand-in bumps as in flow/setup.tcl (bump_grid).
+BUMP_PITCH_UM = 50.0
+BUMP_OFFSET_UM = 25.0
+PAD_HALF_UM = 8.0
+
+# REORDER PARTITION
+BANK = "fakeram7_64x256"
+TAG_MEMORY = "fakeram7_256x32"
+COMMAND_MEMORY = "fakeram_256x64"
 
 
 class Results:
@@ -41,6 +65,21 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def intersection(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return max(0, width) * max(0, height)
+
+
+def such_as(items):
+    return f", such as {items[0]}" if items else ""
+
+
+def bus_of(name):
+    match = re.fullmatch(r"(.*?)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
 # LEF
 
 def read_lef_cells(paths):
@@ -48,14 +87,18 @@ def read_lef_cells(paths):
     for path in paths:
         name = None
         pin = None
+        layer = None
+        complete = False
         with open(path) as handle:
             for line in handle:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[:2] == ["END", "LIBRARY"]:
+                    complete = True
+                elif words[0] == "MACRO":
                     name = words[1]
-                    cells[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                    cells[name] = {"class": "", "size": (0.0, 0.0), "pins": {}, "shapes": {}, "lef": path}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -65,13 +108,21 @@ def read_lef_cells(paths):
                 elif words[0] == "PIN":
                     pin = words[1]
                     cells[name]["pins"][pin] = "INPUT"
+                    cells[name]["shapes"][pin] = []
                 elif words[0] == "DIRECTION" and pin is not None:
                     cells[name]["pins"][pin] = words[1]
+                elif words[0] == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin is not None:
+                    numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?", line)[-4:]]
+                    cells[name]["shapes"][pin].append((layer, tuple(numbers)))
                 elif words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None
                     elif words[1] == name:
                         name = None
+        if not complete:
+            raise ValueError(f"{path} has no END LIBRARY, so it is cut short")
     return cells
 
 
@@ -86,6 +137,8 @@ def read_def(path):
               "special_shapes": [], "net_shapes": [], "die": None, "dbu": 1000}
     with open(path) as handle:
         text = handle.read()
+    if not re.search(r"^END DESIGN", text, re.M):
+        raise ValueError(f"{path} has no END DESIGN, so it is cut short")
 
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
@@ -202,6 +255,88 @@ def component_box(cells, dbu, master, x, y, orient):
     return (x, y, x + round(width * dbu), y + round(height * dbu))
 
 
+def pin_centre(cells, dbu, component, pin):
+    """Centre (layer, x, y) of a macro pin's first shape as placed, or None when rotated or shapeless."""
+    master, x, y, orient, _status = component
+    shapes = cells[master]["shapes"].get(pin)
+    if not shapes or x is None:
+        return None
+    layer, (x1, y1, x2, y2) = shapes[0]
+    width, height = (round(value * dbu) for value in cells[master]["size"])
+    along = round((x1 + x2) / 2 * dbu)
+    up = round((y1 + y2) / 2 * dbu)
+    flips = {"N": (along, up), "FN": (width - along, up), "S": (width - along, height - up), "FS": (along, height - up)}
+    if orient not in flips:
+        return None
+    return layer, x + flips[orient][0], y + flips[orient][1]
+
+
+# NETLIST
+
+class Connectivity:
+    def __init__(self, design, cells):
+        self.design = design
+        self.cells = cells
+        self.pins_on = defaultdict(set)
+        self.driver_of = {}
+        self.net_of = {}
+        self.clock_ports = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.pins_on[net].add((inst, pin))
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                        self.driver_of[net] = (inst, pin)
+                elif inst in design["components"]:
+                    master = design["components"][inst][0]
+                    if cells.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                        self.driver_of[net] = (inst, pin)
+
+    def master(self, inst):
+        return self.design["components"].get(inst, ("",))[0]
+
+    def ports_behind(self, net, depth=0):
+        if net in self.clock_ports:
+            return self.clock_ports[net]
+        found = set()
+        driver = self.driver_of.get(net)
+        if driver and depth < 40:
+            inst, pin = driver
+            if inst == "PIN":
+                found.add(pin)
+            else:
+                master = self.master(inst)
+                for input_pin, direction in self.cells[master]["pins"].items():
+                    if direction == "INPUT" and input_pin not in NON_CLOCK_PINS and (inst, input_pin) in self.net_of:
+                        found |= self.ports_behind(self.net_of[(inst, input_pin)], depth + 1)
+        self.clock_ports[net] = found
+        return found
+
+    def reaches(self, net, sink, inverted=False, depth=0):
+        # Repair may put buffers or inverter pairs on a link; the sink must see the link's own polarity.
+        if sink in self.pins_on[net] and not inverted:
+            return True
+        for inst, pin in self.pins_on[net]:
+            master = self.master(inst)
+            if depth < 100 and re.match(r"(BUF|HB|INV|CKINV)", master) and self.cells[master]["pins"].get(pin) == "INPUT":
+                flips = inverted != bool(re.match(r"(INV|CKINV)", master))
+                if (inst, "Y") in self.net_of and self.reaches(self.net_of[(inst, "Y")], sink, flips, depth + 1):
+                    return True
+        return False
+
+    def source(self, net):
+        """First driver of a net that is no buffer, and whether the buffers between invert."""
+        inverted = False
+        for _ in range(100):
+            driver = self.driver_of.get(net)
+            if driver is None or driver[0] == "PIN" or not re.match(r"(BUF|HB|INV|CKINV)", self.master(driver[0])):
+                return driver, inverted
+            inverted = inverted != bool(re.match(r"(INV|CKINV)", self.master(driver[0])))
+            net = self.net_of.get((driver[0], "A"))
+        return None, inverted
+
+
 # RTL
 
 def unscanned_pattern(rtl_dir, top):
@@ -223,11 +358,67 @@ def unscanned_pattern(rtl_dir, top):
                 paths.append(path + [instance])
             else:
                 pending.append((child, path + [instance]))
+    # An empty alternation would still match names holding two separators in a row.
+    if not paths:
+        return re.compile(r"(?!)")
     alternatives = [r"[./](?:[^./]+[./])*".join(re.escape(part) for part in path) for path in paths]
     return re.compile(r"(?:^|[./])(?:" + "|".join(alternatives) + r")[./]")
 
 
+def read_chains(path):
+    chains = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if words[0] == "chain":
+                chains.append({"index": int(words[1]), "domain": words[2], "length": int(words[3]),
+                               "scan_in": words[4], "scan_out": words[5], "flops": []})
+            else:
+                chains[-1]["flops"].append(words[0])
+    return chains
+
+
+# INPUTS
+
+def missing_inputs(args):
+    missing = []
+    files = [args.def_file, args.chains] + args.macro_lef
+    if args.partition_chains:
+        files.append(args.partition_chains)
+    if args.partition_def:
+        files.append(args.partition_def)
+    files += [os.path.join(args.platform, "lef", name + ".lef") for name in KIT_MEMORIES]
+    files.append(os.path.join(args.rtl, args.top + ".sv"))
+    for path in files:
+        if not (os.path.isfile(path) and os.access(path, os.R_OK)):
+            missing.append(path)
+    if not glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")):
+        missing.append(f"cell LEFs in {args.platform}/lef")
+    if args.top == "rrp":
+        if not args.macro_lef:
+            missing.append("--macro-lef (the partition's abstract)")
+        if not args.partition_def:
+            missing.append("--partition-def")
+        if not args.partition_chains:
+            missing.append("--partition-chains (the partition's chain list)")
+        if args.keepout <= 0:
+            missing.append("--keepout (the top holds the PHY monitor keep-out)")
+    return missing
+
+
 # CHECKS
+
+
+def partition_content(path, cells):
+    design = read_def(path)
+    area = 0.0
+    for master, x, *_rest in design["components"].values():
+        if x is None or master not in cells or re.match(r"(FILLER|DECAP)", master):
+            continue
+        area += cells[master]["size"][0] * cells[master]["size"][1]
+    return area
 
 def main():
     parser = argparse.ArgumentParser()
@@ -235,36 +426,65 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--rtl", required=True)
-    parser.add_argument("--top", default="rrp")
+    parser.add_argument("--top", default="rrp", choices=sorted(DOMAIN_CLOCKS))
     parser.add_argument("--utilization", type=float, required=True, help="floorplan target, percent")
     parser.add_argument("--growth", type=float, default=10.0, help="allowed rise from scan, taps and repair, points")
-    parser.add_argument("--aspect", type=float, required=True)
-    parser.add_argument("--keepout", type=float, required=True)
+    parser.add_argument("--aspect", type=float, help="die width over height, checked when no --size is given")
+    parser.add_argument("--size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="die size, um")
+    parser.add_argument("--keepout", type=float, default=0.0, help="south-east keep-out side, um (0 for none)")
     parser.add_argument("--chain-count", type=int, required=True)
     parser.add_argument("--max-density", type=float, default=65.0, help="cell density per region, percent")
+    parser.add_argument("--macro-lef", action="append", default=[], help="abstract of a hardened partition")
+    parser.add_argument("--partition-chains", help="chain list of the partition placed at the top")
+    parser.add_argument("--partition-def", help="placed layout of the partition, whose content counts at the top")
+    parser.add_argument("--bank-channel", type=float, default=30.0, help="least gap between bank columns, um")
+    parser.add_argument("--centre-opening", type=float, default=30.0, help="least gap between partitions, um")
     args = parser.parse_args()
+    if args.aspect is None and args.size is None:
+        parser.error("give --aspect or --size")
 
-    lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs += [os.path.join(args.platform, "lef", name + ".lef")
-             for name in ("fakeram7_64x256", "fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64")]
-    cells = read_lef_cells(lefs)
-    design = read_def(args.def_file)
-    dbu = design["dbu"]
     results = Results()
+    missing = missing_inputs(args)
+    results.check("inputs", not missing, "every input present" if not missing
+                  else f"{len(missing)} missing or unreadable: " + ", ".join(missing))
+    if not missing:
+        try:
+            check_design(args, results)
+        except Exception as error:
+            traceback.print_exc()
+            results.check("completed", False, f"the check stopped at {type(error).__name__}: {error}")
+
+    print(f"result {'FAIL' if results.failures else 'pass'}: {len(results.failures)} checks missed"
+          + (f" ({', '.join(results.failures)})" if results.failures else ""))
+    return 1 if results.failures else 0
+
+
+def check_design(args, results):
+    lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs += [os.path.join(args.platform, "lef", name + ".lef") for name in KIT_MEMORIES]
+    cells = read_lef_cells(lefs + args.macro_lef)
+    design = read_def(args.def_file)
+    chains = read_chains(args.chains)
+    dbu = design["dbu"]
+    partition_level = args.top == PARTITION_MASTER
 
     die = design["die"]
     die_width = (die[2] - die[0]) / dbu
     die_height = (die[3] - die[1]) / dbu
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + round(0.27 * dbu))
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + round(ROW_HEIGHT_UM * dbu))
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
+    flush = round(FLUSH_UM * dbu)
+
+    def is_flush(a, b):
+        return abs(a - b) <= flush
 
     boxes = {}
     macros = {}
     unplaced = []
+    no_lef = sorted({master for master, *_rest in design["components"].values() if master not in cells})
     for name, (master, x, y, orient, status) in design["components"].items():
         if master not in cells:
-            results.check("lef", False, f"{name} has master {master} with no LEF")
             continue
         if x is None:
             unplaced.append(name)
@@ -272,8 +492,16 @@ def main():
         boxes[name] = component_box(cells, dbu, master, x, y, orient)
         if cells[master]["class"].startswith("BLOCK"):
             macros[name] = (master, orient, boxes[name])
-    results.check("placed", not unplaced, f"{len(unplaced)} unplaced components" +
-                  (f", such as {unplaced[0]}" if unplaced else ""))
+    results.check("lef", not no_lef, f"{len(no_lef)} masters with no LEF"
+                  + (": " + ", ".join(no_lef) if no_lef else ""))
+    results.check("placed", not unplaced, f"{len(unplaced)} unplaced components" + such_as(unplaced))
+
+    def channel_of(name):
+        match = re.search(r"g_channel\\?\[(\d+)\\?\]", name)
+        return int(match.group(1)) if match else None
+
+    partitions = {channel_of(name): name for name, (master, orient, box) in macros.items()
+                  if master == PARTITION_MASTER}
 
     # UTILIZATION AND OUTLINE
     cell_area = 0.0
@@ -291,12 +519,29 @@ def main():
     print(f"figure core_area_um2 {core_area:.1f}")
     print(f"figure cell_area_um2 {cell_area:.1f} (taps included)")
     print(f"figure macro_area_um2 {macro_area:.1f}")
+    if partitions:
+        # A partition counts by what it holds, as the same cells and memories would in one level, so
+        # that the whitespace inside it is not counted as used.
+        width, height = cells[PARTITION_MASTER]["size"]
+        partition_area = len(partitions) * width * height
+        print(f"figure partition_area_um2 {partition_area:.1f} ({len(partitions)} instances)")
+        content = partition_content(args.partition_def, cells)
+        print(f"figure partition_content_um2 {content:.1f} per instance, cells and memories")
+        outside = core_area - partition_area
+        print(f"figure utilization_outside_partitions_pct {100 * (cell_area + macro_area - partition_area) / outside:.2f}")
+        utilization = 100 * (cell_area + macro_area - partition_area + len(partitions) * content) / core_area
     print(f"figure utilization_pct {utilization:.2f}")
     results.check("utilization", args.utilization - 1 <= utilization <= args.utilization + args.growth,
                   f"{utilization:.2f}% against {args.utilization:g}% at the floorplan plus at most {args.growth:g} points")
     aspect = die_width / die_height
-    results.check("outline", abs(aspect - args.aspect) <= 0.05 * args.aspect,
-                  f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} against {args.aspect:g}")
+    print(f"figure aspect {aspect:.3f}")
+    if args.size:
+        size = tuple(round(value * dbu) for value in args.size)
+        results.check("outline", (die[2] - die[0], die[3] - die[1]) == size,
+                      f"die {die_width:.3f} x {die_height:.3f} um against {args.size[0]:g} x {args.size[1]:g}")
+    else:
+        results.check("outline", abs(aspect - args.aspect) <= 0.05 * args.aspect,
+                      f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} against {args.aspect:g}")
 
     logic = [master for master, *_rest in design["components"].values()
              if master in cells and cells[master]["class"] == "CORE"]
@@ -306,27 +551,46 @@ def main():
 
     # KEEP-OUT
     keepout = (die[2] - round(args.keepout * dbu), die[1], die[2], die[1] + round(args.keepout * dbu))
-    inside = [name for name, box in boxes.items() if overlaps(box, keepout)]
-    results.check("keepout_cells", not inside, f"{len(inside)} instances inside the keep-out" +
-                  (f", such as {inside[0]}" if inside else ""))
-    wires = []
-    for net, segment in design["special_shapes"] + design["net_shapes"]:
-        for layer, box in segment_shapes(design, segment):
-            if layer in KEEPOUT_LAYERS and overlaps(box, keepout):
-                wires.append(f"{net} on {layer}")
-    for name, pin in design["pins"].items():
-        if pin["location"] and pin["layer"] in KEEPOUT_LAYERS:
-            x, y = pin["location"]
-            if keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
-                wires.append(f"pin {name} on {pin['layer']}")
-    results.check("keepout_wires", not wires, f"{len(wires)} M1-M4 shapes inside the keep-out" +
-                  (f", such as {wires[0]}" if wires else ""))
-    covered = {kind for kind, box in design["blockages"]
-               if box[0] <= keepout[0] and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]}
-    missing = ({"PLACEMENT"} | KEEPOUT_LAYERS) - covered
-    results.check("keepout_blockages", not missing,
-                  "placement and M1-M4 blockages cover the keep-out" if not missing
-                  else f"no blockage for {', '.join(sorted(missing))}")
+    if args.keepout > 0:
+        inside = [name for name, box in boxes.items() if overlaps(box, keepout)]
+        results.check("keepout_cells", not inside, f"{len(inside)} instances inside the keep-out" + such_as(inside))
+        wires = []
+        for net, segment in design["special_shapes"] + design["net_shapes"]:
+            for layer, box in segment_shapes(design, segment):
+                if layer in KEEPOUT_LAYERS and overlaps(box, keepout):
+                    wires.append(f"{net} on {layer}")
+        for name, pin in design["pins"].items():
+            if pin["location"] and pin["layer"] in KEEPOUT_LAYERS:
+                x, y = pin["location"]
+                if keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
+                    wires.append(f"pin {name} on {pin['layer']}")
+        results.check("keepout_wires", not wires, f"{len(wires)} M1-M4 shapes inside the keep-out" + such_as(wires))
+        covered = {kind for kind, box in design["blockages"]
+                   if box[0] <= keepout[0] and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]}
+        missing = ({"PLACEMENT"} | KEEPOUT_LAYERS) - covered
+        results.check("keepout_blockages", not missing,
+                      "placement and M1-M4 blockages cover the keep-out" if not missing
+                      else f"no blockage for {', '.join(sorted(missing))}")
+    else:
+        results.check("keepout", True, "none at this level")
+
+    # MACRO GEOMETRY
+    def boxes_of(master, channel=None):
+        return sorted((box, orient, name) for name, (other, orient, box) in macros.items()
+                      if other == master and (channel is None or channel_of(name) == channel))
+
+    banks = boxes_of(BANK)
+    bank_columns = defaultdict(list)
+    for box, orient, name in banks:
+        bank_columns[box[0]].append((box, orient))
+    west_column = bank_columns[min(bank_columns)] if bank_columns else []
+    east_column = bank_columns[max(bank_columns)] if len(bank_columns) > 1 else []
+    # The core front's ports take the outer stretch of the south edge, west of every bank write pin.
+    bank_write_x = [pin["location"][0] for name, pin in design["pins"].items()
+                    if name.startswith("wb_") and pin["location"] is not None]
+    front_edge = min(bank_write_x) if bank_write_x else None
+
+    connectivity = Connectivity(design, cells)
 
     # PINS
     def side_of(location):
@@ -334,114 +598,236 @@ def main():
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         return min(distances, key=distances.get)
 
-    def pin_rule(name):
-        if re.match(r"dfi_rd0_", name):
-            return "south", lambda x, y: x < die[2] / 2
-        if re.match(r"dfi_rd1_", name):
-            return "south", lambda x, y: die[2] / 2 < x < keepout[0]
+    centre_x = (die[0] + die[2]) / 2
+
+    def top_pin_rule(name):
+        if name.startswith("dfi_rd0_"):
+            return "south", lambda x, y: x < centre_x
+        if name.startswith("dfi_rd1_"):
+            return "south", lambda x, y: centre_x < x < keepout[0]
         if name in ("dfi_clk", "dfi_rst_n"):
             return "south", lambda x, y: keepout[0] - 20 * dbu <= x <= keepout[0]
         if name.startswith("sch_"):
             return "west", None
-        if name.startswith("ret_"):
+        if name in ("core_clk", "core_rst_n", "ret_valid", "ret_ready", "ret_sector_valid"):
+            return "north", lambda x, y: abs(x - centre_x) <= CENTRE_PIN_REACH_UM * dbu
+        if name in ("ret_data", "ret_tag", "ret_status"):
             return "north", None
-        if name in ("core_clk", "core_rst_n"):
-            return "north", lambda x, y: abs(x - die[2] / 2) <= 10 * dbu
         if re.match(r"(apb_|scan_|test_mode)", name):
             return "east", None
         return None, None
 
+    def partition_pin_rule(name):
+        if re.fullmatch(r"acc_\w+|alloc_base|slot_ok|slot_gen", name):
+            return "south", lambda x, y: front_edge is not None and x < front_edge
+        if name.startswith("wb_"):
+            return "south", lambda x, y: front_edge is not None and x >= front_edge
+        if name in ("half_data", "half_tag", "half_status"):
+            return "north", None
+        if name == "clk":
+            return "east", lambda x, y: 3 * (y - die[1]) >= 2 * (die[3] - die[1])
+        if name in ("ret_ready", "half_valid", "rst_n", "scan_en", "scan_in", "scan_out", "events"):
+            return "east", None
+        if re.match(r"(rq_|log_)", name):
+            return "east", None
+        return None, None
+
+    pin_rule = partition_pin_rule if partition_level else top_pin_rule
     wrong = []
     for name, pin in design["pins"].items():
         if pin["net"] in ("VDD", "VSS"):
             continue
-        side, where = pin_rule(re.sub(r"\[\d+\]$", "", name))
+        side, where = pin_rule(bus_of(name)[0])
         if pin["location"] is None:
             wrong.append(f"{name} unplaced")
         elif side is None:
             wrong.append(f"{name} belongs to no interface")
         elif side_of(pin["location"]) != side or (where and not where(*pin["location"])):
-            wrong.append(f"{name} at {pin['location'][0] / dbu:.1f}, {pin['location'][1] / dbu:.1f}")
-    results.check("pins", not wrong, f"{len(design['pins'])} pins, {len(wrong)} off their side" +
-                  (f", such as {wrong[0]}" if wrong else ""))
+            wrong.append(f"{name} at {pin['location'][0] / dbu:.3f}, {pin['location'][1] / dbu:.3f}")
+    signal_pins = [name for name, pin in design["pins"].items() if pin["net"] not in ("VDD", "VSS")]
+    results.check("pins", not wrong, f"{len(signal_pins)} pins, {len(wrong)} off their side or stretch"
+                  + such_as(wrong))
+
+    if partition_level:
+        positions = defaultdict(list)
+        for name in signal_pins:
+            bus, bit = bus_of(name)
+            location = design["pins"][name]["location"]
+            if bit is not None and location:
+                along = location[1] if side_of(location) in ("east", "west") else location[0]
+                positions[bus].append((bit, along))
+        wrong = []
+        for bus, bits in sorted(positions.items()):
+            bits.sort()
+            steps = [b[1] - a[1] for a, b in zip(bits, bits[1:])]
+            if not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
+                wrong.append(bus)
+        results.check("pin_order", not wrong, f"{len(positions)} buses, {len(wrong)} out of bit order along their edge"
+                      + such_as(wrong))
+    else:
+        wrong = []
+        worst = 0
+        returns = [name for name in signal_pins if bus_of(name)[0] in ("ret_data", "ret_tag", "ret_status")]
+        for name in returns:
+            driver, inverted = connectivity.source(design["pins"][name]["net"])
+            if driver is None or driver[0] not in partitions.values() or inverted:
+                wrong.append(f"{name} is not driven straight from a partition pin")
+                continue
+            placed = pin_centre(cells, dbu, design["components"][driver[0]], driver[1])
+            location = design["pins"][name]["location"]
+            if placed is None or location is None:
+                wrong.append(f"{name} or {driver[0]}/{driver[1]} has no position")
+                continue
+            offset = abs(location[0] - placed[1])
+            worst = max(worst, offset)
+            if offset > round(TRACK_PITCH_UM * dbu) or side_of(location) != "north":
+                wrong.append(f"{name} at x {location[0] / dbu:.3f}, its partition pin {driver[1]}"
+                             f" at {placed[1] / dbu:.3f}")
+        print(f"figure return_pin_offset_um {worst / dbu:.3f} (largest of {len(returns)})")
+        results.check("return_pins", returns and not wrong,
+                      f"{len(returns)} return pins, {len(wrong)} not on the north edge within one track of their"
+                      f" partition pin" + such_as(wrong))
 
     # MACROS
-    def channel_of(name):
-        match = re.search(r"g_channel\\?\[(\d+)\\?\]", name)
-        return int(match.group(1)) if match else None
-
     wrong = [f"{name} {orient}" for name, (master, orient, box) in macros.items() if orient not in ("N", "FN")]
-    results.check("macro_orientation", not wrong, f"{len(macros)} macros, {len(wrong)} neither R0 nor MY" +
-                  (f", such as {wrong[0]}" if wrong else ""))
+    results.check("macro_orientation", not wrong, f"{len(macros)} macros, {len(wrong)} neither R0 nor MY"
+                  + such_as(wrong))
 
     edge_gap = MACRO_EDGE_GAP_UM * dbu
-    flush = FLUSH_UM * dbu
-
-    def is_flush(a, b):
-        return abs(a - b) <= flush
-
     wrong = []
     for name, (master, orient, box) in macros.items():
         gaps = (box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
         if any(gap < 0 or flush < gap < edge_gap for gap in gaps):
             wrong.append(name)
-    results.check("macro_edges", not wrong, "every macro flush with the core edge or at least 14 um from it"
-                  if not wrong else f"{len(wrong)} macros too near the core edge, such as {wrong[0]}")
+    results.check("macro_edges", not wrong, f"every macro flush with the core edge or at least {MACRO_EDGE_GAP_UM:g} um"
+                  f" from it" if not wrong else f"{len(wrong)} macros too near the core edge, such as {wrong[0]}")
 
     wrong = []
-    for channel in (0, 1):
-        banks = [(box, orient) for name, (master, orient, box) in macros.items()
-                 if master == "fakeram7_64x256" and channel_of(name) == channel]
-        columns = defaultdict(list)
-        for box, orient in banks:
-            columns[box[0]].append((box, orient))
-        if len(banks) != 4 or len(columns) != 2:
-            wrong.append(f"channel {channel} banks are not two columns of two")
-            continue
-        west, east = (columns[x] for x in sorted(columns))
-        if {orient for _, orient in west} != {"FN"} or {orient for _, orient in east} != {"N"}:
-            wrong.append(f"channel {channel} columns are not MY (west) and R0 (east)")
-        if not is_flush(max(box[3] for box, _ in banks), core[3]):
-            wrong.append(f"channel {channel} banks not flush with the north edge")
-        gap = min(box[0] for box, _ in east) - max(box[2] for box, _ in west)
-        if gap < BANK_CHANNEL_MIN_UM * dbu:
-            wrong.append(f"channel {channel} logic between the columns is {gap / dbu:.1f} um")
-        if channel == 0 and not is_flush(min(box[0] for box, _ in west), core[0]):
-            wrong.append("channel 0 banks not flush with the west edge")
-        if channel == 1 and not is_flush(max(box[2] for box, _ in east), core[2]):
-            wrong.append("channel 1 banks not flush with the east edge")
-        for master in ("fakeram7_256x32", "fakeram_256x64"):
-            for name, (other, orient, box) in macros.items():
-                if other == master and channel_of(name) == channel and orient != ("FN", "N")[channel]:
-                    wrong.append(f"{name} is {orient}")
-        fifos = [box for name, (master, orient, box) in macros.items()
-                 if master == "fakeregfile_64x64" and channel_of(name) == channel]
-        if len(fifos) != 5 or not all(is_flush(box[1], core[1]) for box in fifos):
-            wrong.append(f"channel {channel} FIFOs are not five flush with the south edge")
-        elif (max(box[2] for box in fifos) <= die[2] / 2) != (channel == 0):
-            wrong.append(f"channel {channel} FIFOs on the wrong half")
-    results.check("macro_plan", not wrong, "banks, tag, command and FIFO memories as planned"
-                  if not wrong else "; ".join(wrong))
+    if partition_level:
+        if len(banks) != 4 or len(bank_columns) != 2 or any(len(column) != 2 for column in bank_columns.values()):
+            wrong.append(f"{len(banks)} banks are not two columns of two")
+        else:
+            if {orient for _, orient in west_column} != {"FN"} or {orient for _, orient in east_column} != {"N"}:
+                wrong.append("bank columns are not MY (west) and R0 (east)")
+            for label, column in (("west", west_column), ("east", east_column)):
+                if not is_flush(max(box[3] for box, _ in column), core[3]):
+                    wrong.append(f"{label} bank column not flush with the north edge")
+            channel_west = max(box[2] for box, _ in west_column)
+            channel_east = min(box[0] for box, _ in east_column)
+            gap = channel_east - channel_west
+            print(f"figure bank_channel_um {gap / dbu:.3f}")
+            if gap < args.bank_channel * dbu:
+                wrong.append(f"bank channel {gap / dbu:.3f} um, under {args.bank_channel:g}")
+            # Every bank's pins face the channel, so the bank data pins are centred under it.
+            data_x = [pin["location"][0] for name, pin in design["pins"].items()
+                      if name.startswith("wb_data") and pin["location"] is not None]
+            if not data_x:
+                wrong.append("no bank data pins")
+            else:
+                centre = sum(data_x) / len(data_x)
+                print(f"figure bank_data_pin_centre_um {centre / dbu:.3f} (channel {channel_west / dbu:.3f}"
+                      f" to {channel_east / dbu:.3f})")
+                if not channel_west <= centre <= channel_east:
+                    wrong.append(f"bank data pins centred at {centre / dbu:.3f} um, outside the bank channel")
+            east_edge = max(box[2] for box, _ in east_column)
+            for master in (TAG_MEMORY, COMMAND_MEMORY):
+                memories = boxes_of(master)
+                if len(memories) != 1:
+                    wrong.append(f"{len(memories)} {master} memories")
+                for box, orient, name in memories:
+                    if orient != "FN":
+                        wrong.append(f"{name} is {orient}, not MY")
+                    if box[0] < east_edge:
+                        wrong.append(f"{name} is not east of the east bank column")
+        plan = "banks in MY and R0 columns, tag and command memories MY east of them"
+    else:
+        west, east = partitions.get(0), partitions.get(1)
+        if len(partitions) != 2 or west is None or east is None:
+            wrong.append(f"partitions for channels {sorted(partitions)}, not 0 and 1")
+        else:
+            west_box, east_box = macros[west][2], macros[east][2]
+            if macros[west][1] != "N" or macros[east][1] != "FN":
+                wrong.append("partitions are not R0 (channel 0) and MY (channel 1)")
+            if not (is_flush(west_box[3], core[3]) and is_flush(east_box[3], core[3])):
+                wrong.append("partitions not flush with the north edge")
+            if not is_flush(west_box[0], core[0]):
+                wrong.append("channel 0 partition not flush with the west edge")
+            if not is_flush(east_box[2], core[2]):
+                wrong.append("channel 1 partition not flush with the east edge")
+            opening = east_box[0] - west_box[2]
+            print(f"figure centre_opening_um {opening / dbu:.3f}")
+            if opening < args.centre_opening * dbu:
+                wrong.append(f"centre opening {opening / dbu:.3f} um, under {args.centre_opening:g}")
+        fifo_rows = {box[1] for box, orient, name in boxes_of(FIFO)}
+        for channel in (0, 1):
+            fifos = [box for box, orient, name in boxes_of(FIFO, channel)]
+            if len(fifos) != FIFOS_PER_CHANNEL:
+                wrong.append(f"channel {channel} has {len(fifos)} FIFO memories")
+            elif channel == 0 and max(box[2] for box in fifos) > centre_x:
+                wrong.append("channel 0 FIFOs reach into the east half")
+            elif channel == 1 and not (centre_x <= min(box[0] for box in fifos)
+                                       and max(box[2] for box in fifos) <= keepout[0]):
+                wrong.append("channel 1 FIFOs are not in the east half west of the keep-out")
+        rows = int((die_height - 2 * PAD_HALF_UM - BUMP_PITCH_UM / 2) / BUMP_PITCH_UM) + 1
+        vss_row = (die_height - BUMP_PITCH_UM / 2 - (rows - 1) * BUMP_PITCH_UM) / 2 + BUMP_OFFSET_UM
+        print(f"figure first_vss_row_um {vss_row:.3f}")
+        if len(fifo_rows) != 1:
+            wrong.append(f"FIFO memories on {len(fifo_rows)} rows")
+        else:
+            fifo_height = round(cells[FIFO]["size"][1] * dbu)
+            fifo_centre = (min(fifo_rows) + fifo_height / 2) / dbu
+            print(f"figure fifo_row_centre_um {fifo_centre:.3f}")
+            if abs(fifo_centre - vss_row) > FIFO_ROW_TOLERANCE_UM:
+                wrong.append(f"FIFO row centre {fifo_centre:.3f} um is {abs(fifo_centre - vss_row):.3f} um"
+                             f" from the VSS bumps")
+        plan = "partitions R0 and MY in the north corners, FIFO rows on the first VSS bump row"
+    results.check("macro_plan", not wrong, plan if not wrong else "; ".join(wrong))
+
+    if not partition_level:
+        pitch = round(TRACK_PITCH_UM * dbu)
+        offset = round(TRACK_OFFSET_UM * dbu)
+        wrong = []
+        checked = 0
+        for channel, name in sorted(partitions.items()):
+            master, x, y, orient, _status = design["components"][name]
+            grid = (x % pitch, y % pitch)
+            if grid != ((0, 0) if orient == "N" else (pitch // 2, 0)):
+                wrong.append(f"{name} {orient} origin {x / dbu:.3f}, {y / dbu:.3f}")
+            for pin in cells[master]["pins"]:
+                placed = pin_centre(cells, dbu, design["components"][name], pin)
+                if placed is None or pin in ("VDD", "VSS"):
+                    continue
+                layer, px, py = placed
+                along = {"M5": px, "M4": py}.get(layer)
+                if along is None:
+                    continue
+                checked += 1
+                if (along - offset) % pitch:
+                    wrong.append(f"{name}/{pin} on {layer} at {px / dbu:.3f}, {py / dbu:.3f}")
+        results.check("partition_tracks", checked and not wrong, "no partition pins" if not checked else
+                      f"{checked} partition pins, {len(wrong)} off the M4 and M5 tracks or origins off their grid"
+                      + such_as(wrong))
 
     # CELL DENSITY PER REGION
-    bank_bottom = min(box[1] for master, orient, box in macros.values() if master == "fakeram7_64x256")
-    fifo_top = max(box[3] for master, orient, box in macros.values() if master == "fakeregfile_64x64")
-    west_edge = max(box[2] for name, (master, orient, box) in macros.items()
-                    if master == "fakeram7_64x256" and channel_of(name) == 0)
-    east_edge = min(box[0] for name, (master, orient, box) in macros.items()
-                    if master == "fakeram7_64x256" and channel_of(name) == 1)
-    regions = {
-        "south": (core[0], core[1], core[2], fifo_top),
-        "middle": (core[0], fifo_top, core[2], bank_bottom),
-        "north_west": (core[0], bank_bottom, west_edge, core[3]),
-        "north_centre": (west_edge, bank_bottom, east_edge, core[3]),
-        "north_east": (east_edge, bank_bottom, core[2], core[3]),
-    }
-
-    def intersection(a, b):
-        width = min(a[2], b[2]) - max(a[0], b[0])
-        height = min(a[3], b[3]) - max(a[1], b[1])
-        return max(0, width) * max(0, height)
+    regions = {}
+    if partition_level:
+        memories = boxes_of(TAG_MEMORY) + boxes_of(COMMAND_MEMORY)
+        if west_column and east_column and memories:
+            bank_bottom = min(box[1] for box, _, _ in banks)
+            regions = {
+                "bank_strip": (core[0], core[1], core[2], bank_bottom),
+                "bank_channel": (front_edge, bank_bottom, min(box[0] for box, _ in east_column), core[3]),
+                "inner_channel": (max(box[2] for box, _, _ in memories), bank_bottom, core[2], core[3]),
+            }
+    elif len(partitions) == 2 and boxes_of(FIFO):
+        west_box, east_box = macros[partitions[0]][2], macros[partitions[1]][2]
+        partition_bottom = min(west_box[1], east_box[1])
+        fifo_top = max(box[3] for box, _, _ in boxes_of(FIFO))
+        regions = {
+            "south": (core[0], core[1], core[2], fifo_top),
+            "middle": (core[0], fifo_top, core[2], partition_bottom),
+            "north_centre": (west_box[2], partition_bottom, east_box[0], core[3]),
+        }
 
     crowded = []
     for region, box in regions.items():
@@ -459,6 +845,8 @@ def main():
         print(f"figure density_{region}_pct {density:.1f} ({used / dbu ** 2:.0f} of {free / dbu ** 2:.0f} um2)")
         if density > args.max_density:
             crowded.append(f"{region} {density:.1f}%")
+    if not regions:
+        crowded.append("regions unknown, since the macros are not as planned")
     results.check("density", not crowded, f"every region at most {args.max_density:g}% cells"
                   if not crowded else "over the limit: " + ", ".join(crowded))
 
@@ -469,7 +857,7 @@ def main():
             taps_by_row[y].append(x + round(cells[master]["size"][0] * dbu / 2))
     for row in taps_by_row.values():
         row.sort()
-    row_pitch = round(0.27 * dbu)
+    row_pitch = round(ROW_HEIGHT_UM * dbu)
     limit = TAP_DISTANCE_UM * dbu
 
     def nearest(row_y, x):
@@ -480,7 +868,7 @@ def main():
 
     far = []
     for name, (master, x, y, orient, status) in design["components"].items():
-        if x is None or cells[master]["class"] != "CORE" or name in macros:
+        if x is None or master not in cells or cells[master]["class"] != "CORE" or name in macros:
             continue
         centre = x + round(cells[master]["size"][0] * dbu / 2)
         same = nearest(y, centre)
@@ -506,70 +894,16 @@ def main():
                   if not high else f"{len(high)} above M7, such as {high[0]}")
 
     # SCAN CHAINS
-    chains = []
-    with open(args.chains) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                continue
-            words = line.split()
-            if words[0] == "chain":
-                chains.append({"index": int(words[1]), "domain": words[2], "length": int(words[3]),
-                               "scan_in": words[4], "scan_out": words[5], "flops": []})
-            else:
-                chains[-1]["flops"].append(words[0])
-
     results.check("chain_count", len(chains) == args.chain_count and
                   sorted(chain["index"] for chain in chains) == list(range(args.chain_count)),
                   f"{len(chains)} chains against {args.chain_count}")
+    wrong = [f"chain {chain['index']} runs from {chain['scan_in']} to {chain['scan_out']}" for chain in chains
+             if (chain["scan_in"], chain["scan_out"]) != (f"scan_in[{chain['index']}]", f"scan_out[{chain['index']}]")]
+    results.check("chain_ports", chains and not wrong, "no chains" if not chains else
+                  "every chain i runs from scan_in[i] to scan_out[i]"
+                  if not wrong else f"{len(wrong)} chains on other ports, such as {wrong[0]}")
 
-    pins_on = defaultdict(set)
-    driver_of = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            pins_on[net].add((inst, pin))
-            if inst == "PIN":
-                if design["pins"].get(pin, {}).get("direction") == "INPUT":
-                    driver_of[net] = (inst, pin)
-            elif inst in design["components"]:
-                master = design["components"][inst][0]
-                if cells[master]["pins"].get(pin) == "OUTPUT":
-                    driver_of[net] = (inst, pin)
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            net_of[(inst, pin)] = net
-
-    clock_ports = {}
-
-    def ports_behind(net, depth=0):
-        if net in clock_ports:
-            return clock_ports[net]
-        found = set()
-        driver = driver_of.get(net)
-        if driver and depth < 40:
-            inst, pin = driver
-            if inst == "PIN":
-                found.add(pin)
-            else:
-                master = design["components"][inst][0]
-                for input_pin, direction in cells[master]["pins"].items():
-                    if direction == "INPUT" and input_pin not in NON_CLOCK_PINS and (inst, input_pin) in net_of:
-                        found |= ports_behind(net_of[(inst, input_pin)], depth + 1)
-        clock_ports[net] = found
-        return found
-
-    def reaches(net, sink, inverted=False, depth=0):
-        # Repair may put buffers or inverter pairs on a link; the sink must see the link's own polarity.
-        if sink in pins_on[net] and not inverted:
-            return True
-        for inst, pin in pins_on[net]:
-            master = design["components"].get(inst, ("",))[0]
-            if depth < 100 and re.match(r"(BUF|HB|INV)", master) and cells[master]["pins"].get(pin) == "INPUT":
-                flips = inverted != master.startswith("INV")
-                if (inst, "Y") in net_of and reaches(net_of[(inst, "Y")], sink, flips, depth + 1):
-                    return True
-        return False
-
+    domain_clocks = DOMAIN_CLOCKS[args.top]
     unscanned = unscanned_pattern(args.rtl, args.top)
     broken = []
     mixed = []
@@ -584,13 +918,13 @@ def main():
         links += [((a, "QN"), (b, "SI")) for a, b in zip(flops, flops[1:])]
         links += [((flops[-1], "QN"), ("PIN", chain["scan_out"]))] if flops else []
         for source, sink in links:
-            net = net_of.get(source)
-            if net is None or not reaches(net, sink):
+            net = connectivity.net_of.get(source)
+            if net is None or not connectivity.reaches(net, sink):
                 broken.append(f"chain {chain['index']} {source[0]}/{source[1]} does not reach {sink[0]}/{sink[1]}")
                 break
         for flop in flops:
-            ports = ports_behind(net_of.get((flop, "CLK"), ""))
-            if DOMAIN_CLOCKS.get(chain["domain"]) not in ports:
+            ports = connectivity.ports_behind(connectivity.net_of.get((flop, "CLK"), ""))
+            if domain_clocks.get(chain["domain"]) not in ports:
                 mixed.append(f"{flop} in chain {chain['index']} ({chain['domain']}) is clocked from {sorted(ports)}")
                 break
         for flop in flops:
@@ -607,8 +941,7 @@ def main():
     scan_flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("SDF")}
     left_out = scan_flops - stitched
     results.check("chain_coverage", not left_out and stitched <= scan_flops,
-                  f"{len(scan_flops)} scan flops, {len(left_out)} in no chain" +
-                  (f", such as {sorted(left_out)[0]}" if left_out else ""))
+                  f"{len(scan_flops)} scan flops, {len(left_out)} in no chain" + such_as(sorted(left_out)))
 
     lengths = defaultdict(list)
     for chain in chains:
@@ -639,12 +972,49 @@ def main():
             moved[target] += 1
             if longest(moved) < longest(counts):
                 unbalanced.append(f"a chain moved from {source} to {target} shortens the longest chain")
-    results.check("chain_balance", not unbalanced, "chains within 10% inside each domain, shared by flop count"
+    results.check("chain_balance", chains and not unbalanced, "no chains" if not chains else
+                  "chains within 10% inside each domain, shared by flop count"
                   if not unbalanced else "; ".join(unbalanced))
 
-    print(f"result {'FAIL' if results.failures else 'pass'}: {len(results.failures)} checks missed"
-          + (f" ({', '.join(results.failures)})" if results.failures else ""))
-    return 1 if results.failures else 0
+    if partition_level:
+        return
+
+    # PARTITION CHAINS
+    # The partitions' chains take the top's scan ports after its own, in channel order, each partition's
+    # chains in its own port order.
+    partition_chains = read_chains(args.partition_chains)
+    wrong = []
+    port = args.chain_count
+    for channel, name in sorted(partitions.items()):
+        inputs = sorted((pin for pin in cells[PARTITION_MASTER]["pins"] if bus_of(pin)[0] == "scan_in"),
+                        key=lambda pin: bus_of(pin)[1])
+        if len(inputs) != len(partition_chains):
+            wrong.append(f"{name} has {len(inputs)} scan inputs for {len(partition_chains)} chains")
+        for pin in inputs:
+            bit = bus_of(pin)[1]
+            top_in = connectivity.net_of.get(("PIN", f"scan_in[{port}]"))
+            if top_in is None or not connectivity.reaches(top_in, (name, pin)):
+                wrong.append(f"scan_in[{port}] does not reach {name}/{pin}")
+            own_out = connectivity.net_of.get((name, f"scan_out[{bit}]"))
+            if own_out is None or not connectivity.reaches(own_out, ("PIN", f"scan_out[{port}]")):
+                wrong.append(f"{name}/scan_out[{bit}] does not reach scan_out[{port}]")
+            port += 1
+    spare = [name for name in signal_pins if bus_of(name)[0] == "scan_in" and bus_of(name)[1] >= port]
+    if spare:
+        wrong.append(f"{len(spare)} scan inputs beyond the partitions' chains, such as {spare[0]}")
+    if len(partitions) != 2:
+        wrong.insert(0, f"{len(partitions)} partitions placed")
+    results.check("partition_chains", not wrong,
+                  f"scan ports {args.chain_count} to {port - 1} run straight to the partitions' chain ends"
+                  if not wrong else f"{len(wrong)} misses, such as {wrong[0]}")
+
+    core_lengths = lengths.get("core", [])
+    own_lengths = [len(chain["flops"]) for chain in partition_chains]
+    if core_lengths and own_lengths:
+        joined = core_lengths + own_lengths
+        print(f"figure chain_spread_with_partitions_pct {100 * (max(joined) - min(joined)) / max(joined):.1f}"
+              f" (top core chains {min(core_lengths)} to {max(core_lengths)} flops, partition chains"
+              f" {min(own_lengths)} to {max(own_lengths)})")
 
 
 if __name__ == "__main__":

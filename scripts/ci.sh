@@ -22,7 +22,7 @@ step() {
     result=FAIL
   fi
   elapsed=$(( $(date +%s) - start ))
-  printf '%-16s %-7s %6d s  from %5d s\n' "$name" "$result" "$elapsed" "$(( start - started ))" >> "$log_dir/steps.txt"
+  printf '%-22s %-7s %6d s  from %5d s\n' "$name" "$result" "$elapsed" "$(( start - started ))" >> "$log_dir/steps.txt"
   echo "step $name: $result in $elapsed s"
   [ "$result" = pass ]
 }
@@ -30,37 +30,65 @@ step() {
 skipped() {
   local name
   for name in "$@"; do
-    printf '%-16s %-7s %6s    %s\n' "$name" "not run" "-" "a step before it failed" >> "$log_dir/steps.txt"
+    printf '%-22s %-7s %6s    %s\n' "$name" "not run" "-" "a step before it failed" >> "$log_dir/steps.txt"
     echo "step $name: not run"
   done
 }
 
 # FUNCTION CHECKS AND UNIT BENCHES
-# They read only the RTL and the testbench, so they run beside the flow.
-( step bench bench; step unit unit ) &
-function_group=$!
+# They read only the RTL and the testbench, so they run beside the flow, the partition's first.
+( step partition_bench DESIGN=rrp_reorder bench FUNCTION_JOBS=3; step unit unit ) &
+partition_function=$!
+( step bench bench FUNCTION_JOBS=4 ) &
+top_function=$!
 
-# FLOW AND LAYOUT CHECKS
-# The early checks and the floorplan check read the placed layout while routing goes on. The GDS,
-# the equivalence proof, the simulation checks and the clock report read the routed layout beside
-# the routed gate, which judges the flow's own slack, router and routing reports.
-layout_group=
-if step place place; then
-  ( step early early; step check_floorplan check_floorplan ) &
-  placed_group=$!
-  if step route final; then
-    ( step gds gds; step equivalence equivalence; step checks checks; step clock_report clock_report ) &
-    layout_group=$!
-    step routed_gate routed_gate
+# LEVEL FLOW
+# A level's early checks and floorplan check read its placed layout while routing goes on. Its GDS,
+# equivalence proof and simulation checks read the routed layout beside the routed gate, which judges
+# the flow's own slack, router and routing reports.
+level() {
+  local prefix=$1
+  shift
+  local settings=("$@")
+  local placed_group routed_group=
+  if step "${prefix}place" "${settings[@]}" place; then
+    ( step "${prefix}early" "${settings[@]}" early; step "${prefix}check_floorplan" "${settings[@]}" check_floorplan ) &
+    placed_group=$!
+    if step "${prefix}route" "${settings[@]}" final; then
+      ( step "${prefix}gds" "${settings[@]}" gds; step "${prefix}equivalence" "${settings[@]}" equivalence ) &
+      routed_group=$!
+      step "${prefix}routed_gate" "${settings[@]}" routed_gate
+    else
+      skipped "${prefix}gds" "${prefix}equivalence" "${prefix}routed_gate"
+    fi
+    wait "$placed_group"
+    [ -n "$routed_group" ] && wait "$routed_group"
   else
-    skipped gds equivalence checks clock_report routed_gate
+    skipped "${prefix}early" "${prefix}check_floorplan" "${prefix}route" "${prefix}gds" "${prefix}equivalence" \
+      "${prefix}routed_gate"
+    return 1
   fi
-  wait "$placed_group"
+}
+
+# PARTITION, THEN TOP
+# The top reads the partition's abstract and timing views, so its flow starts once they are built.
+if level partition_ DESIGN=rrp_reorder && step partition_views DESIGN=rrp_reorder partition_views; then
+  ( step partition_scan_sim DESIGN=rrp_reorder scan_sim ) &
+  partition_checks=$!
+  if level "" DESIGN=rrp; then
+    step checks checks
+    step clock_levels clock_levels
+    step flat_timing flat_timing
+  else
+    skipped checks clock_levels flat_timing
+  fi
+  wait "$partition_checks"
 else
-  skipped early check_floorplan route gds equivalence checks clock_report routed_gate
+  skipped partition_views partition_scan_sim place early check_floorplan route gds equivalence routed_gate \
+    checks clock_levels flat_timing
 fi
-[ -n "$layout_group" ] && wait "$layout_group"
-wait "$function_group"
+wait "$partition_function"
+wait "$top_function"
 
 # SUMMARY
 # The sign-off verdicts and failed items of every step, then the step table.
@@ -69,7 +97,7 @@ for log in "$log_dir"/*.log; do
   grep -H -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF) |^ +fail |FAILED|^step .* failed' "$log" || true
 done
 echo
-echo "step             result    time  started at"
+echo "step                   result    time  started at"
 cat "$log_dir/steps.txt"
 echo "total $(( $(date +%s) - started )) s"
 ! grep -q -E ' (FAIL|not run) ' "$log_dir/steps.txt"

@@ -1,8 +1,5 @@
 include = ["signoff/rrp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-# Every tool's time-out is tripled: alone, the rtl check took 38 minutes and 30 GB, and the routed
-# constraint audits were still running after 22 minutes a mode (run 11).
-patience = 3
 
 [vars]
 results = "rrp"                  # the flow's results folder under build/
@@ -41,6 +38,13 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# The reorder partition, placed twice, with the views of its own run. It is simulated as its RTL.
+[[macro]]
+name = "rrp_reorder"
+lef = "build/rrp_reorder/views/rrp_reorder.lef"
+gds = "build/rrp_reorder/views/rrp_reorder.gds"
+lib = { SS = "build/rrp_reorder/views/rrp_reorder_SS.lib", TT = "build/rrp_reorder/views/rrp_reorder_TT.lib", FF = "build/rrp_reorder/views/rrp_reorder_FF.lib" }
 
 # SCAN
 [[inserted]]

@@ -37,8 +37,9 @@ def parse(path):
 
 def verilog_name(name):
     # The database escapes brackets and other special characters with a backslash, whereas the
-    # netlist writes the whole name as one escaped identifier.
-    return "\\" + re.sub(r"\\(.)", r"\1", name) + " "
+    # netlist writes the whole name as one escaped identifier. A '/' separates the levels of a
+    # netlist whose partitions are modules of their own, and each level is escaped apart.
+    return ".".join("\\" + re.sub(r"\\(.)", r"\1", level) + " " for level in name.split("/"))
 
 
 def probes(chains, top):

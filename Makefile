@@ -23,6 +23,7 @@ PYTHON ?= python3
 # The make include names the tools and holds the synthesis rule for $(SYNTH_NETLIST).
 -include tools/tools.mk
 include flow/views.mk
+include flow/levels.mk
 ifndef PNR_CMD
 $(error PNR_CMD is not set: tools/tools.mk names the layout tool)
 endif
@@ -114,31 +115,31 @@ $(STAMPS_DIR)/floorplan.sha256: $(SYNTH_NETLIST) partitions FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(LIBRARY) $(FLOORPLAN_SCRIPT) $(PARTITION_INPUTS) $(wildcard $(RTL_DIR)/*.sv),$(FLOORPLAN_VARS))
 
 $(STAMPS_DIR)/pdn.sha256: $(RESULTS_DIR)/2_1_floorplan.odb FORCE
-	$(call stamp,$< flow/setup.tcl $(PDN_SCRIPT),TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH)
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) $(PDN_SCRIPT),TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH)
 
 $(STAMPS_DIR)/place.sha256: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< $(LIBRARY) flow/place.tcl $(SDC_INPUTS),$(PLACE_VARS))
+	$(call stamp,$< $(LIBRARY) $(PARTITION_INPUTS) flow/place.tcl $(SDC_INPUTS),$(PLACE_VARS))
 
 $(STAMPS_DIR)/cts.sha256: $(RESULTS_DIR)/3_place.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/cts.tcl $(SDC_INPUTS),$(CTS_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/cts.tcl $(SDC_INPUTS),$(CTS_VARS))
 
 $(STAMPS_DIR)/cts_repair.sha256: $(RESULTS_DIR)/4_1_cts.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/cts_repair.tcl flow/mode_hold.tcl $(SDC_INPUTS),$(REPAIR_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/cts_repair.tcl flow/mode_hold.tcl $(SDC_INPUTS),$(REPAIR_VARS))
 
 $(STAMPS_DIR)/global_route.sha256: $(RESULTS_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/global_route.tcl $(SDC_INPUTS),$(REPAIR_VARS) $(ROUTE_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/global_route.tcl $(SDC_INPUTS),$(REPAIR_VARS) $(ROUTE_VARS))
 
 $(STAMPS_DIR)/detail_route.sha256: $(RESULTS_DIR)/5_1_grt.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl,DROUTE_END_ITER)
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/detail_route.tcl,DROUTE_END_ITER)
 
 $(STAMPS_DIR)/eco.sha256: $(RESULTS_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(ECO_HOOK) $(SDC_INPUTS),$(REPAIR_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(SDC_INPUTS),$(REPAIR_VARS))
 
 $(STAMPS_DIR)/final.sha256: $(RESULTS_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/final.tcl $(SDC_INPUTS),)
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/final.tcl $(SDC_INPUTS),)
 
 $(STAMPS_DIR)/clock_report.sha256: $(RESULTS_DIR)/$(CLOCK_STAGE).odb FORCE
-	$(call stamp,$< flow/setup.tcl scripts/clock_report.tcl $(SDC_INPUTS),SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE)
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) scripts/clock_report.tcl $(SDC_INPUTS),SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE)
 
 $(STAMPS_DIR)/check_floorplan.sha256: $(RESULTS_DIR)/3_place.odb FORCE
 	$(call stamp,$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/scan_chains.txt scripts/check_floorplan.py $(CHECK_FLOORPLAN_INPUTS),$(FLOORPLAN_VARS) SCAN_CHAINS CHECK_UTILIZATION CHECK_FLOORPLAN_ARGS)
@@ -302,6 +303,12 @@ routed_gate: routed_reports
 	@$(PYTHON) scripts/routed_gate.py --name $(DESIGN) --pending signoff/pending --modes "$(REPORT_MODES)" \
 	  --corners "$(REPORT_CORNERS)" --timing $(TIMING_REPORTS) --routing $(ROUTING_REPORT) \
 	  --router $(ROUTER_REPORTS) > $(REPORTS_DIR)/routed_gate.txt; status=$$?; cat $(REPORTS_DIR)/routed_gate.txt; exit $$status
+
+# LANE CHOICE PROOF
+# Proves that channel 1 never takes decode lane 0 nor channel 0 lane 3 (runs/bench.rst).
+.PHONY: lane_proof
+lane_proof:
+	sby -f -j 2 --prefix build/lane_proof/lane_choice tests/formal/lane_choice.sby
 
 # The project's own checks of a level, and its whole sign-off run.
 OWN_CHECKS ?= clock_report check_floorplan equivalence checks

@@ -99,11 +99,16 @@ proc tree_nets {root} {
   return $found
 }
 
+# The mean comes from sign-off's helper, which measures only once the constraints are read as after the tree.
 if {[llength $partition_clocks]} {
+  set ::clock_tree_built 1
+  read_constraints func
   estimate_parasitics -placement
-  set_propagated_clock [all_clocks]
   set top_mean [mean_clock_arrival core_clk SS]
   set dbu [$block getDbUnitsPerMicron]
+  if {$top_mean <= 0} {
+    error "partition clock: no mean arrival of core_clk at SS"
+  }
 }
 foreach item $partition_clocks {
   lassign $item iterm root

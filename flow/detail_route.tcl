@@ -9,30 +9,44 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -
   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
 # LEFTOVER VIOLATIONS
-# A few shorts can survive the last iteration at the bank channel's mouth, and extraction refuses a
-# layout with any. The nets named in the report lose their wires and are routed again from their
-# guides, in up to three rounds.
-proc violating_nets {report} {
+# A few shorts can survive the last iteration beside the east bank column's pin edge, and extraction
+# refuses a layout with any. Every net with a pin within 3 um of a violation loses its wires and is
+# routed again from its guides, so that the router can rearrange the whole spot, in up to four rounds.
+proc violation_boxes {report} {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set names {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni {VDD VSS}} {
-      lappend names $name
-    }
-  }
-  return [lsort -unique $names]
+  return [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text]
 }
 
 set block [ord::get_db_block]
-for {set round 1} {$round <= 3} {incr round} {
-  set names [violating_nets $reports/5_2_route_drc.rpt]
-  if {![llength $names]} break
-  puts "reroute round $round: [llength $names] nets"
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(3.0 * $dbu)}]
+for {set round 1} {$round <= 4} {incr round} {
+  set windows {}
+  foreach {match left bottom right top} [violation_boxes $reports/5_2_route_drc.rpt] {
+    lappend windows [list [expr {round($left * $dbu) - $reach}] [expr {round($bottom * $dbu) - $reach}] \
+      [expr {round($right * $dbu) + $reach}] [expr {round($top * $dbu) + $reach}]]
+  }
+  if {![llength $windows]} break
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window left bottom right top
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+  puts "reroute round $round: [llength $windows] violations, [dict size $nets] nets"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

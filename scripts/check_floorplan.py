@@ -438,6 +438,8 @@ def main():
     parser.add_argument("--partition-chains", help="chain list of the partition placed at the top")
     parser.add_argument("--partition-def", help="placed layout of the partition, whose content counts at the top")
     parser.add_argument("--bank-channel", type=float, default=30.0, help="least gap between bank columns, um")
+    parser.add_argument("--edge-gap", type=float, default=MACRO_EDGE_GAP_UM,
+                        help="least gap between a macro and the core edge unless flush, um")
     parser.add_argument("--centre-opening", type=float, default=30.0, help="least gap between partitions, um")
     args = parser.parse_args()
     if args.aspect is None and args.size is None:
@@ -693,13 +695,13 @@ def check_design(args, results):
     results.check("macro_orientation", not wrong, f"{len(macros)} macros, {len(wrong)} neither R0 nor MY"
                   + such_as(wrong))
 
-    edge_gap = MACRO_EDGE_GAP_UM * dbu
+    edge_gap = args.edge_gap * dbu
     wrong = []
     for name, (master, orient, box) in macros.items():
         gaps = (box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
         if any(gap < 0 or flush < gap < edge_gap for gap in gaps):
             wrong.append(name)
-    results.check("macro_edges", not wrong, f"every macro flush with the core edge or at least {MACRO_EDGE_GAP_UM:g} um"
+    results.check("macro_edges", not wrong, f"every macro flush with the core edge or at least {args.edge_gap:g} um"
                   f" from it" if not wrong else f"{len(wrong)} macros too near the core edge, such as {wrong[0]}")
 
     wrong = []

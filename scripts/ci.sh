@@ -37,7 +37,7 @@ skipped() {
 
 # FUNCTION CHECKS AND UNIT BENCHES
 # They read only the RTL and the testbench, so they run beside the flow, the partition's first.
-( step partition_bench DESIGN=rrp_reorder bench FUNCTION_JOBS=3; step unit unit ) &
+( step partition_bench DESIGN=rrp_reorder bench FUNCTION_JOBS=3; step unit unit; step lane_proof lane_proof ) &
 partition_function=$!
 ( step bench bench FUNCTION_JOBS=4 ) &
 top_function=$!
@@ -71,21 +71,25 @@ level() {
 }
 
 # PARTITION, THEN TOP
-# The top reads the partition's abstract and timing views, so its flow starts once they are built.
+# The top reads the partition's abstract and timing views, so its flow starts once they are built. The
+# top has not yet been routed, so its flow runs through global routing, and its equivalence proof and
+# scan shift read the placed netlist.
 if level partition_ DESIGN=rrp_reorder && step partition_views DESIGN=rrp_reorder partition_views; then
   ( step partition_scan_sim DESIGN=rrp_reorder scan_sim ) &
   partition_checks=$!
-  if level "" DESIGN=rrp; then
-    step checks checks
-    step clock_levels clock_levels
-    step flat_timing flat_timing
+  if step place DESIGN=rrp place; then
+    ( step early DESIGN=rrp early; step check_floorplan DESIGN=rrp check_floorplan;
+      step equivalence DESIGN=rrp equivalence NETLIST=build/rrp/3_place.v;
+      step checks DESIGN=rrp checks NETLIST=build/rrp/3_place.v ) &
+    placed_group=$!
+    step global_route DESIGN=rrp global_route
+    wait "$placed_group"
   else
-    skipped checks clock_levels flat_timing
+    skipped early check_floorplan equivalence checks global_route
   fi
   wait "$partition_checks"
 else
-  skipped partition_views partition_scan_sim place early check_floorplan route gds equivalence routed_gate \
-    checks clock_levels flat_timing
+  skipped partition_views partition_scan_sim place early check_floorplan equivalence checks global_route
 fi
 wait "$partition_function"
 wait "$top_function"

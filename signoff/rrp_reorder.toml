@@ -84,6 +84,11 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# The FIFO memories are outside the partition, in the rest of the RTL that the bench runs around it.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone, by working concrete
 cases through it. A second set of cases (S1 to S4) came from another reading of the plan and the
-requirements, and was checked against the design as it stood. Each row gives the failing case,
+requirements, and was checked against the design as it stood. When the plan was changed to harden
+the reorder buffer as a partition, the changed plan was reviewed the same way (P1 to P5), and the
+first top floorplan added one more case (P6). Each row gives the failing case,
 the fix, and the test or run that covers it. Each covering run says whether it passes on the current design.
 
 .. list-table::
@@ -36,8 +38,8 @@ the fix, and the test or run that covers it. Each covering run says whether it p
      - high
      - The owed count survives a core reset and that many bursts are discarded before the queue
        is used again. A dfi reset also resets the PHY read path.
-     - bench run ``test=core_reset`` (0, 1, 9, 16 and 63 reads in flight; fails, listed open),
-       both Murphi models
+     - bench run ``test=core_reset`` (0, 1, 9, 16 and 63 reads in flight, passes), both Murphi
+       models
    * - R4
      - As scan flip-flops, the controllers' counter and select bits load chain data, so a counter
        left at 2 passes no capture pulse and a select bit can switch clocks in mid-shift.
@@ -61,8 +63,7 @@ the fix, and the test or run that covers it. Each covering run says whether it p
        symbols.
      - medium
      - Group numbers as in R1. Either reset invalidates both held check registers.
-     - bench run ``test=dfi_reset`` (a reset after each position of a group; fails on poisoned
-       data, listed open)
+     - bench run ``test=dfi_reset`` (a reset after each position of a group, passes)
    * - R8
      - A duplicate of a clean replay arrives with a CRC error and the same generation, and the
        finished slot is poisoned.
@@ -85,7 +86,7 @@ the fix, and the test or run that covers it. Each covering run says whether it p
      - Every read accepted after a core reset and before the channel's first new check read is
        queued as a discard and its burst dropped.
      - both Murphi models (held reissue, found when the discard is removed); bench run
-       ``test=core_reset`` (fails, listed open)
+       ``test=core_reset`` (passes)
    * - S2
      - The return port leaves 318.5 ps for insertion, clock to output and the output buffer, less
        than the planned insertion. DFI data may change 0 ps after the forwarded clock edge, so
@@ -94,7 +95,8 @@ the fix, and the test or run that covers it. Each covering run says whether it p
      - Scheduler and return-port budgets count from the mean clock arrival, which integration
        must match with the partners' clock latency (stated in the plan and the integration
        notes). DFI budgets are referenced to the ``dfi_clk`` pin.
-     - timing at both corners after the clock tree (to run)
+     - sign-off slack of the flat layout, every mode at SS, TT and FF (60 of 60 items, run 11), and
+       the DFI setup margin at SS (worst +15.5 ps)
    * - S3
      - A core reset flushes the FIFO while the owed count is kept, so bursts already in the FIFO
        are lost and ``ready`` never rises. Counting arrivals through the synchronized pointer
@@ -102,7 +104,7 @@ the fix, and the test or run that covers it. Each covering run says whether it p
      - high
      - A core reset keeps the FIFO pointers and the count of reads accepted and not popped. Only
        a dfi reset flushes the FIFO.
-     - FIFO and core front unit benches (pass), bench run ``test=resets`` (fails, listed open)
+     - FIFO and core front unit benches (pass), bench run ``test=resets`` (passes)
    * - S4
      - A clock-select flip-flop on ``scan_clk`` powers up selecting scan while ``scan_clk`` is
        idle, so the functional clock never opens and the domain's own reset cannot act.
@@ -111,3 +113,57 @@ the fix, and the test or run that covers it. Each covering run says whether it p
        forces the functional clock while ``test_mode`` is low.
      - clock controller simulation from random power-up states with ``scan_clk`` idle, and bench
        runs ``apb_clock_zeros``, ``apb_clock_ones`` and ``apb_clock_random`` (pass)
+   * - P1
+     - The write-back's bank write side sits in the north centre while the partitions take bank
+       writes on their south edges, so about 2,120 signals cross the 34.5 um opening twice, 4,240
+       crossings against about 2,216 vertical tracks on M3, M5 and M7.
+     - high
+     - Each channel's bank write stage sits under its own partition's south edge, and the north
+       centre keeps the clock controller, reset synchronizers, registers and APB bridge.
+     - global route of the first top floorplan (``runs/top.rst``): the crowding sits at the
+       opening's mouth, up to 140% near (148.2, 79.8) um, and the placer filled the opening with
+       write-back and lane cells; open, the stage is not yet fenced
+   * - P2
+     - An output with 300 ps inside and 380 ps outside, budgeted from the partition's clock pin,
+       gets 399.25 ps of output delay and sees 430 ps against 319.2 ps alone (-110.8 ps).
+     - high
+     - The partition's budgets count from the mean clock arrival at its registers at every corner,
+       through sign-off's reference-pin helper, never from its clock pin.
+     - the partition's constraints (``constraints/rrp_reorder/common.tcl``) and its sign-off
+       slack; flat timing of both levels not yet run, because the top is not routed
+   * - P3
+     - A partition view written with ``scan_en`` held has either no scan arcs or no functional
+       arcs, which hides shift hold at FF at the partitions' scan inputs from the top.
+     - medium
+     - One view per corner, each in a session of its own, with ``scan_en`` free, so that it holds
+       both kinds of arcs.
+     - views written from ``constraints/rrp_reorder/views.sdc`` (``make partition_views``); the
+       top's shift hold at FF against flat timing not yet run
+   * - P4
+     - A partition clock pin beside the controller with 170 ps budgeted outside and 130 ps inside
+       leaves the top to pad a route of a few tens of um, while the partition's tree needs about
+       190 ps.
+     - medium
+     - About 80 ps for the controller, 60 ps to the pin and 220 ps inside, with no padding on the
+       route to the pin.
+     - first top tree (``runs/top.rst``): the partition's SLVT tree gives 146.5 ps, so its
+       registers lead the top's (304.9 ps mean) by about 77 ps; an LVT tree gave 202.4 ps but
+       missed setup by 93.1 ps; open
+   * - P5
+     - A FIFO memory is 28 um tall and the first VDD and VSS bump rows are 25 um apart, so the FIFO
+       row cannot lie between them, and most of the south band's 103 mW stays south of the first
+       VSS row against a top limit of 1.7%.
+     - medium
+     - Each FIFO group is centred on the first VSS row, beside a VSS pad column, with the DFI logic
+       beneath it.
+     - first top floorplan: FIFO row centre at 36.176 um against the VSS row at 36.185 um; the
+       top's drop estimate and sign-off drop not yet run
+   * - P6
+     - Each partition keeps 7,000 um2 of whitespace of its own (content 11,169 of 16,122 um2,
+       the bank channel set by routing), so the rest of the frozen outline carries 75% cells,
+       89% in the south band and 77% in the opening, against about 60%.
+     - high
+     - None yet. The bank write stage could move into the partition, or the outline grow; both
+       change the plan and need this review.
+     - floorplan check of the first top placement (``runs/top.rst``); open
+

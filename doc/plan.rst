@@ -6,8 +6,9 @@ pin each deliver one 256-bit burst per ``dfi_clk`` cycle (1 GHz), with a CRC-8 p
 the error-detection pins. The block checks the CRC, crosses each channel into the core clock
 (1.35 GHz), corrects every 32-byte sector with RS(36,32), has the scheduler reissue reads that
 fail, and hands the sectors to the L2 crossbar in issue order per channel. The GPU carries
-twelve copies, so the block is hardened flat as one level in ASAP7 and handed to chip
-integration as GDS, LEF, Liberty, netlist and constraints. The ports, formats and registers
+twelve copies, so the block is hardened in ASAP7 and handed to chip integration as GDS, LEF,
+Liberty, netlist and constraints. It is hardened in two levels: the reorder buffer
+``rrp_reorder`` is a partition placed twice, and the top ``rrp`` holds everything else. The ports, formats and registers
 are specified in the interface specification. This note gives the structure, the protocol
 rules the structure depends on, and the sizes and budgets.
 
@@ -354,6 +355,126 @@ count.
   came out smaller than planned. The lanes also lost two delay stages after the lane count run.
 - Between units (3,064). These are cells on nets between units that the grouping assigns to no
   unit, 1,923 of them inverters.
+
+Levels
+------
+
+The flat block synthesizes to 146,652 cells at four lanes. Sign-off's rtl check on it took
+39 minutes and 30.4 GB alone, and a whole run was killed at 42 GB on this 47 GB machine (run
+record *Sign-off of run 11*). Sign-off fits about 110,000 synthesized cells in one level, so the
+block is hardened in two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and instances
+     - Contents
+     - Synthesized cells
+     - Macros
+   * - ``rrp_reorder``
+     - ``g_channel[0].u_reorder`` (R0, north-west), ``g_channel[1].u_reorder`` (MY, north-east)
+     - slot table, four data banks, tag and command memories, release, one half of the return
+       port's output buffer, error-log buffer
+     - 24,965 a copy
+     - 6 a copy
+   * - ``rrp``
+     - ``rrp``
+     - DFI fronts, FIFOs, core fronts, dispatcher, four lanes, write-back, replay, registers,
+       clock controllers, reset synchronizers, and the two partitions
+     - 96,687, the partitions aside
+     - 10 FIFO memories, 2 partitions
+
+The reorder is the largest unit, is the same for both channels and holds 12 of the 22 macros. Its
+RTL takes no parameter, so one hardened block serves both channels, and the top adds the channel
+bit to its reissue request. Its scan ports stand in its RTL with the outputs tied low, so that its
+RTL, abstract and timing view agree. Each level is signed off by its own whole run, the
+partition first.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is 142.128 x 114.48 um (16,271 um2), a multiple of 0.432 um wide (sites and M5
+tracks) and of 2.16 um high (rows and M4 tracks), with 7,278 um2 of memories and 3,119 um2 of
+synthesized cells, 64% at the floorplan. Inside it the banks stand in two columns of two, flush
+with the north edge, the west column mirrored so that both pin edges face a 44 um channel. Each
+bank brings 770 pins to that edge, so the channel width is set by routing. At 30 um the global
+route overflowed by up to 244% at the channel's mouth, and at 40 um the router left 20,982 shorts,
+while 44 um routed (run record *Partition floorplan*). The command and tag memories abut the back
+of the east column, pins facing a 14 um inner channel along the inner edge, and a strip of 17.7 um
+runs under the banks for the bank write inputs.
+
+Pins go on the edge that faces the top-level unit they serve, in that unit's bit order, one pin
+to an M5 or M4 track at most.
+
+- South edge: the core front's ports (accepted reads, slot base, ``slot_ok``, slot generations)
+  on the outer stretch, the 1,024 bank data pins centred under the bank channel, and the bank
+  write slot and status bits east of them.
+- North edge: return data, tag and status, which the top's ``ret_`` pins meet straight above.
+- Inner edge: clock, ``ret_ready``, ``half_valid``, reset, reissue, log and scan ports, the clock
+  pin nearest the top's clock controller.
+
+The mirrored copy keeps its pins on the M5 tracks only if its origin is half a pitch (0.024 um)
+off the track grid, which the top's floorplan script sets.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's port budgets count from the mean clock arrival at its registers at every corner,
+through sign-off's reference-pin helper, never from its clock pin. Counted from the pin, an
+output with 300 ps inside and 380 ps outside would see the partition's own insertion as extra
+delay and could not pass alone. Each budget comes from the flat layout's paths across the
+partition's edge (run 11, func at SS): the outside gets its flat delay and a share of the slack,
+and the two sides with uncertainty sum to the period at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Budget
+     - Flat path (run 11)
+   * - ``wb_valid``, ``wb_slot``, ``wb_meta``, ``wb_corrected``, ``wb_uncorrectable``
+     - bank write registers under the south edge: clock to output and a short route
+     - input 120 ps
+     - ``u_writeback.wb_slot`` to the event backlog, +11.5 ps, with the slot lookup inside
+   * - ``wb_data``
+     - the same registers
+     - input 180 ps
+     - straight to the bank pins, setup 50 ps
+   * - ``acc_*``, ``rst_n``, ``rq_ready``, ``log_*`` inputs
+     - core front, reset synchronizer, replay unit and registers, each a register and a long route
+     - input 250 ps
+     - met with margin
+   * - ``ret_ready``
+     - 400 ps at the top's pin and its port buffer
+     - input 440 ps
+     - ``ret_ready`` to the output buffer's enables, +10.5 ps
+   * - ``half_data``, ``half_tag``, ``half_status``, ``half_valid``
+     - 400 ps at the top's pins, met straight above or through one gate
+     - output 440 ps
+     - output buffer to ``ret_data``, +66.7 ps
+   * - slot generations, slot base, ``slot_ok``, reissue request, log and event outputs
+     - selected among by the core fronts, the replay unit and the registers before their registers
+     - output 360 ps
+     - met with margin
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - the top's scan pins, 3 ns on ``scan_clk``
+     - 3.1 ns in shift
+     - shift only
+
+Minimum delays are 0. The partition keeps a hold margin of 10 ps against the top's 5 ps, because
+hold inside a block reads 4 to 6 ps worse in flat timing than alone. The project's flat timing of
+both levels together is the final judge of every boundary path.
+
+Views
+~~~~~
+
+The partition's timing views are written per corner, each in a session with only that corner
+loaded, from constraints without driving cells (the model would count the driver into every arc)
+and with ``scan_en`` free, so that one view holds the functional arcs for func and capture and the
+scan arcs for shift. They carry no derate of their own, because the top's constraints derate the
+partition's arcs as they do every cell's.
 
 Clocks and modes
 ----------------

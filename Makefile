@@ -228,7 +228,7 @@ check_floorplan: $(REPORTS_DIR)/check_floorplan.txt
 # The viewer writes the shapes of a stage's DEF, and scripts/picture.py draws cells by module, macros,
 # pins, the keep-out and the top straps.
 PICTURE_WIDTH ?= 2400
-DOC_PICTURE ?= doc/images/rrp_routed.png
+DOC_PICTURE ?= doc/images/rrp_levels.png
 DOC_PICTURE_WIDTH ?= 1200
 PICTURE_STAGES := 3_place 6_final
 
@@ -244,9 +244,15 @@ $(PICTURE_STAGES:%=$(RESULTS_DIR)/%.png): $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%
 	$(PYTHON) scripts/picture.py $< $@ --width $(PICTURE_WIDTH)
 picture: $(PICTURE_STAGES:%=$(RESULTS_DIR)/%.png)
 
-# The README's picture of the routed block, committed, drawn narrower than the build's own.
-doc_picture: $(RESULTS_DIR)/6_final_shapes.tsv scripts/picture.py
-	$(PYTHON) scripts/picture.py $< $(DOC_PICTURE) --width $(DOC_PICTURE_WIDTH)
+# The README's picture of both levels, committed, drawn narrower than the build's own: the top at
+# DOC_PICTURE_STAGE with each partition's routed cells and memories drawn inside its instances.
+DOC_PICTURE_STAGE ?= 6_final
+PARTITION_SHAPES = $(foreach partition,$(PARTITIONS),build/$(partition)/6_final_shapes.tsv)
+$(PARTITION_SHAPES): build/%/6_final_shapes.tsv: FORCE
+	+$(call PARTITION_MAKE,$*) $@
+doc_picture: $(RESULTS_DIR)/$(DOC_PICTURE_STAGE)_shapes.tsv $(PARTITION_SHAPES) scripts/picture.py
+	$(PYTHON) scripts/picture.py $< $(DOC_PICTURE) --width $(DOC_PICTURE_WIDTH) \
+	  $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)/6_final_shapes.tsv)
 
 # GDS
 # The layout viewer merges the routed DEF with the kit's cell layouts. The memories are abstracts with no

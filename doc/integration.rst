@@ -1,6 +1,14 @@
 Integration notes
 =================
 
+These notes describe the flat block of run 11. The block is now hardened in two levels (Design
+plan, Levels), with the reorder buffer as a partition placed twice under the top. The partition is
+routed, and the top has been placed and globally routed only, so the outline, pin regions, resets,
+test modes and clock controllers below still hold, while the figures of the layout (cell counts,
+clock arrivals, insertion and drop) are those of the flat run 11 and are not yet measured on the
+two-level layout. ``make views`` needs the routed top, so no hand-off view of the two-level
+block exists yet.
+
 ``rrp`` is one flat hard block per 32-bit GDDR device, so the GPU places twelve copies. It sits
 between the PHY of its device on the south edge, the scheduler on the west edge and the L2
 crossbar on the north edge, and it is reached over APB and the test pins on the east edge. It

@@ -32,8 +32,11 @@ puts $out [box_row core [$block getCoreArea]]
 # Fill, tap and decap cells say nothing of the floorplan and are left out.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] && [string match fake* [$master getName]]} {
     puts $out [box_row macro [$inst getBBox] [$master getName]]
+  } elseif {[$master isBlock]} {
+    # A hardened partition: its own shapes are drawn inside it, mirrored with it.
+    puts $out [box_row partition [$inst getBBox] "[$master getName] [$inst getOrient] [$inst getName]"]
   } elseif {![regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
     puts $out [box_row cell [$inst getBBox] [$inst getName]]
   }

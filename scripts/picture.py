@@ -37,7 +37,7 @@ PIN_GROUPS = [
 
 
 def read_shapes(path):
-    shapes = {"cell": [], "macro": [], "pin": [], "keepout": [], "strap": []}
+    shapes = {"cell": [], "macro": [], "pin": [], "keepout": [], "strap": [], "partition": []}
     lines = Path(path).read_text().splitlines()
     if not lines or lines[-1] != "end":
         sys.exit(f"{path}: no end line")
@@ -51,7 +51,35 @@ def read_shapes(path):
             shapes[fields[0]] = box
         else:
             shapes[fields[0]].append((box, name))
+    shapes["outline"] = []
     return shapes
+
+
+def place_partition(shapes, master, inside):
+    """Adds a partition's cells and memories at each instance, named under the instance's path."""
+    width = inside["die"][2] - inside["die"][0]
+    found = 0
+    for box, label in shapes["partition"]:
+        name, orient, instance = label.split()
+        if name != master:
+            continue
+        found += 1
+        if orient not in ("R0", "MY"):
+            sys.exit(f"{instance}: orientation {orient} is not drawn")
+
+        def moved(inner):
+            x0, y0, x1, y1 = inner
+            if orient == "MY":
+                x0, x1 = width - x1, width - x0
+            return (box[0] + x0, box[1] + y0, box[0] + x1, box[1] + y1)
+
+        for inner, cell in inside["cell"]:
+            shapes["cell"].append((moved(inner), f"{instance}.{cell}"))
+        for inner, memory in inside["macro"]:
+            shapes["macro"].append((moved(inner), memory))
+        shapes["outline"].append(box)
+    if not found:
+        sys.exit(f"no instance of {master} to draw")
 
 
 class Canvas:
@@ -101,9 +129,14 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--tile", type=int, default=4, help="pixels per side of a colour tile")
+    parser.add_argument("--partition", action="append", default=[], metavar="MASTER=SHAPES",
+                        help="shapes of a hardened partition, drawn inside each of its instances")
     args = parser.parse_args()
 
     shapes = read_shapes(args.shapes)
+    for item in args.partition:
+        master, path = item.split("=", 1)
+        place_partition(shapes, master, read_shapes(path))
     die_x0, die_y0, die_x1, die_y1 = shapes["die"]
     margin = max(8, args.width // 80)
     scale = (args.width - 2 * margin) / (die_x1 - die_x0)
@@ -155,7 +188,9 @@ def main():
             x0, y0 = column * tile, row * tile
             canvas.fill(x0, y0, x0 + tile, y0 + tile, color, 0.3 + 0.7 * density)
 
-    # MACROS AND KEEP-OUT
+    # MACROS, PARTITION OUTLINES AND KEEP-OUT
+    for box in shapes.get("outline", []):
+        canvas.frame(*to_box(box), OUTLINE)
     for box, _ in shapes["macro"]:
         x0, y0, x1, y1 = to_box(box)
         canvas.fill(x0, y0, x1, y1, MACRO)

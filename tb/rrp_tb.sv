@@ -234,6 +234,7 @@ module rrp_tb;
   bit  rpl_hold = 1'b0;
   int  ret_stall_cycles = 0;
   int  issue_idle_rate = 0;
+  int  issue_period = 1;              // new reads offered on the last cycle of each period only
   int  pair_position = -1;            // -1: as soon as taken, else only before this sector
   bit  channel_on [2] = '{1'b0, 1'b0};
   int  groups_left [2] = '{0, 0};
@@ -246,6 +247,7 @@ module rrp_tb;
   int  force_kind [2] = '{0, 0};
   int  force_replay [2] = '{0, 0};
   bit  force_extra [2] = '{1'b0, 1'b0};
+  bit  force_twin [2] = '{1'b0, 1'b0};  // a copy of the next pair right behind it
   real watchdog_ns = 20000.0;
   real core_reset_time = 0.0;
   real dfi_reset_time = 0.0;
@@ -655,6 +657,7 @@ module rrp_tb;
     iss_want_check[ch] <= 1'b0;
     if (!channel_on[ch]) return;
     if (!pair_phase[ch] && issue_idle_rate != 0 && chance(issue_idle_rate)) return;
+    if (!pair_phase[ch] && core_cycle % issue_period != issue_period - 1) return;
     if (read_budget[ch] == 0) return;
     if (one_at_a_time && !pair_phase[ch] && (phy_queue[0].size() != 0 || phy_queue[1].size() != 0
         || release_order[0].size() != 0 || release_order[1].size() != 0 || gap_left != 0))
@@ -853,6 +856,12 @@ module rrp_tb;
       pair.corrupt = force_extra[ch] ? 2'd2 : 2'($urandom_range(2, 1));
       extra_queue[ch].push_back(pair);
       force_extra[ch] = 1'b0;
+    end
+    if (force_twin[ch]) begin
+      pair.extra = 1'b1;
+      pair.corrupt = 2'd2;
+      pair_queue[ch].push_back(pair);
+      force_twin[ch] = 1'b0;
     end
   endfunction
 
@@ -1547,8 +1556,29 @@ module rrp_tb;
     note($sformatf("stale: %0d to %0d returns to be dropped on channel 0, %0d to %0d on channel 1",
                    count_low[0][6], count_high[0][6], count_low[1][6], count_high[1][6]));
     if (count_high[0][6] + count_high[1][6] == 0) fail("stale: no duplicate or stale pair was issued");
+    twin_pair();
     check_counters("stale");
     check_log_form("stale");
+  endtask
+
+  // A copy of a replay pair follows the pair itself, so its return reaches the slot after the replay
+  // was written and while the sector waits with ret_ready low. The copy must be dropped and the sector
+  // returned as replayed, with the data of the first replay. Sector 7 waits behind the four earlier
+  // sectors that fill the return port.
+  task automatic twin_pair();
+    errors_off();
+    extra_pairs = 0;
+    ret_low_rate = 1000;
+    force_sector[0] = 7;
+    force_kind[0] = 1;
+    force_twin[0] = 1'b1;
+    traffic(1, 0);
+    while (groups_left[0] != 0 || group_active[0] || force_twin[0] || pair_queue[0].size() != 0 || pair_phase[0]
+           || phy_queue[0].size() != 0)
+      @(posedge core_clk);
+    wait_core(60);
+    ret_low_rate = 0;
+    drain("stale");
   endtask
 
   task automatic test_banks();
@@ -1579,6 +1609,7 @@ module rrp_tb;
     pair_position = -1;
     issue_idle_rate = 0;
     log_during_release();
+    log_during_slow_release();
     check_counters("banks");
   endtask
 
@@ -1606,6 +1637,43 @@ module rrp_tb;
     read_log(0, records);
     note($sformatf("banks: %0d log records after the release backlog", records.size()));
     if (records.size() != 32) fail($sformatf("banks: %0d log records, expected 16 first failures and 16 poisoned", records.size()));
+    for (int i = 0; i < records.size(); i++)
+      if (records[i][15:0] != 16'(i))
+        fail($sformatf("banks: LOG_0[%0d] = %h has sequence %0d, so a record was dropped", i, records[i], records[i][15:0]));
+  endtask
+
+  // New reads of channel 0 fail their CRC while a backlog of ready sectors is released on every second
+  // cycle. The pair writes, the release and the log share the tag memory, and the log must still keep
+  // every record.
+  task automatic log_during_slow_release();
+    logic [31:0] records [$];
+    errors_off();
+    apb_write(ADDR_CTRL, 32'h00);
+    apb_write(ADDR_CTRL, 32'h01);
+    ret_low_rate = 1000;
+    traffic(20, 0);
+    while (groups_left[0] != 0 || group_active[0] || phy_queue[0].size() != 0) @(posedge core_clk);
+    wait_core(40);
+
+    // Reads are offered on odd cycles, the cycles in which ret_ready is high. In the other phase the pair
+    // writes delay some releases, which then come back to back and read the tag memory less often.
+    rpl_hold = 1'b1;
+    rate_data_crc = 1000;
+    issue_period = 2;
+    ret_low_rate = 0;
+    ret_pattern = 1;
+    traffic(15, 0);
+    while (groups_left[0] != 0 || group_active[0] || phy_queue[0].size() != 0) @(posedge core_clk);
+    wait_core(100);
+
+    errors_off();
+    issue_period = 1;
+    ret_pattern = 0;
+    rpl_hold = 1'b0;
+    drain("banks");
+    read_log(0, records);
+    note($sformatf("banks: %0d log records after the release on every second cycle", records.size()));
+    if (records.size() != 120) fail($sformatf("banks: %0d log records, expected 120 first failures", records.size()));
     for (int i = 0; i < records.size(); i++)
       if (records[i][15:0] != 16'(i))
         fail($sformatf("banks: LOG_0[%0d] = %h has sequence %0d, so a record was dropped", i, records[i], records[i][15:0]));

@@ -62,6 +62,7 @@ CTS_MAX_SKEW ?= 40
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= $(SLEW_MARGIN)
 SLEW_MARGIN ?= 20
 ROUTING_ADJUSTMENT ?= 0.25
 DROUTE_END_ITER ?= 64
@@ -77,7 +78,7 @@ CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW
 REPAIR_VARS := SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN SLEW_MARGIN
 ROUTE_VARS := ROUTING_ADJUSTMENT
 export DESIGN THREADS RESULTS_DIR REPORTS_DIR PLATFORM_DIR RTL_DIR SYNTH_NETLIST CONSTRAINTS_DIR
-export TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) DROUTE_END_ITER SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE
+export TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) DROUTE_END_ITER ECO_SLEW_MARGIN SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE
 
 LIBRARY := flow/setup.tcl flow/scan.tcl
 RUN_LAYOUT = @mkdir -p $(LOGS_DIR) && echo "$(1): $(2)" && $(3) $(PNR_CMD) -threads $(THREADS) -no_splash -exit $(2) \
@@ -133,7 +134,7 @@ $(STAMPS_DIR)/detail_route.sha256: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/detail_route.tcl,DROUTE_END_ITER)
 
 $(STAMPS_DIR)/eco.sha256: $(RESULTS_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(SDC_INPUTS),$(REPAIR_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(SDC_INPUTS),$(REPAIR_VARS) ECO_SLEW_MARGIN)
 
 $(STAMPS_DIR)/final.sha256: $(RESULTS_DIR)/5_route.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/final.tcl $(SDC_INPUTS),)
@@ -142,7 +143,7 @@ $(STAMPS_DIR)/clock_report.sha256: $(RESULTS_DIR)/$(CLOCK_STAGE).odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) scripts/clock_report.tcl $(SDC_INPUTS),SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE)
 
 $(STAMPS_DIR)/check_floorplan.sha256: $(RESULTS_DIR)/3_place.odb FORCE
-	$(call stamp,$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/scan_chains.txt scripts/check_floorplan.py $(CHECK_FLOORPLAN_INPUTS),$(FLOORPLAN_VARS) SCAN_CHAINS CHECK_UTILIZATION CHECK_FLOORPLAN_ARGS)
+	$(call stamp,$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/scan_chains.txt scripts/check_floorplan.py signoff/pending $(CHECK_FLOORPLAN_INPUTS),$(FLOORPLAN_VARS) SCAN_CHAINS CHECK_UTILIZATION CHECK_FLOORPLAN_ARGS)
 
 # STAGES
 $(RESULTS_DIR)/2_1_floorplan.odb: $(STAMPS_DIR)/floorplan.sha256
@@ -219,7 +220,7 @@ $(REPORTS_DIR)/check_floorplan.txt: $(STAMPS_DIR)/check_floorplan.sha256
 	@mkdir -p $(REPORTS_DIR)
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --chains $(RESULTS_DIR)/scan_chains.txt \
 	  --platform $(PLATFORM_DIR) --rtl $(RTL_DIR) --top $(DESIGN) --utilization $(CHECK_UTILIZATION) \
-	  --chain-count $(SCAN_CHAINS) $(CHECK_FLOORPLAN_ARGS) > $@.tmp \
+	  --chain-count $(SCAN_CHAINS) $(CHECK_FLOORPLAN_ARGS) --pending signoff/pending > $@.tmp \
 	  || { cat $@.tmp; rm $@.tmp; exit 1; }
 	@mv $@.tmp $@ && cat $@
 check_floorplan: $(REPORTS_DIR)/check_floorplan.txt

@@ -1,3 +1,45 @@
+Sign-off of the reorder partition
+=================================
+
+The first whole run of the partition (``signoff run signoff/rrp_reorder.toml -j 4``) ran on its
+layout from the flow of commit cc72ab3 with the bench of commit 3c710f8 in the working tree. It took
+33 min 18 s and peaked at 17.4 GB resident, so the partition fits with four jobs and needs no
+``patience``. It ended SIGNOFF FAIL with 23 checks passed.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed, 38 s
+         fail constant_output: 4 constant outputs not listed ...: events[0], events[1], events[2], events[7]
+         fail unread_input: 44 unread inputs not listed ...: wb_meta[10], wb_meta[11], wb_meta[12], ...
+   FAIL  crossings    4 of 5 items passed, 598 s
+         fail other/*: *, scan_out: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   16 of 19 items passed, 812 s
+         fail slew/func/SS: 17 pins over; worst rebuffer7/A 0.3988 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed, 813 s
+   FAIL  ir           0 of 2 items passed, 1414 s
+         fail drop/VDD: 0.95914 % (at most 0.3), 6.71 mV at clkbuf_1_0_0_clk (75.006, 64.53)
+         fail drop/VSS: 1.0071 % (at most 0.3), 7.05 mV at _36149_ (75.006, 64.8)
+   PASS  rtl          6 of 6 items passed, 1451 s
+   ERROR record       runs/signoff.csv has no row for rrp_reorder
+
+Passed: lock, placement, grid, size, design, lvs, routing, equiv, parasitics, slack (setup
++10.7 ps, hold +9.5 ps), corners, power (56.3 mW on channel 0's workload), bench, coverage,
+macros, rtl, drc, gatesim, mutants, exceptions, clocks, constrained, sdc.
+
+- Structure: the partition's interface keeps bits that only the flat netlist could drop: the two
+  low slot bits of each bank write (given by the bank), the slot copy and channel bit of each bank
+  write's metadata word, and the event bits that other units raise. They are now listed under
+  ``[[allow]]`` with their reasons. Not rerun.
+- Crossings: the partition has one clock, so the top's entry for the chain outputs matched
+  nothing. It is taken out. Not rerun.
+- Slew: two nets driven by single-drive inverters. The partition's routed repair now keeps a 40%
+  slew margin. Not yet run to a layout.
+- Drop: the worst points lie in the bank channel, where the mesh below M7 (M5 0.12 um and M6
+  0.544 um every 5.4 um) carries the current to the cells. No grid change has been tried yet.
+- Record: no row is written until the run passes or leaves only rows that three attempts missed.
+
+No whole run of the top was made, because the top is not routed (``top.rst``).
+
 Sign-off of run 11
 ==================
 

@@ -438,6 +438,7 @@ def main():
     parser.add_argument("--partition-chains", help="chain list of the partition placed at the top")
     parser.add_argument("--partition-def", help="placed layout of the partition, whose content counts at the top")
     parser.add_argument("--bank-channel", type=float, default=30.0, help="least gap between bank columns, um")
+    parser.add_argument("--pending", help="pending file whose LEVEL-floorplan-CHECK rows excuse a miss")
     parser.add_argument("--edge-gap", type=float, default=MACRO_EDGE_GAP_UM,
                         help="least gap between a macro and the core edge unless flush, um")
     parser.add_argument("--centre-opening", type=float, default=30.0, help="least gap between partitions, um")
@@ -456,9 +457,19 @@ def main():
             traceback.print_exc()
             results.check("completed", False, f"the check stopped at {type(error).__name__}: {error}")
 
-    print(f"result {'FAIL' if results.failures else 'pass'}: {len(results.failures)} checks missed"
-          + (f" ({', '.join(results.failures)})" if results.failures else ""))
-    return 1 if results.failures else 0
+    # A miss listed in the pending file under LEVEL-floorplan-CHECK is reported and does not fail.
+    listed = set()
+    if args.pending:
+        with open(args.pending) as handle:
+            keys = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        listed = {name for name in results.failures if f"{args.top}-floorplan-{name}" in keys}
+    open_misses = [name for name in results.failures if name not in listed]
+    if listed:
+        print(f"listed in the pending file: {', '.join(sorted(listed))}")
+    print(f"result {'FAIL' if open_misses else 'pass'}: {len(results.failures)} checks missed"
+          + (f" ({', '.join(results.failures)})" if results.failures else "")
+          + (f", {len(listed)} of them listed as pending" if listed else ""))
+    return 1 if open_misses else 0
 
 
 def check_design(args, results):

@@ -96,16 +96,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the partition's two chains stitched in the layout"
 
-# CROSSINGS
-[[crossing]]
-scheme = "other"
-modes = ["func", "capture"]
-from = ["*"]
-to = ["scan_out"]
-reason = "the chain outputs are strobed only while shifting, when the partition runs on scan_clk"
-
 # STRUCTURE
 [[allow]]
 what = "constant_output"
 names = ["alloc_base[0]", "alloc_base[1]", "alloc_base[2]"]
 reason = "a new group takes eight slots starting on a multiple of eight, so the slot base's three low bits are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["events[0]", "events[1]", "events[2]", "events[7]"]
+reason = "the event vector is shared by the units and ORed at the top; CRC failures, unpaired bursts, discards and reissues are raised by the core front and the replay unit, never by the reorder"
+
+[[allow]]
+what = "unread_input"
+names = ["wb_slot[0]", "wb_slot[1]", "wb_slot[8]", "wb_slot[9]", "wb_slot[16]", "wb_slot[17]", "wb_slot[24]", "wb_slot[25]"]
+reason = "slot s lives in bank s mod 4, so the two low slot bits of each bank's write are given by the bank itself"
+
+[[allow]]
+what = "unread_input"
+names = ["wb_meta[4]", "wb_meta[5]", "wb_meta[6]", "wb_meta[7]", "wb_meta[8]", "wb_meta[9]", "wb_meta[10]", "wb_meta[11]",
+  "wb_meta[12]", "wb_meta[17]", "wb_meta[18]", "wb_meta[19]", "wb_meta[20]", "wb_meta[21]", "wb_meta[22]", "wb_meta[23]",
+  "wb_meta[24]", "wb_meta[25]", "wb_meta[30]", "wb_meta[31]", "wb_meta[32]", "wb_meta[33]", "wb_meta[34]", "wb_meta[35]",
+  "wb_meta[36]", "wb_meta[37]", "wb_meta[38]", "wb_meta[43]", "wb_meta[44]", "wb_meta[45]", "wb_meta[46]", "wb_meta[47]",
+  "wb_meta[48]", "wb_meta[49]", "wb_meta[50]", "wb_meta[51]"]
+reason = "each bank write carries the lane's whole 13-bit metadata word; the partition takes the slot from wb_slot and serves one channel, so the word's slot copy (bits 4 to 11) and channel bit (bit 12) are not read"

@@ -3,6 +3,6 @@
 # makes timing worse is taken back. The setup margin covers the gap to sign-off's extraction, and the
 # slew margin the pins that sign-off found over the Liberty limit after the stock repair.
 repair_routed_timing -rounds 3 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -design_args [list -slew_margin $::env(SLEW_MARGIN)] \
+  -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN)] \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]

@@ -158,6 +158,36 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - not checked
      - n/a
      - n/a
+   * - partition trials 1 to 7
+     - 36ddb22
+     - global and detailed route of the partition
+     - see ``partition.rst``
+     - 
+     - 
+     - up to 244% at the bank channel
+     - 0 to 20,982
+     - 
+     - 
+   * - partition, flow of cc72ab3
+     - 36ddb22
+     - GDS, views, whole sign-off run
+     - -2.8 (flow), +10.7 (sign-off)
+     - -3.2
+     - +10.0
+     - 20% of the die over 115%
+     - 0
+     - 25,032 synthesized
+     - 4,197 (sign-off)
+   * - first top floorplan, trial
+     - 36ddb22
+     - global route, stopped
+     - -682.7 after repair
+     - -879,719
+     - -63.2
+     - overflow 109,589
+     - not routed
+     - 96,687 synthesized
+     - 19,261 placed
    * - synthesis, cells per unit
      - cbebad3
      - synthesis, unit borders kept for grouping
@@ -181,4 +211,6 @@ Records
 - ``drop.rst``: the static drop on VSS, its current by group and budget by layer, and three attempts.
 - ``bench.rst``: the APB clock switch runs and why two write-back mutants survive.
 - ``views.rst``: the hand-off views and how each was read back.
-- ``signoff.rst``: the whole sign-off run of run 11 with each check's time and result.
+- ``signoff.rst``: the partition's whole sign-off run, and the whole sign-off runs of run 11 with each check's time and result.
+- ``partition.rst``: the partition's outline, bank channel and pins, over seven trials.
+- ``top.rst``: the first top floorplan, tree and global route.

@@ -89,6 +89,11 @@ equivalence tools, which `tools/README.rst` lists with their versions and the st
 
 ## Hand-off views
 
+The views below were built for the flat block. For the two levels, `make DESIGN=rrp_reorder
+partition_views` writes the partition's abstract, netlist, SPEF and a timing view per corner (with
+`scan_en` free, each corner in a session of its own); the top's views need the routed top, which
+does not exist yet.
+
 `make views` builds them from a clean checkout into `build/rrp/views/`. None is committed.
 
 | file | contents |

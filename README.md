@@ -42,7 +42,7 @@ sign-off run and no flat timing of both levels (`runs/top.rst`). Every open item
 | Top constraints | sdc, constrained, exceptions | pass with `--early` on the placed layout | `make early` |
 | Skew over both levels | at most 60 ps | **about 77 ps between the levels' means at placement**, not measured routed | `runs/top.rst` |
 | Top static drop | at most 1.7% per rail | not run | |
-| Top utilization and density | 62% at the floorplan, about 60% a region | **72.1% (partitions by content), 89% in the south band** | top floorplan check |
+| Top utilization and density | 62% at the floorplan, about 60% a region | 71.9% (partitions by content, within 62% + 10), **89.0% in the south band, 75.7% in the opening** | top floorplan check, flow of cc72ab3 |
 | Die area | at most 62,100 um2, frozen | 314.496 x 197.370 um, 62,072 um2 | floorplan report |
 | Equivalence, top placed netlist | proven | proven, partitions compared at their pins | `make equivalence NETLIST=build/rrp/3_place.v` |
 | Scan shift through all 16 chains | pass | pass on the placed top with the routed partition | `make checks` |

@@ -21,6 +21,14 @@ def read_session(path):
     return fields
 
 
+def last_error(path):
+    if not os.path.isfile(path):
+        return "no log"
+    with open(path, errors="replace") as handle:
+        errors = [line.strip() for line in handle if line.startswith("Error")]
+    return errors[-1] if errors else f"see {path}"
+
+
 def number(fields, key, kind):
     try:
         return kind(fields[key])
@@ -52,7 +60,7 @@ def main():
             fields = read_session(os.path.join(args.reports, name + ".txt"))
             if fields is None:
                 rows.append((mode, corner, "-", "-", "-", "-", "-"))
-                problems.append(f"{name}: no complete report, see {os.path.join(args.logs, name + '.log')}")
+                problems.append(f"{name}: no complete report ({last_error(os.path.join(args.logs, name + '.log'))})")
                 continue
             worst = number(fields, "worst", float)
             total = number(fields, "tns", float)

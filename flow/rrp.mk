@@ -6,7 +6,8 @@ SCAN_CHAINS = 12
 # PARTITIONS
 # The reorder partition's abstract and timing views come from its own run (make DESIGN=rrp_reorder partition_views).
 PARTITIONS = rrp_reorder
-PARTITION_VIEWS = build/rrp_reorder/views
+PARTITION_RESULTS ?= build/rrp_reorder
+PARTITION_VIEWS ?= $(PARTITION_RESULTS)/views
 PARTITION_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef \
   $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/rrp_reorder_$(corner).lib $(PARTITION_VIEWS)/rrp_reorder_$(corner).arrival)
 export PARTITIONS PARTITION_VIEWS
@@ -20,6 +21,6 @@ OWN_CHECKS = clock_levels flat_timing check_floorplan equivalence checks
 
 # FLOORPLAN CHECK
 # Each partition counts at the top by the cells and memories it holds.
-CHECK_FLOORPLAN_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef build/rrp_reorder/3_place.def build/rrp_reorder/scan_chains.txt
+CHECK_FLOORPLAN_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef $(PARTITION_RESULTS)/3_place.def $(PARTITION_RESULTS)/scan_chains.txt
 CHECK_FLOORPLAN_ARGS = --aspect $(CORE_ASPECT_RATIO) --keepout $(KEEPOUT_SIZE) --macro-lef $(PARTITION_VIEWS)/rrp_reorder.lef \
-  --partition-def build/rrp_reorder/3_place.def --partition-chains build/rrp_reorder/scan_chains.txt
+  --partition-def $(PARTITION_RESULTS)/3_place.def --partition-chains $(PARTITION_RESULTS)/scan_chains.txt

@@ -46,6 +46,12 @@ lef = "build/rrp_reorder/views/rrp_reorder.lef"
 gds = "build/rrp_reorder/views/rrp_reorder.gds"
 lib = { SS = "build/rrp_reorder/views/rrp_reorder_SS.lib", TT = "build/rrp_reorder/views/rrp_reorder_TT.lib", FF = "build/rrp_reorder/views/rrp_reorder_FF.lib" }
 
+# The partition's timing views carry no power, so each copy draws exactly this at its supply pins in the
+# top's power and drop checks. It is the partition's first whole sign-off run (layout of the flow of
+# commit cc72ab3, channel 0's workload at TT): 13.30 mW of cells and 42.97 mW of memories with their adders.
+[power.macro_mw]
+rrp_reorder = 56.27
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

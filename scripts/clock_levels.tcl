@@ -1,10 +1,52 @@
 set levels_design_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
+set skew_limit $::env(SKEW_LIMIT)
+set insertion_limit $::env(INSERTION_LIMIT)
+set arrival_tolerance $::env(LEVELS_ARRIVAL_TOLERANCE)
+set key_name $::env(LEVELS_TOP)-clock-levels
+
+# PENDING LIST
+# Rows as sign-off reads them: NAME:CHECK or NAME:CHECK:ITEM, with * allowed in NAME and ITEM.
+set pending {}
+set handle [open $::env(LEVELS_PENDING)]
+foreach line [split [read $handle] \n] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match #* $line]} {
+    lappend pending [lindex [split $line] 0]
+  }
+}
+close $handle
+
+proc listed {key} {
+  lassign [split $key :] name check
+  set item [join [lrange [split $key :] 2 end] :]
+  foreach row $::pending {
+    set parts [split $row :]
+    if {[llength $parts] < 2 || [lindex $parts 1] ne $check} continue
+    set row_name [lindex $parts 0]
+    if {![string match $row_name $name] && ![string match $row_name-* $name]} continue
+    if {[llength $parts] == 2 || [string match [join [lrange $parts 2 end] :] $item]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set misses {}
+set excused {}
+proc judge {key text} {
+  if {[listed $key]} {
+    lappend ::excused "$key: $text"
+  } else {
+    lappend ::misses "$key: $text"
+  }
+}
+
 # ARRIVALS
 # report_arrival prints "(clock ^) r early:late f early:late" for each clock edge that reaches the pin.
-proc pin_arrival {pin clock edge scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+proc pin_arrival {pin clock edge corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   set head [expr {$edge eq "rise" ? "($clock ^) r " : "($clock v) f "}]
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -14,81 +56,88 @@ proc pin_arrival {pin clock edge scene} {
 }
 
 proc level_of {name} {
-  if {[regexp {^(g_channel\[[0-9]+\]\.u_reorder)[./]} $name -> instance]} {
-    return $instance
+  foreach instance $::instances {
+    if {[string first $instance/ $name] == 0} {
+      return $instance
+    }
   }
   return top
 }
 
-# MEMORY CLOCK PINS
-set memory_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
-set memory_pins [dict create]
-foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
-  if {[get_property $cell ref_name] ni $memory_masters} continue
-  foreach pin [get_pins -of_objects $cell] {
-    if {[regexp {^(clk|wclk|rclk)$} [get_property $pin lib_pin_name]]} {
-      dict set memory_pins [get_full_name $pin] $pin
-    }
-  }
-}
-
 # PARTITION CLOCK PINS
-# The timer has no arrival at a hierarchical pin, so the partition's clock pin is read at the cell
-# inputs that its port net drives inside (the root buffer of the partition's tree).
-set levels [concat top $instances]
+# The timer keeps no arrival at a hierarchical pin, so each partition's clock pin is read at the cell
+# inputs of its port net inside, the root of its own tree.
+set clock_port $::env(LEVELS_PARTITION_CLOCK)
 foreach instance $instances {
+  set pattern [string map {[ \\[ ] \\]} $instance]/$clock_port
   set clock_entry($instance) {}
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $pattern]] {
     if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
       lappend clock_entry($instance) $pin
     }
   }
+  if {![llength $clock_entry($instance)]} {
+    error "no cell input on the net of $instance/$clock_port"
+  }
+}
+
+# PARTITION VIEWS
+# Each view's .arrival file holds the mean register arrival from the partition's clock pin, the mean of
+# early and late, which the top's tree must allow for.
+foreach corner $corners {
+  set file $::env(LEVELS_ARRIVALS)/${partition}_$corner.arrival
+  set handle [open $file]
+  set text [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $text]} {
+    error "$file holds '$text', not one arrival in ps"
+  }
+  set view_arrival($corner) $text
 }
 
 # SKEW AND INSERTION PER DOMAIN
 # Insertion is the latest late arrival from the clock port, skew the spread of late arrivals over the
-# domain's flip-flop and memory clock pins in both levels, and the mean the average late arrival. The
-# means of each level count flip-flops only.
-set skew_limit $::env(SKEW_LIMIT)
-set insertion_limit $::env(INSERTION_LIMIT)
-set misses {}
+# domain's flip-flop and memory clock pins of both levels. A fall-edge sink counts half a period less.
 set summary {}
 set detail {}
 set extremes {}
 foreach clock {core_clk dfi_clk} {
   set period [get_property [get_clocks $clock] period]
-  set sinks [dict create]
+  set sinks {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
-      dict set sinks [get_full_name $pin] [list $pin $edge]
+      lappend sinks $pin $edge
     }
   }
-  dict for {name pin} $memory_pins {
-    if {![dict exists $sinks $name]} {
-      dict set sinks $name [list $pin rise]
-    }
+  if {![llength $sinks]} {
+    lappend misses "$clock clocks no register"
+    continue
   }
 
   foreach corner $corners {
     set latest {}
     set earliest {}
     set count 0
-    set total 0.0
-    foreach level $levels {
-      set level_count($level) 0
-      set level_total($level) 0.0
-      set level_memories($level) 0
+    set unreached {}
+    foreach level [concat top $instances] {
+      set flops($level) 0
+      set memories($level) 0
+      set late_sum($level) 0.0
+      set middle_sum($level) 0.0
     }
-    dict for {name sink} $sinks {
-      lassign $sink pin edge
+    foreach {pin edge} $sinks {
+      set name [get_full_name $pin]
       set arrival [pin_arrival $pin $clock $edge $corner]
-      if {![llength $arrival]} continue
-      set late [lindex $arrival 1]
+      if {![llength $arrival]} {
+        lappend unreached $name
+        continue
+      }
+      lassign $arrival early late
       if {$edge eq "fall"} {
+        set early [expr {$early - $period / 2}]
         set late [expr {$late - $period / 2}]
       }
       incr count
-      set total [expr {$total + $late}]
       if {![llength $latest] || $late > [lindex $latest 0]} {
         set latest [list $late $name]
       }
@@ -96,69 +145,70 @@ foreach clock {core_clk dfi_clk} {
         set earliest [list $late $name]
       }
       set level [level_of $name]
-      if {$level ni $levels} {
-        lappend levels $level
-        set clock_entry($level) {}
-        set level_count($level) 0
-        set level_total($level) 0.0
-        set level_memories($level) 0
-      }
-      if {[dict exists $memory_pins $name]} {
-        incr level_memories($level)
+      if {[string match fake* [get_property [get_property $pin instance] ref_name]]} {
+        incr memories($level)
       } else {
-        incr level_count($level)
-        set level_total($level) [expr {$level_total($level) + $late}]
+        incr flops($level)
       }
+      set late_sum($level) [expr {$late_sum($level) + $late}]
+      set middle_sum($level) [expr {$middle_sum($level) + ($early + $late) / 2}]
     }
-
+    if {[llength $unreached]} {
+      lappend misses "$clock $corner: [llength $unreached] clock pins have no arrival (first [lindex $unreached 0])"
+    }
     if {!$count} {
-      lappend misses "$clock $corner reaches no clock pin"
       lappend summary [list $clock $corner 0 - - - fail]
       continue
     }
+
     set insertion [lindex $latest 0]
     set skew [expr {$insertion - [lindex $earliest 0]}]
     set status pass
     if {$skew > $skew_limit} {
-      lappend misses [format "%s %s skew %.1f ps over %s ps" $clock $corner $skew $skew_limit]
+      judge "$key_name:$clock:$corner:skew" [format "%.1f ps over %s ps" $skew $skew_limit]
       set status fail
     }
     if {$insertion > $insertion_limit} {
-      lappend misses [format "%s %s insertion %.1f ps over %s ps" $clock $corner $insertion $insertion_limit]
+      judge "$key_name:$clock:$corner:insertion" [format "%.1f ps over %s ps" $insertion $insertion_limit]
       set status fail
     }
-    lappend summary [list $clock $corner $count [format %.1f $insertion] [format %.1f $skew] \
-      [format %.1f [expr {$total / $count}]] $status]
-    lappend extremes "$clock $corner latest [lindex $latest 1]" "$clock $corner earliest [lindex $earliest 1]"
+    lappend summary [list $clock $corner $count [format %.1f $insertion] [format %.1f $skew] $status]
+    lappend extremes "$clock $corner latest [format %.1f [lindex $latest 0]] [lindex $latest 1]"
+    lappend extremes "$clock $corner earliest [format %.1f [lindex $earliest 0]] [lindex $earliest 1]"
 
-    # The partition's flip-flops and its clock pin are required wherever the clock reaches either.
-    foreach level $levels {
+    # A partition's own tree is the view's mean arrival from its pin, within the tolerance.
+    foreach level [concat top $instances] {
+      set sinks_here [expr {$flops($level) + $memories($level)}]
       set mean -
-      if {$level_count($level)} {
-        set mean [format %.1f [expr {$level_total($level) / $level_count($level)}]]
+      if {$sinks_here} {
+        set mean [format %.1f [expr {$late_sum($level) / $sinks_here}]]
       }
       set at_pin -
-      if {$level ne "top"} {
+      set own -
+      set view -
+      if {$level ne "top" && $sinks_here} {
         set reached {}
         foreach pin $clock_entry($level) {
           set arrival [pin_arrival $pin $clock rise $corner]
           if {[llength $arrival]} {
-            lappend reached [lindex $arrival 1]
+            lappend reached [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
           }
         }
-        if {[llength $reached]} {
-          set at_pin [format %.1f [tcl::mathfunc::max {*}$reached]]
+        if {![llength $reached]} {
+          lappend misses "$clock $corner: $level has clocked registers but no arrival at its clock pin"
+        } else {
+          set pin_middle [tcl::mathfunc::max {*}$reached]
+          set at_pin [format %.1f $pin_middle]
+          set own [format %.1f [expr {$middle_sum($level) / $sinks_here - $pin_middle}]]
+          set view $view_arrival($corner)
+          if {abs($own - $view) > $arrival_tolerance} {
+            lappend misses "$clock $corner: $level registers at $own ps from its clock pin, its view says $view ps (tolerance $arrival_tolerance ps)"
+          }
         }
-        if {$level_count($level) && $at_pin eq "-"} {
-          lappend misses "$clock $corner no arrival at the clock pin of $level"
-        }
-        if {!$level_count($level) && $at_pin ne "-"} {
-          lappend misses "$clock $corner reaches the clock pin of $level but none of its flip-flops"
-        }
-      } elseif {!$level_count($level)} {
+      } elseif {$level eq "top" && !$flops($level)} {
         lappend misses "$clock $corner reaches none of the top's flip-flops"
       }
-      lappend detail [list $clock $corner $level $level_count($level) $level_memories($level) $mean $at_pin]
+      lappend detail [list $clock $corner $level $flops($level) $memories($level) $mean $at_pin $own $view]
     }
   }
 }
@@ -174,9 +224,6 @@ foreach instance $instances {
   if {!$clocked} {
     lappend misses "no measured clock reaches the flip-flops of $instance"
   }
-}
-if {![llength $instances]} {
-  lappend misses "no partition instance of $::env(LEVELS_PARTITION), so no partition figures"
 }
 if {[llength $unannotated] || [llength $partial]} {
   lappend misses "[llength $unannotated] loaded nets without parasitics and [llength $partial] in part (first: [join [lrange [concat $unannotated $partial] 0 2] {, }])"
@@ -205,22 +252,27 @@ proc table {out header rows} {
 }
 
 set out [open $report_file.tmp w]
-puts $out "Clock arrivals over both levels in func mode, limits $skew_limit ps skew and $insertion_limit ps insertion"
-puts $out "top\t$top_netlist\t$top_spef"
-puts $out "partition\t$partition_netlist\t$partition_spef"
+puts $out "Clock arrivals over both levels in func, limits $skew_limit ps skew and $insertion_limit ps insertion"
+puts $out "top $top_netlist $top_spef"
+puts $out "partition $partition_netlist $partition_spef"
 puts $out ""
-table $out {clock corner sinks "insertion ps" "skew ps" "mean ps" status} $summary
+table $out {clock corner sinks "insertion ps" "skew ps" status} $summary
 puts $out ""
-table $out {clock corner level flip-flops memories "mean ps" "clock pin ps"} $detail
+puts $out "Per level: mean late arrival, the mean of early and late at the partition's clock pin, and the"
+puts $out "partition's own tree (mean of early and late from its pin) against its view's .arrival"
+table $out {clock corner level flip-flops memories "mean ps" "pin ps" "own tree ps" "view ps"} $detail
 puts $out ""
 foreach line $extremes {
   puts $out $line
 }
 puts $out ""
+foreach line $excused {
+  puts $out "pending $line"
+}
 foreach miss $misses {
   puts $out "fail: $miss"
 }
-puts $out [expr {[llength $misses] ? "CLOCK LEVELS FAIL" : "CLOCK LEVELS PASS"}]
+puts $out "CLOCK LEVELS [expr {[llength $misses] ? "FAIL" : [llength $excused] ? "OPEN" : "PASS"}]"
 close $out
 file rename -force $report_file.tmp $report_file
 puts [exec cat $report_file]

@@ -1,24 +1,81 @@
 import argparse
+import math
 import os
+import re
 import sys
 
+from routed_gate import listed, read_pending
 
-def read_session(path):
-    """Fields of a session report, or None if it is missing or was not closed by its last line."""
+
+class Unreadable(Exception):
+    pass
+
+
+CHECKS = ("setup", "hold")
+DIRECTIONS = ("into", "out")
+
+
+# SESSION REPORTS
+def slack_value(text, row):
+    try:
+        value = float(text)
+    except ValueError:
+        raise Unreadable(f"bad number in {row!r}")
+    if math.isnan(value):
+        raise Unreadable(f"bad number in {row!r}")
+    return value
+
+
+def read_session(path, mode, corner):
     if not os.path.isfile(path):
-        return None
+        raise Unreadable("no report")
     with open(path) as handle:
         lines = handle.read().splitlines()
     if not lines or lines[-1] != "end":
-        return None
-    fields = {"into": [], "out": [], "unannotated_pin": [], "partial_pin": []}
+        raise Unreadable("no end line, so the session did not finish")
+    session = {"instances": [], "slack": {}, "boundary": [], "scan_hold": [], "pins": []}
     for line in lines[:-1]:
-        key, _, value = line.partition("\t")
-        if key in ("into", "out", "unannotated_pin", "partial_pin"):
-            fields[key].append(value.split("\t"))
+        row = line.split("\t")
+        key, values = row[0], row[1:]
+        if key in ("mode", "corner") and len(values) == 1:
+            session[key] = values[0]
+        elif key in ("top", "partition") and len(values) == 2:
+            session[key] = values
+        elif key == "instance" and len(values) == 1:
+            session["instances"].append(values[0])
+        elif key == "slack" and len(values) == 4 and values[0] in CHECKS and values[3].isdigit():
+            session["slack"][values[0]] = (slack_value(values[1], line), slack_value(values[2], line), int(values[3]))
+        elif key in ("unannotated", "partial") and len(values) == 1 and values[0].isdigit():
+            session[key] = int(values[0])
+        elif key in ("unannotated_pin", "partial_pin") and len(values) == 1:
+            session["pins"].append(values[0])
+        elif key == "boundary" and len(values) == 6 and values[0] in CHECKS and values[2] in DIRECTIONS:
+            check, instance, direction, slack, start, end = values
+            session["boundary"].append((check, instance, direction, slack_value(slack, line), start, end))
+        elif key == "scan_hold" and len(values) == 4:
+            instance, slack, start, end = values
+            session["scan_hold"].append((instance, slack_value(slack, line), start, end))
         else:
-            fields[key] = value
-    return fields
+            raise Unreadable(f"unparsed line {line[:100]!r}")
+
+    if (session.get("mode"), session.get("corner")) != (mode, corner):
+        raise Unreadable(f"reports {session.get('mode')} at {session.get('corner')}")
+    for field in ("top", "partition", "unannotated", "partial"):
+        if field not in session:
+            raise Unreadable(f"no {field} line")
+    if not session["instances"]:
+        raise Unreadable("no partition instance")
+    for check in CHECKS:
+        if check not in session["slack"]:
+            raise Unreadable(f"no {check} slack")
+    for instance in session["instances"]:
+        for direction in DIRECTIONS:
+            for check in CHECKS:
+                if not any(row[:3] == (check, instance, direction) for row in session["boundary"]):
+                    raise Unreadable(f"no {check} path {direction} {instance}")
+        if mode == "shift" and not any(row[0] == instance for row in session["scan_hold"]):
+            raise Unreadable(f"no shift hold at the scan inputs of {instance}")
+    return session
 
 
 def last_error(path):
@@ -29,78 +86,114 @@ def last_error(path):
     return errors[-1] if errors else f"see {path}"
 
 
-def number(fields, key, kind):
-    try:
-        return kind(fields[key])
-    except (KeyError, ValueError):
-        return None
+# /usr/bin/time -v gives the wall time as h:mm:ss or m:ss and the peak in kB.
+def session_cost(path):
+    if not os.path.isfile(path):
+        return "-", "-"
+    with open(path, errors="replace") as handle:
+        text = handle.read()
+    wall = re.search(r"Elapsed \(wall clock\) time \(h:mm:ss or m:ss\): (\S+)", text)
+    peak = re.search(r"Maximum resident set size \(kbytes\): (\d+)", text)
+    seconds = "-"
+    if wall:
+        seconds = 0.0
+        for part in wall.group(1).split(":"):
+            seconds = seconds * 60 + float(part)
+        seconds = f"{seconds:.0f}"
+    return seconds, f"{int(peak.group(1)) / 1048576:.2f}" if peak else "-"
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    return ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--name", required=True, help="key name of the pending rows, such as rrp-flat")
+    parser.add_argument("--pending", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--reports", required=True, help="folder of the session reports flat_MODE_CORNER.txt")
     parser.add_argument("--logs", required=True)
-    parser.add_argument("--inputs", nargs="*", default=[])
+    parser.add_argument("--summary", required=True, help="rows for the routed gate")
+    parser.add_argument("--boundary-modes", nargs="*", default=["func"])
     args = parser.parse_args()
 
+    if os.path.exists(args.summary):
+        os.remove(args.summary)
     problems = []
-    for path in args.inputs:
-        if not os.path.isfile(path):
-            problems.append(f"missing input {path}")
+    failures = []
+    excused = []
+    try:
+        pending = read_pending(args.pending)
+    except OSError as error:
+        pending = []
+        problems.append(f"pending list: {error}")
 
-    # TABLE
-    header = ("mode", "corner", "check", "WNS ps", "TNS ps", "violating endpoints", "unannotated nets")
+    # SLACK PER MODE AND CORNER
+    summary = []
     rows = []
     crossings = []
+    scan_rows = []
     for mode in args.modes:
         for corner in args.corners:
             name = f"flat_{mode}_{corner}"
-            fields = read_session(os.path.join(args.reports, name + ".txt"))
-            if fields is None:
-                rows.append((mode, corner, "-", "-", "-", "-", "-"))
-                problems.append(f"{name}: no complete report ({last_error(os.path.join(args.logs, name + '.log'))})")
+            seconds, peak = session_cost(os.path.join(args.logs, name + ".time"))
+            try:
+                session = read_session(os.path.join(args.reports, name + ".txt"), mode, corner)
+            except (OSError, Unreadable) as error:
+                reason = str(error)
+                if reason == "no report":
+                    reason = f"no report ({last_error(os.path.join(args.logs, name + '.log'))})"
+                problems.append(f"{name}: {reason}")
+                rows.append((mode, corner, "-", "-", "-", "-", "-", "-", seconds, peak))
                 continue
-            worst = number(fields, "worst", float)
-            total = number(fields, "tns", float)
-            violations = number(fields, "violations", int)
-            unannotated = number(fields, "unannotated", int)
-            partial = number(fields, "partial", int)
-            if None in (worst, total, violations, unannotated, partial):
-                problems.append(f"{name}: unreadable report")
-                rows.append((mode, corner, fields.get("check", "-"), "-", "-", "-", "-"))
-                continue
-            rows.append((mode, corner, fields.get("check", "-"), f"{worst:.1f}", f"{total:.1f}",
-                         str(violations), str(unannotated + partial)))
-            if worst < 0 or violations:
-                problems.append(f"{name}: {violations} violating endpoints, worst slack {worst:.1f} ps")
-            if unannotated or partial:
-                pins = [row[0] for row in fields["unannotated_pin"] + fields["partial_pin"]]
-                problems.append(f"{name}: {unannotated} loaded nets without parasitics and {partial} in part "
-                                f"(first: {', '.join(pins[:3])})")
-            instances = fields.get("instances", "0").split("\t")[0]
-            if instances != "0" and not (fields["into"] or fields["out"]):
-                problems.append(f"{name}: no path across a partition boundary was found")
-            for direction in ("into", "out"):
-                for row in fields[direction]:
-                    crossings.append((mode, corner, direction, *row))
+            cells = [mode, corner]
+            for check in CHECKS:
+                worst, total, count = session["slack"][check]
+                summary.append(f"slack\t{mode}\t{corner}\t{check}\t{worst:.1f}\t{total:.1f}\t{count}")
+                cells += [f"{worst:.1f}", f"{total:.1f}", str(count)]
+                if worst < 0 or count:
+                    key = f"{args.name}:{mode}:{corner}:{check}"
+                    text = f"{count} endpoints below 0, worst {worst:.1f} ps, total {total:.1f} ps"
+                    (excused if listed(key, pending) else failures).append(f"{key}: {text}")
+            rows.append(tuple(cells + [seconds, peak]))
+            if session["unannotated"] or session["partial"]:
+                problems.append(f"{name}: {session['unannotated']} loaded nets without parasitics and "
+                                f"{session['partial']} in part (first: {', '.join(session['pins'][:3])})")
+            if mode in args.boundary_modes:
+                crossings += [(corner, *row) for row in session["boundary"]]
+            for instance, slack, start, end in session["scan_hold"]:
+                scan_rows.append((corner, instance, f"{slack:.1f}", f"{start} -> {end}"))
 
-    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
-    lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
+    lines = table(("mode", "corner", "setup WNS ps", "setup TNS ps", "setup fails", "hold WNS ps", "hold TNS ps",
+                   "hold fails", "wall s", "peak GB"), rows)
 
     # BOUNDARY PATHS
-    lines.append("")
-    lines.append("Worst paths across a partition boundary (into: ends inside, out: starts inside), slack in ps")
-    for mode, corner, direction, slack, start, end in crossings:
-        lines.append(f"{mode:<8} {corner:<3} {direction:<4} {slack:>8}  {start} -> {end}")
+    # The five worst endpoints each way per partition, for the partition's port budgets.
+    for mode in args.boundary_modes:
+        lines += ["", f"Worst paths across a partition boundary in {mode} (into: through its inputs, "
+                  "out: through its outputs), slack in ps"]
+        for corner, check, instance, direction, slack, start, end in sorted(
+                crossings, key=lambda row: (args.corners.index(row[0]), row[2], row[3], CHECKS.index(row[1]), row[4])):
+            lines.append(f"{corner:<3} {check:<5} {instance} {direction:<4} {slack:8.1f}  {start} -> {end}")
+    if scan_rows:
+        lines += ["", "Worst shift hold through the partitions' scan inputs, slack in ps"]
+        lines += table(("corner", "instance", "slack ps", "path"), scan_rows)
 
     lines.append("")
-    for problem in problems:
-        lines.append(f"fail: {problem}")
-    lines.append("FLAT TIMING FAIL" if problems else "FLAT TIMING PASS")
+    lines += [f"pending {line}" for line in excused]
+    lines += [f"fail: {line}" for line in failures + problems]
+    verdict = "FAIL" if failures or problems else "OPEN" if excused else "PASS"
+    lines.append(f"FLAT TIMING {verdict}")
+
+    summary += [f"problem\t{problem}" for problem in problems]
+    with open(args.summary + ".tmp", "w") as handle:
+        handle.write("\n".join(summary + ["end"]) + "\n")
+    os.replace(args.summary + ".tmp", args.summary)
     print("\n".join(lines))
-    return 1 if problems else 0
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":

@@ -2,25 +2,25 @@ set platform $::env(PLATFORM_DIR)
 set mode $::env(LEVELS_MODE)
 set corners $::env(LEVELS_CORNERS)
 set report_file $::env(LEVELS_REPORT)
+set partition $::env(LEVELS_PARTITION)
 sta::set_thread_count $::env(THREADS)
 file delete -force $report_file $report_file.tmp
 
 # INPUTS
-# An empty partition netlist times a flat layout, whose partitions are already inlined.
 set top_netlist $::env(LEVELS_TOP_NETLIST)
 set top_spef $::env(LEVELS_TOP_SPEF)
 set partition_netlist $::env(LEVELS_PARTITION_NETLIST)
 set partition_spef $::env(LEVELS_PARTITION_SPEF)
 set sdc $::env(LEVELS_CONSTRAINTS)/$mode.sdc
 foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef $sdc] {
-  if {$file ne "" && ![file readable $file]} {
-    error "missing input $file"
+  if {$file eq "" || ![file readable $file]} {
+    error "missing input '$file'"
   }
 }
 
 # LIBRARIES
-# Flat timing loads one corner per session, as the routed reports do. With several corners each gets
-# its own libraries and parasitics.
+# The slack sessions load one corner each. The clock session loads both, each with its own libraries
+# and parasitics.
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
@@ -43,21 +43,18 @@ foreach corner $corners {
 # NETLISTS
 # Fillers and taps have no Liberty view and are linked as empty boxes.
 read_verilog $top_netlist
-if {$partition_netlist ne ""} {
-  read_verilog $partition_netlist
-}
+read_verilog $partition_netlist
 link_design $::env(LEVELS_TOP)
 
-# PARASITICS
-# Each partition instance gets the partition's own SPEF below its path, and the top's SPEF covers the
-# nets up to the partition pins.
-set instances {}
-if {$partition_netlist ne ""} {
-  set instances [lmap cell [get_cells -quiet -filter "ref_name == $::env(LEVELS_PARTITION)" *] { get_full_name $cell }]
-  if {![llength $instances]} {
-    error "no instance of $::env(LEVELS_PARTITION) in $::env(LEVELS_TOP)"
-  }
+set partition_cells [get_cells -quiet -filter "ref_name == $partition" *]
+if {![llength $partition_cells]} {
+  error "no instance of $partition in $::env(LEVELS_TOP)"
 }
+set instances [lmap cell $partition_cells { get_full_name $cell }]
+
+# PARASITICS
+# The top's SPEF covers the nets up to the partition pins, and each instance gets the partition's own
+# SPEF below its path.
 foreach corner $corners {
   set corner_option [corner_option $corner]
   read_spef {*}$corner_option $top_spef
@@ -67,14 +64,15 @@ foreach corner $corners {
 }
 
 # CONSTRAINTS
-# The port budgets follow the extracted clock tree, so the constraints are read after the parasitics.
+# The port budgets count from the mean clock arrival of the built tree, so the constraints come after
+# the parasitics.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ANNOTATION
-# A driver without parasitics counts only if a wire leaves it; the floating outputs of full adders and
-# memories carry none. The report lists drivers one space in and their unannotated loads two spaces in.
+# A driver without parasitics counts only if a wire leaves it, because the unused outputs of full adders
+# and memories carry none. The report lists drivers one space in.
 proc has_load {pin} {
   foreach vertex [$pin vertices] {
     if {$vertex eq "NULL" || $vertex eq ""} continue
@@ -93,12 +91,16 @@ proc has_load {pin} {
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 set partial {}
+set found ""
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
     set found [expr {$part eq "" ? "unannotated" : "partial"}]
     continue
   }
   if {![regexp {^ (\S+)$} $line -> name]} continue
+  if {$found eq ""} {
+    error "unexpected annotation report line '$line'"
+  }
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || [has_load $pin]} {
     lappend $found $name
@@ -108,77 +110,91 @@ if {[info exists ::levels_design_only]} {
   return
 }
 
-# SLACK
-set corner [lindex $corners 0]
-set delay [expr {$corner eq "FF" ? "min" : "max"}]
-set check [expr {$delay eq "min" ? "hold" : "setup"}]
-set violations 0
-foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 10000000 -endpoint_path_count 1] {
-  if {[$end slack] < 0} {
-    incr violations
-  }
-}
-
-# PARTITION BOUNDARY
-# Paths that start outside every partition and end inside one, and the reverse. The membership is
-# read from the instance name, so the flat layout, whose partition cells keep the prefix, is split the
-# same way.
-proc inside {name} {
-  regexp {^g_channel\[[0-9]+\]\.u_reorder[./]} $name
-}
-
-set starts_inside {}
-set starts_outside [all_inputs]
-foreach pin [all_registers -clock_pins] {
-  if {[inside [get_full_name $pin]]} {
-    lappend starts_inside $pin
-  } else {
-    lappend starts_outside $pin
-  }
-}
-set ends_inside {}
-set ends_outside [all_outputs]
-foreach pin [all_registers -data_pins] {
-  if {[inside [get_full_name $pin]]} {
-    lappend ends_inside $pin
-  } else {
-    lappend ends_outside $pin
-  }
-}
-
 proc picoseconds {seconds} {
+  if {abs($seconds) > 1.0} {
+    return [expr {$seconds > 0 ? "inf" : "-inf"}]
+  }
   format %.1f [expr {1e12 * $seconds}]
 }
 
-proc worst_crossing {from to delay} {
-  if {![llength $from] || ![llength $to]} {
-    return {}
-  }
+# SLACK
+set slack_rows {}
+foreach delay {max min} check {setup hold} {
+  lappend slack_rows [list $check [picoseconds [sta::worst_slack_cmd $delay]] \
+    [picoseconds [sta::total_negative_slack_cmd $delay]] [sta::endpoint_violation_count $delay]]
+}
+
+# PARTITION BOUNDARY
+# Paths through the input pins of an instance go into it, paths through its output pins come out of it.
+# The five worst endpoints each way, over every path group.
+proc worst_paths {through delay count} {
   set found {}
-  foreach end [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 5 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -through $through -path_delay $delay -group_path_count $count -endpoint_path_count 1] {
     lappend found [list [$end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   }
   set rows {}
-  foreach row [lrange [lsort -real -index 0 $found] 0 4] {
+  foreach row [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {
     lassign $row slack start end
     lappend rows [list [picoseconds $slack] $start $end]
   }
   return $rows
 }
 
+set boundary_rows {}
+set scan_rows {}
+foreach cell $partition_cells instance $instances {
+  set pins(into) {}
+  set pins(out) {}
+  set scan_inputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      lappend pins(into) $pin
+      if {[string match scan_in* [string range [get_full_name $pin] [string length $instance/] end]]} {
+        lappend scan_inputs $pin
+      }
+    } elseif {$direction eq "output"} {
+      lappend pins(out) $pin
+    }
+  }
+  foreach direction {into out} {
+    if {![llength $pins($direction)]} {
+      error "$instance has no pin for paths $direction"
+    }
+    foreach delay {max min} check {setup hold} {
+      foreach row [worst_paths $pins($direction) $delay 5] {
+        lappend boundary_rows [list $check $instance $direction {*}$row]
+      }
+    }
+  }
+
+  # Shift hold at the scan inputs, which the partition's views cannot show (design review P3).
+  if {$mode eq "shift"} {
+    if {![llength $scan_inputs]} {
+      error "$instance has no scan_in pin"
+    }
+    set rows [worst_paths $scan_inputs min 1]
+    if {![llength $rows]} {
+      error "no timed path through the scan inputs of $instance"
+    }
+    lappend scan_rows [list $instance {*}[lindex $rows 0]]
+  }
+}
+
 # REPORT
-# Written under a temporary name and closed by a line "end", so a session that stops halfway leaves
-# no report.
+# Written under a temporary name and closed by a line "end", so a session that stops halfway leaves no
+# report.
 set out [open $report_file.tmp w]
 puts $out "mode\t$mode"
-puts $out "corner\t$corner"
-puts $out "check\t$check"
+puts $out "corner\t[lindex $corners 0]"
 puts $out "top\t$top_netlist\t$top_spef"
 puts $out "partition\t$partition_netlist\t$partition_spef"
-puts $out "instances\t[llength $instances]\t[join $instances { }]"
-puts $out "worst\t[picoseconds [sta::worst_slack_cmd $delay]]"
-puts $out "tns\t[picoseconds [sta::total_negative_slack_cmd $delay]]"
-puts $out "violations\t$violations"
+foreach instance $instances {
+  puts $out "instance\t$instance"
+}
+foreach row $slack_rows {
+  puts $out "slack\t[join $row \t]"
+}
 puts $out "unannotated\t[llength $unannotated]"
 puts $out "partial\t[llength $partial]"
 foreach name [lrange $unannotated 0 19] {
@@ -187,10 +203,11 @@ foreach name [lrange $unannotated 0 19] {
 foreach name [lrange $partial 0 19] {
   puts $out "partial_pin\t$name"
 }
-foreach {direction from to} [list into $starts_outside $ends_inside out $starts_inside $ends_outside] {
-  foreach row [worst_crossing $from $to $delay] {
-    puts $out "$direction\t[join $row \t]"
-  }
+foreach row $boundary_rows {
+  puts $out "boundary\t[join $row \t]"
+}
+foreach row $scan_rows {
+  puts $out "scan_hold\t[join $row \t]"
 }
 puts $out end
 close $out

@@ -129,6 +129,29 @@ def read_router(path):
     return violations
 
 
+# The flat timing summary of both levels: slack rows per mode, corner and check, and the problems that
+# kept a session from being judged.
+def read_flat(path, modes, corners):
+    slacks = {}
+    problems = []
+    for row in read_rows(path):
+        try:
+            if row[0] == "slack" and len(row) == 7 and row[3] in ("setup", "hold"):
+                slacks[tuple(row[1:4])] = (float(row[4]), float(row[5]), int(row[6]))
+            elif row[0] == "problem" and len(row) == 2:
+                problems.append(row[1])
+            else:
+                raise Unreadable(f"{path}: unparsed row {shown(row)}")
+        except ValueError as error:
+            raise Unreadable(f"{path}: bad number in {shown(row)} ({error})")
+    for mode in modes:
+        for corner in corners:
+            for check in ("setup", "hold"):
+                if (mode, corner, check) not in slacks and not problems:
+                    raise Unreadable(f"{path}: no {check} slack for {mode} at {corner}")
+    return slacks, problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", required=True)
@@ -138,6 +161,7 @@ def main():
     parser.add_argument("--timing", nargs="+", required=True)
     parser.add_argument("--routing", required=True)
     parser.add_argument("--router", nargs="+", required=True)
+    parser.add_argument("--flat", help="flat timing summary of both levels")
     args = parser.parse_args()
 
     failures = []
@@ -148,8 +172,8 @@ def main():
         pending = []
         failures.append(f"unreadable: {error}")
 
-    def judge(item, text):
-        key = f"{args.name}:{item}"
+    def judge(item, text, name=args.name):
+        key = f"{name}:{item}"
         (excused if listed(key, pending) else failures).append(f"{key}: {text}")
 
     def unreadable(text):
@@ -211,6 +235,20 @@ def main():
                   f"{len(boxes)} in {Path(path).name}, first {boxes[0]}")
     if final_count is not None and not any(Path(path) == Path(final_report) for path in args.router):
         unreadable(f"{final_report}: the final layout's router report is not among those judged")
+
+    # FLAT TIMING OF BOTH LEVELS
+    if args.flat:
+        try:
+            slacks, problems = read_flat(args.flat, args.modes.split(), args.corners.split())
+            for (mode, corner, check), (worst, total, count) in slacks.items():
+                print(f"flat {mode:8} {corner:3} {check} {worst:.1f} ps, {count} endpoints below 0")
+                if worst < 0 or count:
+                    judge(f"{mode}:{corner}:{check}", f"{count} endpoints below 0, worst {worst:.1f} ps, "
+                          f"total {total:.1f} ps", name=f"{args.name}-flat")
+            for problem in problems:
+                unreadable(f"flat timing: {problem}")
+        except (OSError, Unreadable) as error:
+            unreadable(str(error))
 
     print()
     for line in excused:

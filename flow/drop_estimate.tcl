@@ -1,7 +1,37 @@
 # Static drop estimate of one rail with the layout tool's grid analysis, used to rank grid changes
 # between sign-off runs. Inputs come from scripts/drop_inputs.py in DROP_DIR.
-read_db $::env(DROP_ODB)
+# LAYOUT
+# A flow stage's DEF, with the kit's and the partitions' abstracts, stands in for sign-off's database
+# before any sign-off run exists.
+if {[info exists ::env(DROP_DEF)]} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach lef [expr {[info exists ::env(DROP_LEFS)] ? $::env(DROP_LEFS) : ""}] {
+    read_lef $lef
+  }
+  read_def $::env(DROP_DEF)
+} else {
+  read_db $::env(DROP_ODB)
+}
 set block [ord::get_db_block]
+
+# CELL PLACEMENT
+# A floorplan has no cells in place, and the analysis draws a cell's current only where it sits on the
+# rails, so DROP_PLACE_DENSITY places the cells plainly, without timing, and DROP_PLACED_DEF keeps the
+# result for the other rail's session.
+if {[info exists ::env(DROP_PLACE_DENSITY)]} {
+  global_placement -skip_io -density $::env(DROP_PLACE_DENSITY)
+  detailed_placement
+  if {[info exists ::env(DROP_PLACED_DEF)]} {
+    write_def $::env(DROP_PLACED_DEF)
+  }
+}
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set net_name $::env(DROP_NET)
@@ -159,25 +189,75 @@ if {[info exists ::env(DROP_STRAPS)]} {
 }
 
 # INSTANCE POWER
-# Sign-off's per-instance power with the macro adders. An instance named in DROP_IDLE draws nothing.
-set powers [open $::env(DROP_DIR)/power.tsv]
+# Sign-off's per-instance power with the macro adders, where DROP_DIR holds power.tsv. DROP_MASTER_MW
+# ("master mW ...") gives every instance of a master its power, and DROP_CELL_MW spreads a total over
+# the standard cells left without one, by cell area. An instance named in DROP_IDLE draws nothing.
 set watts [dict create]
-while {[gets $powers line] >= 0} {
-  lassign [split $line \t] name power
-  dict set watts $name $power
+if {[file exists $::env(DROP_DIR)/power.tsv]} {
+  set powers [open $::env(DROP_DIR)/power.tsv]
+  while {[gets $powers line] >= 0} {
+    lassign [split $line \t] name power
+    dict set watts $name $power
+  }
+  close $powers
 }
-close $powers
+set master_mw [expr {[info exists ::env(DROP_MASTER_MW)] ? $::env(DROP_MASTER_MW) : ""}]
+set cell_mw [expr {[info exists ::env(DROP_CELL_MW)] ? $::env(DROP_CELL_MW) : 0.0}]
+set spread {}
+set spread_area 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [$inst getMaster]
+  if {[dict exists $master_mw [$master getName]]} {
+    dict set watts $name [expr {[dict get $master_mw [$master getName]] / 1000.0}]
+  } elseif {![dict exists $watts $name] && $cell_mw > 0 && [$master getType] eq "CORE"} {
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lappend spread $name $area
+    set spread_area [expr {$spread_area + $area}]
+  }
+}
+foreach {name area} $spread {
+  dict set watts $name [expr {$cell_mw / 1000.0 * $area / $spread_area}]
+}
+puts [format "cells with spread power: %d, %.1f mW" [expr {[llength $spread] / 2}] $cell_mw]
 set count 0
+set total 0.0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![dict exists $watts $name]} continue
   set power [expr {$name in $idle ? 0.0 : [dict get $watts $name]}]
   psm::set_inst_power $inst [sta::cmd_scene] $power
+  set total [expr {$total + $power}]
   incr count
 }
-puts "instances with power: $count"
+puts [format "instances with power: %d, %.1f mW" $count [expr {1000 * $total}]]
 if {$count == 0} {
-  error "no instance power read from $::env(DROP_DIR)/power.tsv"
+  error "no instance power in $::env(DROP_DIR)"
+}
+
+# FEED POINTS FROM THE GRID SCRIPT
+# DROP_SOURCES_TOML names the flow's power_sources.toml, whose points of the analysed net become the
+# feed list when sign-off's own list does not exist yet.
+if {[info exists ::env(DROP_SOURCES_TOML)]} {
+  set points [open $::env(DROP_SOURCES_TOML)]
+  set text [read $points]
+  close $points
+  if {![regexp "sources\\.$net_name = \\\[(\[^=\]*)\\\]" $text -> listed]} {
+    error "no sources of $net_name in $::env(DROP_SOURCES_TOML)"
+  }
+  set ::env(DROP_SOURCES) $::env(DROP_DIR)/$tag.vsrc
+  set feeds [open $::env(DROP_SOURCES) w]
+  set volts [expr {$net_name eq "VDD" ? 0.7 : 0.0}]
+  set found 0
+  foreach {match layer x y} [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $listed] {
+    puts $feeds "$x, $y, 2.0, $volts"
+    incr found
+  }
+  close $feeds
+  puts "feed points of $net_name: $found"
+  if {$found == 0} {
+    error "no feed point of $net_name in $::env(DROP_SOURCES_TOML)"
+  }
 }
 
 # ANALYSIS
@@ -185,3 +265,26 @@ set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 set sources [expr {[info exists ::env(DROP_SOURCES)] ? $::env(DROP_SOURCES) : "$::env(DROP_DIR)/$net_name.vsrc"}]
 analyze_power_grid -net $net_name -vsrc $sources -voltage_file $::env(DROP_DIR)/$tag.voltage.csv
+
+# WORST PLACES
+# The worst node of any instance, and of the standard cells alone, which are the top's own.
+set map [open $::env(DROP_DIR)/$tag.voltage.csv]
+gets $map
+set worst [dict create]
+while {[gets $map line] >= 0} {
+  lassign [split $line ,] name terminal layer x y volts
+  set inst [$block findInst $name]
+  set group [expr {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE" ? "cells" : "all"}]
+  set drop [expr {$net_name eq "VDD" ? 0.7 - $volts : $volts}]
+  foreach key [lsort -unique [list all $group]] {
+    if {![dict exists $worst $key] || $drop > [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $drop $name $x $y]
+    }
+  }
+}
+close $map
+dict for {key found} $worst {
+  lassign $found drop name x y
+  puts [format "worst %s %s: %.2f mV, %.3f%% at %s (%s, %s)" $net_name $key [expr {1000 * $drop}] \
+    [expr {100 * $drop / 0.7}] $name $x $y]
+}

@@ -1,5 +1,13 @@
-Static drop on VSS
-==================
+Static drop
+===========
+
+Each rail may lose 2% of the supply from the bumps to any cell. The top's own cells and memories
+take the whole 2%, which the top's sign-off drop check judges. A partition's cells are reached
+through its M7 supply straps, so that path is split. The top must hold each partition's supply
+pins within 1.2%, and the partition's own sign-off holds its cells within 0.8% of its pins.
+
+Flat block, run 11
+------------------
 
 Sign-off's drop on run 11 (``--only power,ir``, 270 mW) was 1.57% on VDD and 2.58% on VSS::
 
@@ -12,7 +20,7 @@ run's own layout and instance power (inputs by ``scripts/drop_inputs.py``), whic
 VSS against sign-off's 18.1 mV.
 
 Where the current is
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The VSS bumps of the stand-in array sit at y = 36.2 + 50j um, so the band south of y = 36.2 um has
 no VSS bump. Its current all flows north to the first bump row. Summed from sign-off's
@@ -60,7 +68,7 @@ Channel 1's FIFO group spans x = 185.7 to 263.5 um, between the VSS bump columns
 14.0, 12.9 and 12.0 mV from west to east.
 
 Where the drop builds up
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 We set the layers to a negligible resistance from the top down, one pair at a time, and read the
 drop at the worst memory and at the worst cells (estimate). Each row is the fall from the row
@@ -104,7 +112,7 @@ kit's widest M8 and M9 (M9.W.5, 2.0 um) at its wide-metal spacing (M9.S.8, 1.0 u
 metal fits.
 
 Attempts
---------
+~~~~~~~~
 
 .. list-table:: Changes against the drop, run 11 layout
    :header-rows: 1
@@ -165,3 +173,163 @@ The estimates were run as below, each in about three minutes with 3.7 GB::
     scripts/drop_inputs.py --instances SIGNOFF_RUN/power/instances.tsv --out DIR [--pad VSS,44.748,11.185]
     DROP_ODB=SIGNOFF_RUN/layout/final.odb DROP_DIR=DIR DROP_NET=VSS openroad -exit flow/drop_estimate.tcl
       [DROP_ZERO="M9 V8 ..."] [DROP_LANDING="x y net ..."] [DROP_STRAPS="56 46 3.4 0.6"] [DROP_IDLE="..."]
+
+Drop at the partitions' supply pins
+-----------------------------------
+
+The partition's timing views carry no power, so in the top's sign-off the partition draws only the
+power that the configuration adds to each of its instances. We set it to the partition's first
+whole sign-off run (layout of the flow of commit cc72ab3, channel 0's workload at TT), 56.27 mW a
+copy. Of that, 13.30 mW is the partition's cells and 42.97 mW its six memories with their adders.
+Both copies draw the same, since the run measured channel 0 alone. Sign-off's drop check sets this
+power on the partition instance, and the analysis draws it at the instance's supply pins.
+
+``scripts/partition_pin_drop.py`` (``make partition_pin_drop``) reads the drop maps of the top's
+whole sign-off run (``VDD.voltage.csv`` and ``VSS.voltage.csv`` in its ``ir`` folder), the top's
+final DEF and the partition's LEF. It reports the worst drop of each partition instance and rail in
+mV and in % of the supply against 1.2%. The supply is read from the analysis report beside the map
+(0.700 V), never assumed. A miss fails unless ``signoff/pending`` lists ``rrp-partition-pin-drop``.
+A missing map, report or pin, a row that cannot be parsed and a pin without a node all fail.
+
+Nodes are matched to pins as follows.
+
+- The LEF gives each supply pin's shapes (26 M7 straps a rail, 78 rectangles), and the DEF places
+  them with the instance's origin and orientation (R0 is ``N`` and MY is ``FN`` in DEF).
+- A map row counts for a pin when it names the partition instance and the pin, and its node lies
+  within 1 um of one of the pin's placed shapes or of the centre of their bounding box.
+- The analysis joins every shape of a block's supply pin in one terminal node at that centre, so
+  the map holds exactly one node per instance and pin. A node elsewhere means that the map and the
+  DEF are of different layouts, and the script stops.
+
+Note that this terminal node ties the 26 straps of a rail together. The figure is therefore the
+same for every strap, and the top's grid, not the partition's cells, decides how the current
+divides among the straps. A strap far from the bumps can sit lower than the figure.
+
+No routed top exists, so the check has not run on a sign-off map of the top, and ``make
+partition_pin_drop`` fails with ``build/signoff/rrp/ir: no drop map folder``. It was tested on the
+inputs below, all built in ``build/drop_dev0`` (test folders are named ``test_*``). The synthetic
+top maps come from ``flow/drop_estimate.tcl`` on the placed top of the earlier outline
+(``build/rrp_oldoutline/3_place.def``), with the power of the estimate below.
+
+.. list-table:: Tests of the pin check (commit c161c47)
+   :header-rows: 1
+
+   * - Input
+     - Result
+     - Exit
+   * - synthetic top map, earlier outline
+     - pass, worst 0.581% on VDD (channel 1) and 0.220% on VSS (channel 0)
+     - 0
+   * - the same with channel 0's VDD node set to 0.690 V
+     - fail, 10.00 mV, 1.429%
+     - 1
+   * - the same, key listed in a test pending file
+     - open
+     - 0
+   * - key listed, nothing missing
+     - fail, the row must go
+     - 1
+   * - the same map read with the new outline's DEF (partitions 14.8 um higher)
+     - fail, node 2.428 um from the nearest strap and 14.832 um from the centre
+     - 2
+   * - no map folder, no VDD report, a garbled row, no node for channel 1's VSS pin, a LEF with no
+       power pin
+     - fail, each naming its cause
+     - 2
+   * - the partition's own sign-off map, its four bank memories standing for partitions
+     - pass, 0.185% worst
+     - 0
+   * - the same at a limit of 0.18%
+     - fail
+     - 1
+
+Estimate for the new outline
+----------------------------
+
+The top is being moved to a die of 341.496 x 212.22 um (core margin 1.08 um). Before its layout
+run we estimated its drop with ``make drop_estimate`` (commit d1a17e1), which places the cells of a
+floorplan plainly and runs the layout tool's grid analysis on each rail.
+
+Its inputs were these.
+
+- Floorplan and grid from the flow's scripts at commit 2837fb0 with ``CORE_SIZE = 339.336 210.06``,
+  on a top netlist synthesized from the RTL of that commit (identical to ``build/rrp/1_synth.v``)
+  and the partition views in ``build/rrp_reorder_v1``. The partitions (140.832 x 114.48 um) are
+  flush with the core's north edge, channel 0 R0 at x = 1.104 um and channel 1 MY at x =
+  199.560 um. The FIFO rows span y = 29.6 to 57.6 um, centred on the first VSS bump row (43.61 um),
+  channel 0 at x = 1.1 to 78.9 um and channel 1 at 212.7 to 290.5 um.
+- Stand-in bumps of 16 um, seven columns and four rows a rail, VDD at x = 8.248 + 50i and y =
+  18.61 + 50j um and VSS 25 um further in both. The grid script's list gave 216 VDD and 228 VSS
+  feed points on the M9 straps.
+- 96,673 cells placed at a density of 0.60 without timing, so no repair buffers, clock tree or
+  hold cells.
+- Power of 269.9 mW. Each partition draws 56.3 mW at its pins, each FIFO memory 8.0 mW (run 11),
+  and the top's cells share 77.3 mW by cell area. The cells' share is run 11's 270 mW less the
+  FIFO memories (80.1 mW) and the two partitions (112.6 mW).
+- Sign-off's layer resistances.
+
+.. list-table:: Estimated drop of the new outline (commit d1a17e1, ``build/drop_dev4``)
+   :header-rows: 1
+
+   * - Where
+     - VDD
+     - VSS
+     - Limit
+   * - the top's own instances, memories included
+     - 1.389% (9.72 mV), channel 0 FIFO bank 1 at (31.6, 43.5) um
+     - 1.248% (8.74 mV), channel 0 FIFO bank 0 at (5.3, 43.5) um
+     - 2.0%
+   * - the top's standard cells
+     - 1.162% (8.13 mV), ``g_lane[0].u_lane.stage1_data[109]`` at (257.3, 59.7) um
+     - 0.815% (5.71 mV), ``g_channel[0].u_fifo.rdata[49]`` at (36.1, 27.5) um
+     - 2.0%
+   * - partition supply pins, channel 0
+     - 0.433% (3.03 mV)
+     - 0.315% (2.20 mV)
+     - 1.2%
+   * - partition supply pins, channel 1
+     - 0.447% (3.13 mV)
+     - 0.269% (1.89 mV)
+     - 1.2%
+
+Every figure is within its limit. The FIFO memories still set the worst drop on both rails.
+
+- On VDD, centring the FIFO groups on the VSS row puts them midway between VDD rows. Channel 0's bank
+  1 lies about 35 um from each of its four nearest VDD pads, which is the farthest a point gets
+  from VDD, so VDD now sets the top's worst figure.
+- On VSS, channel 0's bank 0 stands at the west edge, 28 um west of the VSS column at x = 33.2 um, with
+  no VSS pad beyond it.
+- The worst VDD cells lie in the first row above channel 1's FIFO group, over its bank 1. The
+  worst VSS cells are channel 0's FIFO read registers under the group.
+- The partitions lie under two VDD and two VSS bump rows each, so their pins see a quarter to a
+  third of the FIFOs' drop.
+
+Added to the partition's own drop from its pins (0.959% on VDD and 1.007% on VSS in its whole
+run, which miss its 0.8%), the path to its worst cell comes to about 1.41% on VDD and 1.32% on VSS.
+
+To judge the cell power spread by area, we ran the same method on the flat layout kept in
+``build/flat11``, whose grid is run 7's (M6 straps of 0.288 um, M7 straps every 10.8 um). The
+memories drew their run figures (8.0 mW a FIFO memory, 7.85 mW a bank, 5.78 and 5.77 mW for the tag
+and command memories) and the cells the remaining 104.1 mW. It read 19.26 mV on VDD at
+``g_channel[1].u_fifo.g_bank[4]`` and 32.35 mV on VSS at ``g_channel[0].u_fifo.g_bank[2]``, where
+sign-off's run 7 read 19.5 and 32.6 mV at the same memories.
+
+The estimate was run as below. The layout folder ``build/drop_dev1`` came from the flow's
+synthesis, floorplan and grid steps (1 min 26 s with its failed placement, 1.9 GB). The two
+analysis sessions took 118 and 81 s, 2.4 GB at most, with two threads::
+
+    make -o build/drop_dev1/2_floorplan.odb -f Makefile -f flow/drop.mk RESULTS_DIR=build/drop_dev1 \
+      SYNTH_DIR=build/drop_dev1 SYNTH_NETLIST=build/drop_dev1/1_synth.v PARTITION_BUILD= \
+      PARTITION_RESULTS=build/rrp_reorder_v1 CORE_SIZE="339.336 210.06" SCAN_CHAINS=16 THREADS=2 \
+      DROP_ESTIMATE_DIR=build/drop_dev4 drop_estimate
+
+What failed or was not checked:
+
+- The flow's placement step stopped at scan stitching on this netlist
+  (``scan: g_channel\[0\].u_reorder/scan_out[0] drives {}, not scan_out[12]``, with
+  ``SCAN_CHAINS = 16``, and at the top's own setting of 12 it stopped on the count of scan inputs).
+  So the estimate uses the plain placement.
+- The cells' power is spread evenly by area, without the clock tree, repair buffers or DFI hold
+  cells, which run 11 placed in the south band.
+- The drop along single partition straps is not seen (see above).
+- No sign-off power or drop run of the top was made, because the top is not routed.

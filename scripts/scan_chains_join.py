@@ -11,7 +11,7 @@ HEADER = "# chain domain length scan_in scan_out"
 
 
 def escaped(path):
-    return re.sub(r"([\[\]])", r"\\\1", path)
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", path)
 
 
 def placement(text):
@@ -22,13 +22,13 @@ def placement(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="top and partition chain descriptions joined into one")
-    parser.add_argument("--chains", type=pathlib.Path, required=True, help="the top's own chains")
-    parser.add_argument("--count", type=int, required=True, help="chains the top stitches itself")
+    parser = argparse.ArgumentParser(description="top chain description checked against the partitions' and joined")
+    parser.add_argument("--chains", type=pathlib.Path, required=True, help="the top's chains, through both levels")
+    parser.add_argument("--count", type=int, required=True, help="scan ports of the top")
     parser.add_argument("--partition-chains", type=pathlib.Path, nargs="+", required=True,
                         help="one file for every instance, or one for all")
     parser.add_argument("--instances", type=placement, nargs="+", required=True,
-                        help="instance path and the top scan port of its chain 0, as INSTANCE:FIRST_PORT")
+                        help="instance path and the top scan port that carries its chain 0, as INSTANCE:FIRST_PORT")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
@@ -43,11 +43,14 @@ def main():
         problems.append(f"{args.chains}: the description does not say whether a stage inverts")
     if len(chains) != args.count:
         problems.append(f"{args.chains}: {len(chains)} chains, {args.count} expected")
+    by_port = {chain["in"]: chain for chain in chains}
 
     # PARTITION CHAINS
-    # Partition ports map onto top ports from the first one on, as the top's RTL joins them, and the
-    # simulation shows whether the netlist does the same.
+    # Each partition chain must end the top chain on its port, whole and in the order of the
+    # partition's own description, which belongs to the partition netlist under simulation. The top
+    # lists the partition from its views, so a difference means that one of the two is stale.
     sources = [args.chains]
+    claimed = set()
     for (instance, first), path in zip(args.instances, files):
         inner, inverting = parse(path)
         if not inverting:
@@ -56,16 +59,31 @@ def main():
             problems.append(f"{path}: no chains")
         if path not in sources:
             sources.append(path)
-        for chain in inner:
-            flops = [f"{escaped(instance)}/{name}" for name in chain["flops"]]
-            chains.append({"index": first + chain["index"], "domain": chain["domain"], "length": chain["length"],
-                           "in": first + chain["in"], "out": first + chain["out"], "flops": flops})
+        prefix = escaped(instance) + "/"
+        for own in inner:
+            port = first + own["in"]
+            chain = by_port.get(port)
+            expected = [prefix + name for name in own["flops"]]
+            if chain is None:
+                problems.append(f"no top chain on scan_in[{port}] for chain {own['index']} of {instance}")
+                continue
+            if chain["out"] != first + own["out"]:
+                problems.append(f"chain {chain['index']} ends at scan_out[{chain['out']}], but chain {own['index']} of"
+                                f" {instance} ends at its scan_out[{own['out']}]")
+            if chain["domain"] != own["domain"]:
+                problems.append(f"chain {chain['index']} is {chain['domain']}, chain {own['index']} of {instance}"
+                                f" is {own['domain']}")
+            tail = chain["flops"][len(chain["flops"]) - len(expected):]
+            if tail != expected:
+                problems.append(f"chain {chain['index']} does not end with chain {own['index']} of {instance} as"
+                                f" {path} lists it")
+            claimed.add(chain["index"])
 
-    for port in ("index", "in", "out"):
-        seen = [chain[port] for chain in chains]
-        doubled = sorted({value for value in seen if seen.count(value) > 1})
-        if doubled:
-            problems.append(f"{'chain' if port == 'index' else 'scan_' + port} {doubled} given twice")
+    # Partition flops outside the chains checked above would not be probed in the right netlist.
+    for chain in chains:
+        inside = [name for name in chain["flops"] if "/" in name]
+        if inside and chain["index"] not in claimed:
+            problems.append(f"chain {chain['index']} holds partition flops, such as {inside[0]}, of no instance given")
     if problems:
         sys.exit("\n".join(problems))
 
@@ -76,11 +94,12 @@ def main():
              HEADER,
              f"# {INVERTING}, as each source description states."]
     for chain in chains:
-        lines.append(f"chain {chain['index']} {chain['domain']} {chain['length']} scan_in[{chain['in']}] "
+        lines.append(f"chain {chain['index']} {chain['domain']} {len(chain['flops'])} scan_in[{chain['in']}] "
                      f"scan_out[{chain['out']}]")
         lines += [f"  {name}" for name in chain["flops"]]
     args.out.write_text("\n".join(lines) + "\n")
-    print(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops written to {args.out}")
+    print(f"{len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops written to {args.out},"
+          f" {len(claimed)} of them through partitions")
 
 
 if __name__ == "__main__":

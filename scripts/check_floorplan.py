@@ -16,6 +16,7 @@ MACRO_EDGE_GAP_UM = 14.0
 # Macros snap to the M4 tracks, so flush means within one M4 pitch.
 FLUSH_UM = 0.048
 SLVT_SHARE_MAX_PCT = 35.0
+UTILIZATION_TOLERANCE_PT = 1.0
 ROW_HEIGHT_UM = 0.27
 # M4 (horizontal) and M5 (vertical) tracks share this pitch and offset.
 TRACK_PITCH_UM = 0.048
@@ -63,12 +64,6 @@ def layer_number(name):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
-
-
-def intersection(a, b):
-    width = min(a[2], b[2]) - max(a[0], b[0])
-    height = min(a[3], b[3]) - max(a[1], b[1])
-    return max(0, width) * max(0, height)
 
 
 def such_as(items):
@@ -201,7 +196,7 @@ def read_def(path):
     for entry in (section.group(1).split(";") if section else []):
         match = re.search(r"-\s+(LAYER (\S+)|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry, re.S)
         if match:
-            kind = match.group(2) or "PLACEMENT"
+            kind = match.group(2) or ("PARTIAL" if "+ PARTIAL" in entry else "PLACEMENT")
             design["blockages"].append((kind, tuple(int(value) for value in match.groups()[2:])))
 
     for keyword, target in (("SPECIALNETS", "special_shapes"), ("NETS", "net_shapes")):
@@ -368,16 +363,64 @@ def unscanned_pattern(rtl_dir, top):
 def read_chains(path):
     chains = []
     with open(path) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
+        for number, line in enumerate(handle, 1):
+            if line.startswith(("#", "mode ")) or not line.strip():
                 continue
             words = line.split()
-            if words[0] == "chain":
+            if words[0] == "chain" and len(words) >= 6 and words[1].isdigit() and words[3].isdigit():
                 chains.append({"index": int(words[1]), "domain": words[2], "length": int(words[3]),
                                "scan_in": words[4], "scan_out": words[5], "flops": []})
-            else:
+            elif chains and line.startswith("  ") and len(words) == 1:
                 chains[-1]["flops"].append(words[0])
+            else:
+                raise ValueError(f"{path}:{number}: unknown line in the chain description: {line.strip()}")
     return chains
+
+
+def split_level(name):
+    """Instance and flop of a partition flop named INSTANCE/FLOP, or (None, name) at the top."""
+    instance, separator, flop = name.partition("/")
+    return (instance, flop) if separator else (None, name)
+
+
+# REGIONS
+
+def read_regions(path, die, dbu):
+    regions = defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if words[0] != "region" or len(words) != 6:
+                    raise ValueError
+                x1, y1, x2, y2 = (round(float(value) * dbu) for value in words[2:])
+            except ValueError:
+                raise ValueError(f"{path}:{number}: expected 'region NAME XMIN YMIN XMAX YMAX': {line.strip()}")
+            if not (die[0] <= x1 < x2 <= die[2] and die[1] <= y1 < y2 <= die[3]):
+                raise ValueError(f"{path}:{number}: region {words[1]} is empty or leaves the die: {line.strip()}")
+            regions[words[1]].append((x1, y1, x2, y2))
+    if not regions:
+        raise ValueError(f"{path} names no region")
+    return regions
+
+
+def free_area(boxes, obstacles):
+    """Area of the union of boxes less the union of obstacles, on a grid of their edges."""
+    xs = sorted({value for box in boxes + obstacles for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes + obstacles for value in (box[1], box[3])})
+    area = 0
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+
+            def inside(box):
+                return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+            if any(inside(box) for box in boxes) and not any(inside(box) for box in obstacles):
+                area += (x2 - x1) * (y2 - y1)
+    return area
 
 
 # INPUTS
@@ -385,10 +428,12 @@ def read_chains(path):
 def missing_inputs(args):
     missing = []
     files = [args.def_file, args.chains] + args.macro_lef
-    if args.partition_chains:
-        files.append(args.partition_chains)
-    if args.partition_def:
-        files.append(args.partition_def)
+    for optional in (args.floorplan_def, args.partition_chains, args.partition_def, args.partition_floorplan_def,
+                     args.regions):
+        if optional:
+            files.append(optional)
+    if not args.floorplan_def:
+        missing.append("--floorplan-def (the floorplan stage's layout, for the starting utilization)")
     files += [os.path.join(args.platform, "lef", name + ".lef") for name in KIT_MEMORIES]
     files.append(os.path.join(args.rtl, args.top + ".sv"))
     for path in files:
@@ -403,6 +448,10 @@ def missing_inputs(args):
             missing.append("--partition-def")
         if not args.partition_chains:
             missing.append("--partition-chains (the partition's chain list)")
+        if not args.partition_floorplan_def:
+            missing.append("--partition-floorplan-def (the partition's floorplan stage, for its content)")
+        if not args.regions:
+            missing.append("--regions (the floorplan's density regions)")
         if args.keepout <= 0:
             missing.append("--keepout (the top holds the PHY monitor keep-out)")
     return missing
@@ -411,32 +460,50 @@ def missing_inputs(args):
 # CHECKS
 
 
-def partition_content(path, cells):
-    design = read_def(path)
-    area = 0.0
-    for master, x, *_rest in design["components"].values():
-        if x is None or master not in cells or re.match(r"(FILLER|DECAP)", master):
-            continue
-        area += cells[master]["size"][0] * cells[master]["size"][1]
-    return area
+def content_area(design, cells):
+    """Cells and memories of a layout, placed or not, fill and decap cells aside; a partition counts by its size."""
+    cell_area = 0.0
+    macro_area = 0.0
+    unknown = set()
+    for master, *_rest in design["components"].values():
+        if master not in cells:
+            unknown.add(master)
+        elif cells[master]["class"].startswith("BLOCK"):
+            macro_area += cells[master]["size"][0] * cells[master]["size"][1]
+        elif not re.match(r"(FILLER|DECAP)", master):
+            cell_area += cells[master]["size"][0] * cells[master]["size"][1]
+    if unknown:
+        raise ValueError(f"{len(unknown)} masters with no LEF, such as {sorted(unknown)[0]}")
+    return cell_area, macro_area
+
+
+def core_of(design):
+    rows = design["rows"]
+    if not rows:
+        raise ValueError("the layout has no rows")
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[2] for r in rows), max(r[1] for r in rows) + round(ROW_HEIGHT_UM * design["dbu"]))
+
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--floorplan-def", help="floorplan stage's layout, after the scan swap and before buffering")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--top", default="rrp", choices=sorted(DOMAIN_CLOCKS))
-    parser.add_argument("--utilization", type=float, required=True, help="floorplan target, percent")
-    parser.add_argument("--growth", type=float, default=10.0, help="allowed rise from scan, taps and repair, points")
+    parser.add_argument("--utilization", type=float, required=True, help="target at the floorplan, percent")
     parser.add_argument("--aspect", type=float, help="die width over height, checked when no --size is given")
     parser.add_argument("--size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="die size, um")
     parser.add_argument("--keepout", type=float, default=0.0, help="south-east keep-out side, um (0 for none)")
     parser.add_argument("--chain-count", type=int, required=True)
-    parser.add_argument("--max-density", type=float, default=65.0, help="cell density per region, percent")
+    parser.add_argument("--regions", help="density regions of the floorplan, lines 'region NAME XMIN YMIN XMAX YMAX' in um")
+    parser.add_argument("--region-density", type=float, default=65.0, help="cell density limit per region, percent")
     parser.add_argument("--macro-lef", action="append", default=[], help="abstract of a hardened partition")
     parser.add_argument("--partition-chains", help="chain list of the partition placed at the top")
-    parser.add_argument("--partition-def", help="placed layout of the partition, whose content counts at the top")
+    parser.add_argument("--partition-def", help="placed layout of the partition, for the chains inside it")
+    parser.add_argument("--partition-floorplan-def", help="floorplan stage of the partition, whose content counts at the top")
     parser.add_argument("--bank-channel", type=float, default=30.0, help="least gap between bank columns, um")
     parser.add_argument("--pending", help="pending file whose LEVEL-floorplan-CHECK rows excuse a miss")
     parser.add_argument("--edge-gap", type=float, default=MACRO_EDGE_GAP_UM,
@@ -484,8 +551,7 @@ def check_design(args, results):
     die = design["die"]
     die_width = (die[2] - die[0]) / dbu
     die_height = (die[3] - die[1]) / dbu
-    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + round(ROW_HEIGHT_UM * dbu))
+    core = core_of(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
     flush = round(FLUSH_UM * dbu)
 
@@ -517,35 +583,39 @@ def check_design(args, results):
                   if master == PARTITION_MASTER}
 
     # UTILIZATION AND OUTLINE
-    cell_area = 0.0
-    macro_area = 0.0
-    for name, (master, *_rest) in design["components"].items():
-        if name not in boxes:
-            continue
-        area = cells[master]["size"][0] * cells[master]["size"][1]
-        if cells[master]["class"].startswith("BLOCK"):
-            macro_area += area
-        elif not re.match(r"(FILLER|DECAP)", master):
-            cell_area += area
-    utilization = 100 * (cell_area + macro_area) / core_area
+    # The starting utilization is read at the floorplan stage, after the scan swap and before any
+    # buffer, and a partition counts by the cells and memories it holds there, not by its outline.
+    floorplan = read_def(args.floorplan_def)
+    start_core = core_of(floorplan)
+    same = floorplan["die"] == die and start_core == core
+    results.check("floorplan_stage", same, f"{args.floorplan_def} has the die and core of {args.def_file}" if same
+                  else f"{args.floorplan_def} has another die or core than {args.def_file}")
+    start_core_area = (start_core[2] - start_core[0]) * (start_core[3] - start_core[1]) / dbu ** 2
+    cell_area, macro_area = content_area(floorplan, cells)
+    placed_cells, placed_macros = content_area(design, cells)
     print(f"figure die_um {die_width:.3f} x {die_height:.3f}")
-    print(f"figure core_area_um2 {core_area:.1f}")
-    print(f"figure cell_area_um2 {cell_area:.1f} (taps included)")
-    print(f"figure macro_area_um2 {macro_area:.1f}")
-    if partitions:
-        # A partition counts by what it holds, as the same cells and memories would in one level, so
-        # that the whitespace inside it is not counted as used.
+    print(f"figure core_area_um2 {start_core_area:.1f}")
+    print(f"figure floorplan_cell_area_um2 {cell_area:.1f} (scan flops and taps included)")
+    print(f"figure placed_cell_area_um2 {placed_cells:.1f}")
+    partition_count = sum(master == PARTITION_MASTER for master, *_rest in floorplan["components"].values())
+    if partition_count:
         width, height = cells[PARTITION_MASTER]["size"]
-        partition_area = len(partitions) * width * height
-        print(f"figure partition_area_um2 {partition_area:.1f} ({len(partitions)} instances)")
-        content = partition_content(args.partition_def, cells)
-        print(f"figure partition_content_um2 {content:.1f} per instance, cells and memories")
-        outside = core_area - partition_area
+        partition_area = partition_count * width * height
+        content = sum(content_area(read_def(args.partition_floorplan_def), cells))
+        placed_content = sum(content_area(read_def(args.partition_def), cells))
+        print(f"figure partition_area_um2 {partition_area:.1f} ({partition_count} instances)")
+        print(f"figure partition_content_um2 {content:.1f} per instance at its floorplan, {placed_content:.1f} placed")
+        outside = start_core_area - partition_area
         print(f"figure utilization_outside_partitions_pct {100 * (cell_area + macro_area - partition_area) / outside:.2f}")
-        utilization = 100 * (cell_area + macro_area - partition_area + len(partitions) * content) / core_area
-    print(f"figure utilization_pct {utilization:.2f}")
-    results.check("utilization", args.utilization - 1 <= utilization <= args.utilization + args.growth,
-                  f"{utilization:.2f}% against {args.utilization:g}% at the floorplan plus at most {args.growth:g} points")
+        macro_area += partition_count * content - partition_area
+        placed_macros += partition_count * placed_content - partition_area
+    print(f"figure macro_area_um2 {macro_area:.1f}" + (" (partitions by their content)" if partition_count else ""))
+    utilization = 100 * (cell_area + macro_area) / start_core_area
+    print(f"figure utilization_pct {utilization:.2f} at the floorplan")
+    print(f"figure placed_utilization_pct {100 * (placed_cells + placed_macros) / core_area:.2f}")
+    results.check("utilization", abs(utilization - args.utilization) <= UTILIZATION_TOLERANCE_PT,
+                  f"{utilization:.2f}% at the floorplan against {args.utilization:g}%"
+                  f" within {UTILIZATION_TOLERANCE_PT:g} point")
     aspect = die_width / die_height
     print(f"figure aspect {aspect:.3f}")
     if args.size:
@@ -822,45 +892,47 @@ def check_design(args, results):
                       + such_as(wrong))
 
     # CELL DENSITY PER REGION
+    # A region's area is the union of its boxes less memories, partitions and blockages, and a cell
+    # counts in every region that holds its centre.
     regions = {}
-    if partition_level:
+    if args.regions:
+        # A file that cannot be read fails on a row of its own, which no pending density row excuses.
+        try:
+            regions = read_regions(args.regions, die, dbu)
+            results.check("regions", True, f"{len(regions)} regions in {args.regions}")
+        except ValueError as error:
+            results.check("regions", False, str(error))
+    elif partition_level:
         memories = boxes_of(TAG_MEMORY) + boxes_of(COMMAND_MEMORY)
         if west_column and east_column and memories:
             bank_bottom = min(box[1] for box, _, _ in banks)
             regions = {
-                "bank_strip": (core[0], core[1], core[2], bank_bottom),
-                "bank_channel": (front_edge, bank_bottom, min(box[0] for box, _ in east_column), core[3]),
-                "inner_channel": (max(box[2] for box, _, _ in memories), bank_bottom, core[2], core[3]),
+                "bank_strip": [(core[0], core[1], core[2], bank_bottom)],
+                "bank_channel": [(front_edge, bank_bottom, min(box[0] for box, _ in east_column), core[3])],
+                "inner_channel": [(max(box[2] for box, _, _ in memories), bank_bottom, core[2], core[3])],
             }
-    elif len(partitions) == 2 and boxes_of(FIFO):
-        west_box, east_box = macros[partitions[0]][2], macros[partitions[1]][2]
-        partition_bottom = min(west_box[1], east_box[1])
-        fifo_top = max(box[3] for box, _, _ in boxes_of(FIFO))
-        regions = {
-            "south": (core[0], core[1], core[2], fifo_top),
-            "middle": (core[0], fifo_top, core[2], partition_bottom),
-            "north_centre": (west_box[2], partition_bottom, east_box[0], core[3]),
-        }
+    # Cells may still stand under a partial blockage, so only hard ones take area from a region.
+    obstacles = [macro[2] for macro in macros.values()]
+    obstacles += [box for kind, box in design["blockages"] if kind == "PLACEMENT"]
+    standard_cells = [box for name, box in boxes.items()
+                      if name not in macros and not re.match(r"(FILLER|DECAP)", design["components"][name][0])]
 
     crowded = []
-    for region, box in regions.items():
-        free = intersection(box, box) - sum(intersection(box, macro[2]) for macro in macros.values())
-        free -= intersection(box, keepout)
+    for region, region_boxes in regions.items():
+        free = free_area(region_boxes, obstacles)
         used = 0
-        for name, cell_box in boxes.items():
-            master = design["components"][name][0]
-            if name in macros or re.match(r"(FILLER|DECAP)", master):
-                continue
-            centre = ((cell_box[0] + cell_box[2]) / 2, (cell_box[1] + cell_box[3]) / 2)
-            if box[0] <= centre[0] < box[2] and box[1] <= centre[1] < box[3]:
+        for cell_box in standard_cells:
+            x = (cell_box[0] + cell_box[2]) / 2
+            y = (cell_box[1] + cell_box[3]) / 2
+            if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in region_boxes):
                 used += (cell_box[2] - cell_box[0]) * (cell_box[3] - cell_box[1])
-        density = 100 * used / free if free > 0 else 0
+        density = 100 * used / free if free > 0 else float("inf")
         print(f"figure density_{region}_pct {density:.1f} ({used / dbu ** 2:.0f} of {free / dbu ** 2:.0f} um2)")
-        if density > args.max_density:
+        if density > args.region_density:
             crowded.append(f"{region} {density:.1f}%")
     if not regions:
-        crowded.append("regions unknown, since the macros are not as planned")
-    results.check("density", not crowded, f"every region at most {args.max_density:g}% cells"
+        crowded.append("no regions read" if args.regions else "no regions, since the macros are not as planned")
+    results.check("density", not crowded, f"{len(regions)} regions, each at most {args.region_density:g}% cells"
                   if not crowded else "over the limit: " + ", ".join(crowded))
 
     # TAPS
@@ -916,34 +988,95 @@ def check_design(args, results):
                   "every chain i runs from scan_in[i] to scan_out[i]"
                   if not wrong else f"{len(wrong)} chains on other ports, such as {wrong[0]}")
 
+    # A chain through a partition names the partition's flops INSTANCE/FLOP. Those links are followed
+    # in the partition's own layout, between its scan ports, and the top joins the ports.
+    instances = set(partitions.values())
+    inner = None
+    inner_chains = []
+    inner_flops = set()
+    if not partition_level:
+        inner_design = read_def(args.partition_def)
+        inner = Connectivity(inner_design, cells)
+        inner_chains = read_chains(args.partition_chains)
+        inner_flops = {name for name, (master, *_rest) in inner_design["components"].items()
+                       if master.startswith("SDF")}
     domain_clocks = DOMAIN_CLOCKS[args.top]
+    inner_clocks = DOMAIN_CLOCKS[PARTITION_MASTER]
     unscanned = unscanned_pattern(args.rtl, args.top)
+    inner_unscanned = unscanned_pattern(args.rtl, PARTITION_MASTER)
+    instance_clocks = {name: connectivity.ports_behind(connectivity.net_of.get((name, "clk"), ""))
+                       for name in instances}
+
     broken = []
     mixed = []
     synchronizers = []
-    stitched = set()
+    stitched = []
+    inner_stitched = defaultdict(list)
+    passes = []
     for chain in chains:
         flops = chain["flops"]
-        stitched.update(flops)
         if len(flops) != chain["length"]:
             broken.append(f"chain {chain['index']} lists {len(flops)} flops for {chain['length']}")
-        links = [(("PIN", chain["scan_in"]), (flops[0], "SI"))] if flops else []
-        links += [((a, "QN"), (b, "SI")) for a, b in zip(flops, flops[1:])]
-        links += [((flops[-1], "QN"), ("PIN", chain["scan_out"]))] if flops else []
-        for source, sink in links:
-            net = connectivity.net_of.get(source)
-            if net is None or not connectivity.reaches(net, sink):
-                broken.append(f"chain {chain['index']} {source[0]}/{source[1]} does not reach {sink[0]}/{sink[1]}")
+        runs = []
+        for name in flops:
+            instance, flop = split_level(name)
+            if runs and runs[-1][0] == instance:
+                runs[-1][1].append(flop)
+            else:
+                runs.append((instance, [flop]))
+
+        links = []
+        source = ("PIN", chain["scan_in"])
+        clock = domain_clocks.get(chain["domain"])
+        for instance, run in runs:
+            if instance is None:
+                links.append((connectivity, source, (run[0], "SI")))
+                links += [(connectivity, (a, "QN"), (b, "SI")) for a, b in zip(run, run[1:])]
+                source = (run[-1], "QN")
+                stitched += run
+                for flop in run:
+                    ports = connectivity.ports_behind(connectivity.net_of.get((flop, "CLK"), ""))
+                    if clock not in ports:
+                        mixed.append(f"{flop} in chain {chain['index']} ({chain['domain']}) is clocked from {sorted(ports)}")
+                        break
+                synchronizers += [f"{flop} in chain {chain['index']}" for flop in run if unscanned.search(flop)]
+                continue
+
+            whole = [own for own in inner_chains if own["flops"] == run]
+            if instance not in instances or len(whole) != 1:
+                broken.append(f"chain {chain['index']} holds {len(run)} flops of {instance}, which are no whole chain"
+                              f" of a placed partition")
+                source = None
                 break
-        for flop in flops:
-            ports = connectivity.ports_behind(connectivity.net_of.get((flop, "CLK"), ""))
-            if domain_clocks.get(chain["domain"]) not in ports:
-                mixed.append(f"{flop} in chain {chain['index']} ({chain['domain']}) is clocked from {sorted(ports)}")
+            own = whole[0]
+            passes.append((instance, own["index"], chain["index"]))
+            inner_stitched[instance] += run
+            links.append((connectivity, source, (instance, own["scan_in"])))
+            links.append((inner, ("PIN", own["scan_in"]), (run[0], "SI")))
+            links += [(inner, (a, "QN"), (b, "SI")) for a, b in zip(run, run[1:])]
+            links.append((inner, (run[-1], "QN"), ("PIN", own["scan_out"])))
+            source = (instance, own["scan_out"])
+            if clock not in instance_clocks[instance]:
+                mixed.append(f"{instance} in chain {chain['index']} ({chain['domain']}) is clocked from"
+                             f" {sorted(instance_clocks[instance])}")
+            for flop in run:
+                ports = inner.ports_behind(inner.net_of.get((flop, "CLK"), ""))
+                if inner_clocks.get(chain["domain"]) not in ports:
+                    mixed.append(f"{instance}/{flop} in chain {chain['index']} ({chain['domain']}) is clocked from"
+                                 f" {sorted(ports)} inside the partition")
+                    break
+            synchronizers += [f"{instance}/{flop} in chain {chain['index']}" for flop in run
+                              if inner_unscanned.search(flop)]
+        if source is not None:
+            links.append((connectivity, source, ("PIN", chain["scan_out"])))
+        for level, source, sink in links:
+            net = level.net_of.get(source)
+            if net is None or not level.reaches(net, sink):
+                where = "" if level is connectivity else " inside the partition"
+                broken.append(f"chain {chain['index']} {source[0]}/{source[1]} does not reach {sink[0]}/{sink[1]}{where}")
                 break
-        for flop in flops:
-            if unscanned.search(flop):
-                synchronizers.append(f"{flop} in chain {chain['index']}")
     results.check("chain_links", not broken, "every chain is connected from scan_in through SI and QN to scan_out"
+                  + (", through the partitions' own layout" if instances else "")
                   if not broken else f"{len(broken)} breaks, such as {broken[0]}")
     results.check("chain_domains", not mixed, "each chain is clocked from its own domain"
                   if not mixed else f"{len(mixed)} chains mix, such as {mixed[0]}")
@@ -952,20 +1085,38 @@ def check_design(args, results):
                   if not synchronizers else f"{len(synchronizers)} found, such as {synchronizers[0]}")
 
     scan_flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("SDF")}
-    left_out = scan_flops - stitched
-    results.check("chain_coverage", not left_out and stitched <= scan_flops,
-                  f"{len(scan_flops)} scan flops, {len(left_out)} in no chain" + such_as(sorted(left_out)))
+    left_out = sorted(scan_flops - set(stitched))
+    doubled = sorted({name for name in stitched if stitched.count(name) > 1}) if len(set(stitched)) < len(stitched) else []
+    strangers = sorted(set(stitched) - scan_flops)
+    for instance in sorted(instances):
+        names = inner_stitched.get(instance, [])
+        left_out += [f"{instance}/{name}" for name in sorted(inner_flops - set(names))]
+        strangers += [f"{instance}/{name}" for name in sorted(set(names) - inner_flops)]
+        if len(set(names)) < len(names):
+            doubled.append(f"a flop of {instance}")
+    results.check("chain_coverage", not left_out and not doubled and not strangers,
+                  f"{len(scan_flops)} scan flops"
+                  + (f" at the top and {len(inner_flops)} in each of {len(instances)} partitions" if instances else "")
+                  + f", {len(left_out)} in no chain" + such_as(left_out)
+                  + (f", {len(doubled)} in two places{such_as(doubled)}" if doubled else "")
+                  + (f", {len(strangers)} listed but no scan flop{such_as(strangers)}" if strangers else ""))
 
+    # A partition chain that no top chain carries still counts as a chain of its domain.
     lengths = defaultdict(list)
     for chain in chains:
         lengths[chain["domain"]].append(len(chain["flops"]))
+    carried = {(instance, index) for instance, index, _port in passes}
+    for instance in sorted(instances):
+        for own in inner_chains:
+            if (instance, own["index"]) not in carried:
+                lengths[own["domain"]].append(len(own["flops"]))
     total = sum(sum(values) for values in lengths.values())
     unbalanced = []
     for domain, values in sorted(lengths.items()):
         spread = (max(values) - min(values)) / max(values)
         share = args.chain_count * sum(values) / total
-        print(f"figure chains_{domain} {len(values)} chains of {min(values)} to {max(values)} flops"
-              f" (proportional share {share:.2f})")
+        print(f"figure chains_{domain} {len(values)} chains of {min(values)} to {max(values)} flops, spread"
+              f" {100 * spread:.1f}% (proportional share {share:.2f})")
         if spread > 0.10:
             unbalanced.append(f"{domain} spread {100 * spread:.1f}%")
 
@@ -993,42 +1144,34 @@ def check_design(args, results):
         return
 
     # PARTITION CHAINS
-    # The partitions' chains take the top's scan ports after its own, in channel order, each partition's
-    # chains in its own port order.
-    partition_chains = read_chains(args.partition_chains)
+    # Every partition chain stays whole and ends a top chain. They take the top's last scan ports in
+    # channel order, each partition's chains in its own port order.
     wrong = []
-    port = args.chain_count
-    for channel, name in sorted(partitions.items()):
-        inputs = sorted((pin for pin in cells[PARTITION_MASTER]["pins"] if bus_of(pin)[0] == "scan_in"),
-                        key=lambda pin: bus_of(pin)[1])
-        if len(inputs) != len(partition_chains):
-            wrong.append(f"{name} has {len(inputs)} scan inputs for {len(partition_chains)} chains")
-        for pin in inputs:
-            bit = bus_of(pin)[1]
-            top_in = connectivity.net_of.get(("PIN", f"scan_in[{port}]"))
-            if top_in is None or not connectivity.reaches(top_in, (name, pin)):
-                wrong.append(f"scan_in[{port}] does not reach {name}/{pin}")
-            own_out = connectivity.net_of.get((name, f"scan_out[{bit}]"))
-            if own_out is None or not connectivity.reaches(own_out, ("PIN", f"scan_out[{port}]")):
-                wrong.append(f"{name}/scan_out[{bit}] does not reach scan_out[{port}]")
-            port += 1
-    spare = [name for name in signal_pins if bus_of(name)[0] == "scan_in" and bus_of(name)[1] >= port]
-    if spare:
-        wrong.append(f"{len(spare)} scan inputs beyond the partitions' chains, such as {spare[0]}")
+    first = args.chain_count - len(partitions) * len(inner_chains)
+    expected = {}
+    for rank, (channel, name) in enumerate(sorted(partitions.items())):
+        for own in inner_chains:
+            expected[(name, own["index"])] = first + rank * len(inner_chains) + own["index"]
+    seen = defaultdict(list)
+    for instance, index, port in passes:
+        seen[(instance, index)].append(port)
+    for key, port in sorted(expected.items()):
+        if seen.get(key) != [port]:
+            wrong.append(f"chain {key[1]} of {key[0]} on ports {seen.get(key, [])}, planned on {port}")
     if len(partitions) != 2:
         wrong.insert(0, f"{len(partitions)} partitions placed")
+    if not inner_chains:
+        wrong.insert(0, f"{args.partition_chains} lists no chains")
     results.check("partition_chains", not wrong,
-                  f"scan ports {args.chain_count} to {port - 1} run straight to the partitions' chain ends"
-                  if not wrong else f"{len(wrong)} misses, such as {wrong[0]}")
-
-    core_lengths = lengths.get("core", [])
-    own_lengths = [len(chain["flops"]) for chain in partition_chains]
-    if core_lengths and own_lengths:
-        joined = core_lengths + own_lengths
-        print(f"figure chain_spread_with_partitions_pct {100 * (max(joined) - min(joined)) / max(joined):.1f}"
-              f" (top core chains {min(core_lengths)} to {max(core_lengths)} flops, partition chains"
-              f" {min(own_lengths)} to {max(own_lengths)})")
-
+                  f"scan ports {first} to {args.chain_count - 1} each carry one whole partition chain after a top"
+                  f" segment" if not wrong else f"{len(wrong)} misses, such as {wrong[0]}")
+    inner_lengths = {own["index"]: len(own["flops"]) for own in inner_chains}
+    segments = [chain["length"] - inner_lengths[index] for _, index, port in passes
+                for chain in chains if chain["index"] == port]
+    if segments:
+        print(f"figure partition_chain_segments {min(segments)} to {max(segments)} top flops ahead of"
+              f" {len(passes)} partition chains of {min(len(own['flops']) for own in inner_chains)} to"
+              f" {max(len(own['flops']) for own in inner_chains)}")
 
 if __name__ == "__main__":
     sys.exit(main())

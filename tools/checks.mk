@@ -32,17 +32,18 @@ CELL_FLAVORS = $(CHECK) run --out $(1) --label "Cell models" --log $(CHECKS_DIR)
 # so that this check cannot start the flow.
 NETLIST ?= $(RESULTS_DIR)/6_final.v
 CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
-SCAN_CHAINS ?= 16
 SCAN_DB ?=
 SCAN_NETLIST := $(if $(SCAN_DB),$(CHECKS_DIR)/scan/$(notdir $(basename $(SCAN_DB))).v,$(NETLIST))
 SCAN_REPORT := $(REPORTS_DIR)/scan_sim.txt
 
 # Partitions of the top
-# Every instance takes its partition's netlist and chains. SCAN_PARTITION_INSTANCES gives each
-# instance path with the top scan port of its chain 0, as rtl/rrp.sv joins them. One chain file
-# serves every instance, otherwise the files pair with the instances in order.
-SCAN_PARTITION_NETLISTS ?= $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.v)
-SCAN_PARTITION_CHAINS ?= $(foreach partition,$(PARTITIONS),build/$(partition)/scan_chains.txt)
+# Each top chain on a partition's port ends with that partition's chain, which the join checks
+# against the chain list of the partition netlist simulated here. SCAN_PARTITION_INSTANCES gives
+# each instance path with the top scan port of its chain 0, as rtl/rrp.sv joins them. One chain
+# file serves every instance, otherwise the files pair with the instances in order.
+SCAN_PARTITION_RESULTS = $(foreach partition,$(PARTITIONS),$(or $(PARTITION_RESULTS),build/$(partition)))
+SCAN_PARTITION_NETLISTS ?= $(SCAN_PARTITION_RESULTS:%=%/6_final.v)
+SCAN_PARTITION_CHAINS ?= $(SCAN_PARTITION_RESULTS:%=%/scan_chains.txt)
 SCAN_PARTITION_INSTANCES ?= $(if $(filter rrp_reorder,$(PARTITIONS)),g_channel[0].u_reorder:12 g_channel[1].u_reorder:14)
 
 # Testbench of each level
@@ -68,7 +69,7 @@ scan_sim:
 	$(call CELL_FLAVORS,$(SCAN_REPORT)) || failed=1; \
 	$(if $(SCAN_JOINED),$(CHECK) run --out $(SCAN_REPORT) --label "Joined chain description" \
 	  --log $(CHECKS_DIR)/scan/join.log -- $(PYTHON) scripts/scan_chains_join.py --chains $(CHAINS) \
-	  --count $(SCAN_CHAINS) --partition-chains $(SCAN_PARTITION_CHAINS) \
+	  --count $(SCAN_PORTS) --partition-chains $(SCAN_PARTITION_CHAINS) \
 	  --instances $(foreach instance,$(SCAN_PARTITION_INSTANCES),'$(instance)') --out $(SCAN_JOINED) || failed=1;) \
 	if [ $$failed -eq 0 ]; then \
 	  $(CHECK) run --out $(SCAN_REPORT) --label "Chain description" --log $(CHECKS_DIR)/scan/chains.log -- \

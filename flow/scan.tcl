@@ -339,7 +339,9 @@ proc stitch_scan_chains {chain_count chains_file} {
   set out [open $chains_file w]
   puts $out "# chain domain length scan_in scan_out"
   puts $out "# Each stage inverts: SDFH holds the inverse of SI and drives it on QN, which feeds the next SI."
-  puts $out "# A partition's flops are named INSTANCE/FLOP and follow the top's segment of the chain."
+  if {[dict size $links]} {
+    puts $out "# A partition's flops are named INSTANCE/FLOP and follow the top's segment of the chain."
+  }
   set lengths {}
   foreach port [lsort -integer [dict keys $plan]] {
     set flops [dict get $plan $port flops]

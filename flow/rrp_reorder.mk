@@ -30,9 +30,6 @@ MID_STRAP_PITCH = 5.4
 SCAN_CHAINS = 2
 
 # REPAIR
-# Sign-off found 17 pins on two inverter-driven nets at up to 0.399 ns of slew against 0.32 after the
-# routed repair with the top's 20% margin, so the partition's routed repair keeps 40%.
-ECO_SLEW_MARGIN = 40
 # Hold inside the partition was 4 to 6 ps worse in flat timing than alone, so the margin is twice the top's.
 HOLD_MARGIN = 10
 

@@ -61,6 +61,13 @@ name = ["scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 3.1]
 
+# In func and capture the scan enable is held at the flip-flops' SE pins, not at its port, so the port
+# stays timed there, under the same budget as in shift.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func", "capture"]
+input_ns = [0.0, 3.1]
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]

@@ -8,6 +8,9 @@ VIEWS_MODEL_DIR ?= $(RESULTS_DIR)/views_model
 VIEWS_RESOLVED_DIR ?= $(RESULTS_DIR)/views_resolved
 VIEWS_CORNERS ?= SS TT FF
 VIEWS_MODES ?= func shift capture
+# Empty extracts each corner's parasitics from the routed layout. A trial on a layout that is not detail
+# routed names a SPEF file of estimates here instead.
+VIEWS_PARASITICS ?=
 # The constraints that the timing models are written from.
 VIEWS_TIMING_SDC ?= func.sdc
 # A hand-off view carries the constraints' derates on its arcs; a partition's view is derated by the
@@ -21,7 +24,18 @@ PYTHON ?= python3
 VIEWS_CONSTRAINTS = $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
 VIEWS_SCRIPTS := flow/views.tcl scripts/integration_sdc.py scripts/derate_lib.py
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) \
-  $(VIEWS_MODES:%=_%.sdc)) $(VIEWS_DIR)/scan_chains.txt
+  $(VIEWS_MODES:%=_%.sdc)) $(VIEWS_DIR)/scan_chains.txt $(PARTITION_COPIES)
+
+# BOTH LEVELS
+# A top's views also hold each partition's netlist and parasitics from the partition's own views, and
+# its GDS is merged with theirs. A partition has no partition of its own, so none of this reaches it.
+VIEWS_DEF ?= $(VIEWS_ODB:.odb=.def)
+PARTITION_COPIES = $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition).v \
+  $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(partition)_%.spef))
+VIEWS_PARTITION_CHAINS = $(foreach partition,$(PARTITIONS),$(partition)=$(PARTITION_VIEWS)/scan_chains.txt)
+VIEWS_LEVEL_INPUTS = $(VIEWS_PARASITICS) $(if $(PARTITIONS),$(VIEWS_DEF) scripts/merge_gds.py $(foreach partition,$(PARTITIONS), \
+  $(addprefix $(PARTITION_VIEWS)/$(partition),.gds .lef $(VIEWS_CORNERS:%=_%.lib)) $(PARTITION_VIEWS)/scan_chains.txt))
+VIEWS_LEVEL_VARS = $(if $(PARTITIONS),PARTITIONS PARTITION_VIEWS) $(if $(VIEWS_PARASITICS),VIEWS_PARASITICS)
 VIEWS_FIRST_CORNER = $(firstword $(VIEWS_CORNERS))
 
 # Each session's wall time and peak memory go beside its log.
@@ -34,7 +48,7 @@ RUN_VIEWS = @mkdir -p $(LOGS_DIR) $(VIEWS_DIR) && echo "views: $(1)" && \
 
 # The database comes first, so that the flow has written the chain description before it is summed.
 $(STAMPS_DIR)/views.sha256: $(VIEWS_ODB) FORCE
-	$(call stamp,$(VIEWS_ODB) $(VIEWS_CHAINS) $(VIEWS_SCRIPTS) $(VIEWS_CONSTRAINTS),VIEWS_CORNERS VIEWS_MODES PLATFORM_DIR)
+	$(call stamp,$(VIEWS_ODB) $(VIEWS_CHAINS) $(VIEWS_SCRIPTS) $(VIEWS_CONSTRAINTS) $(VIEWS_LEVEL_INPUTS),VIEWS_CORNERS VIEWS_MODES PLATFORM_DIR $(VIEWS_LEVEL_VARS))
 
 # TIMING CONSTRAINTS
 # The timing models are written from copies of the constraints without set_driving_cell, because
@@ -46,7 +60,8 @@ $(VIEWS_SDC_DIR)/$(VIEWS_TIMING_SDC): $(STAMPS_DIR)/views.sha256
 
 # ABSTRACT, NETLIST AND SCAN CHAINS
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/scan_chains.txt &: $(STAMPS_DIR)/views.sha256
-	$(call RUN_VIEWS,abstract,VIEWS_TASK=abstract VIEWS_CORNER=$(VIEWS_FIRST_CORNER) VIEWS_CHAINS=$(VIEWS_CHAINS))
+	$(call RUN_VIEWS,abstract,VIEWS_TASK=abstract VIEWS_CORNER=$(VIEWS_FIRST_CORNER) VIEWS_CHAINS=$(VIEWS_CHAINS) \
+	  $(if $(PARTITIONS),VIEWS_PARTITION_CHAINS="$(VIEWS_PARTITION_CHAINS)"))
 
 # TIMING MODELS AND PARASITICS
 # One session for each corner, run one after another. The model leaves the derates off its clock-to-output
@@ -54,6 +69,7 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/scan_chains.txt
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.arrival &: $(STAMPS_DIR)/views.sha256 $(VIEWS_SDC_DIR)/$(VIEWS_TIMING_SDC)
 	@mkdir -p $(VIEWS_MODEL_DIR)
 	$(call RUN_VIEWS,$*,VIEWS_TASK=timing VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC_DIR)/$(VIEWS_TIMING_SDC) \
+	  $(if $(VIEWS_PARASITICS),VIEWS_PARASITICS=$(VIEWS_PARASITICS)) \
 	  VIEWS_MODEL=$(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib)
 	$(if $(VIEWS_DERATE),$(PYTHON) scripts/derate_lib.py --model $(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib \
 	  --constraints $(VIEWS_CONSTRAINTS) --out $(VIEWS_DIR)/$(DESIGN)_$*.lib,cp $(VIEWS_MODEL_DIR)/$(DESIGN)_$*.lib $(VIEWS_DIR)/$(DESIGN)_$*.lib)
@@ -71,9 +87,25 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS_DIR)/views.sha256 $(VIEWS_DIR)/$(DESIGN)_
 	  --arrivals $(VIEWS_RESOLVED_DIR)/$*.arrivals --out $@
 
 # COPIES
+ifeq ($(strip $(PARTITIONS)),)
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
+else
+# The top's routed DEF is streamed with the kit's cells, and each partition's cell is filled from the
+# partition's own GDS. Only the memories, which have no layout in the kit, may stay empty.
+$(VIEWS_DIR)/$(DESIGN).gds: $(STAMPS_DIR)/views.sha256
+	@mkdir -p $(@D) $(LOGS_DIR) && echo "views: gds"
+	$(call VIEWS_TIMER,gds) $(PYTHON_KLAYOUT) scripts/merge_gds.py --def $(VIEWS_DEF) --top $(DESIGN) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(PARTITIONS:%=$(PARTITION_VIEWS)/%.lef) \
+	  --gds $(CELL_GDS) --partition $(foreach partition,$(PARTITIONS),$(partition)=$(PARTITION_VIEWS)/$(partition).gds) \
+	  --allow-empty 'fake.*' --out $@.tmp > $(LOGS_DIR)/views_gds.log 2>&1 || { tail -20 $(LOGS_DIR)/views_gds.log; exit 1; }
+	@mv $@.tmp $@
+
+$(PARTITION_COPIES): $(VIEWS_DIR)/%: $(PARTITION_VIEWS)/% $(STAMPS_DIR)/views.sha256
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+endif
 
 .PHONY: views views_check partition_views FORCE
 views: $(VIEW_FILES)
@@ -92,8 +124,12 @@ VIEWS_CHECK_REPORT ?= $(REPORTS_DIR)/views_check.txt
 VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
 VIEWS_CHECK_TOLERANCE ?= 5
 STA ?= sta
+# The timer that runs the project's flat timing of both levels for the comparison.
+VIEWS_LEVELS_TIMER ?= $(STA)
 views_check: $(VIEW_FILES)
-	$(PYTHON_KLAYOUT) scripts/views_check.py --views $(VIEWS_CHECK_DIR) --design $(DESIGN) --platform $(PLATFORM_DIR) \
+	@mkdir -p $(LOGS_DIR)
+	$(call VIEWS_TIMER,check) $(PYTHON_KLAYOUT) scripts/views_check.py --views $(VIEWS_CHECK_DIR) --design $(DESIGN) --platform $(PLATFORM_DIR) \
 	  --corners $(VIEWS_CHECK_CORNERS) --modes $(VIEWS_MODES) --tolerance $(VIEWS_CHECK_TOLERANCE) \
 	  --block-sdc $(VIEWS_SDC_DIR)/func.sdc --keepout $(KEEPOUT_SIZE) --threads $(THREADS) --sta $(STA) \
+	  $(if $(PARTITIONS),--partitions $(PARTITIONS) --partition-views $(PARTITION_VIEWS) --levels-timer $(VIEWS_LEVELS_TIMER)) \
 	  --work $(VIEWS_CHECK_WORK) --report $(VIEWS_CHECK_REPORT)

@@ -2,6 +2,8 @@ set platform $::env(PLATFORM_DIR)
 set design $::env(DESIGN)
 set views $::env(VIEWS_DIR)
 set task $::env(VIEWS_TASK)
+# A partition holds no partition of its own, so its sessions read no partition views.
+set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : ""}]
 if {$task ni {abstract timing mode}} {
   error "VIEWS_TASK is abstract, timing or mode, not $task"
 }
@@ -21,6 +23,9 @@ proc corner_libraries {corner} {
   }
   foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
     lappend libraries $::platform/lib/NLDM/$macro.lib
+  }
+  foreach partition $::partitions {
+    lappend libraries $::env(PARTITION_VIEWS)/${partition}_$corner.lib
   }
   return $libraries
 }
@@ -131,7 +136,8 @@ if {$task eq "abstract"} {
 
 # SCAN CHAINS
 # Each chain is traced in the routed layout from its scan_in port through buffers, inverters and
-# delay cells to the next SI pin, and so on to its scan_out port.
+# delay cells to the next SI pin, and so on to its scan_out port. A partition's scan input takes the
+# trace through that partition's chain, as its own description lists it, and on from its scan output.
 proc scan_successor {net} {
   set found {}
   set pending [list $net 0]
@@ -152,6 +158,8 @@ proc scan_successor {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inversions]
+      } elseif {[dict exists $::partition_inputs $master $pin]} {
+        lappend found [list partition $iterm $inversions]
       } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
@@ -166,20 +174,108 @@ proc scan_successor {net} {
   return [lindex $found 0]
 }
 
-proc trace_chain {index} {
-  set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+# Returns the flop names in shift order, the scan_out port, the inversions from port to port, the
+# segments through the levels and the scan inputs of the partitions passed.
+proc trace_chain {scan_in} {
+  set net [[$::block findBTerm $scan_in] getNet]
   set flops {}
+  set segments {}
+  set entries {}
   set inversions 0
+  set visited {}
   while 1 {
+    if {[dict exists $visited [$net getName]]} {
+      error "scan trace: the chain from $scan_in comes back to net [$net getName]"
+    }
+    dict set visited [$net getName] 1
     lassign [scan_successor $net] kind item steps
     incr inversions $steps
     if {$kind eq "port"} break
-    lappend flops $item
-    # SDFH drives the inverse of its stored value on QN.
-    incr inversions
-    set net [[$item findITerm QN] getNet]
+    if {$kind eq "flop"} {
+      lappend flops [$item getName]
+      if {[lindex $segments end 0] eq "top"} {
+        lset segments end 1 [expr {[lindex $segments end 1] + 1}]
+      } else {
+        lappend segments [list top 1]
+      }
+      # SDFH drives the inverse of its stored value on QN.
+      incr inversions
+      set net [[$item findITerm QN] getNet]
+      continue
+    }
+    set inst [$item getInst]
+    set master [[$inst getMaster] getName]
+    set port [[$item getMTerm] getName]
+    set index [dict get $::partition_inputs $master $port]
+    set chain [dict get $::partition_chains $master $index]
+    foreach flop [dict get $chain flops] {
+      lappend flops [$inst getName]/$flop
+    }
+    lappend segments [list [$inst getName] $index [llength [dict get $chain flops]]]
+    lappend entries [$inst getName]/$port
+    incr inversions [dict get $chain inversions]
+    set output [$inst findITerm [dict get $chain scan_out]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "scan trace: [$inst getName]/[dict get $chain scan_out] drives no net"
+    }
+    set net [$output getNet]
   }
-  return [list $flops $item $inversions]
+  return [list $flops $item $inversions $segments $entries]
+}
+
+# A description names the fields of its chain lines in a header "# chain ...", and each flop stands
+# on a line of its own below its chain. The fields are found by their names in the header.
+proc read_chains {path} {
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set fields {}
+  set chains {}
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[regexp {^#\s*chain\s+(.*)$} $line -> names]} {
+      set fields {}
+      foreach word [regexp -all -inline {\S+} [string tolower $names]] {
+        if {$word ne "index" && ![string match *=* $word]} {
+          lappend fields $word
+        }
+      }
+      foreach name {domain length scan_in scan_out} {
+        if {$name ni $fields} {
+          error "$path:$number: the chain header names no field $name"
+        }
+      }
+    } elseif {[string trim $line] eq "" || [string match #* $line] || [string match "mode *" $line]} {
+    } elseif {[string match "chain *" $line]} {
+      if {![llength $fields]} {
+        error "$path:$number: a chain line before the header that names its fields"
+      }
+      set words [lassign [regexp -all -inline {\S+} $line] - current]
+      set chain {}
+      set position 0
+      foreach word $words {
+        if {[regexp {^([^=]+)=(.*)$} $word -> key value]} {
+          dict set chain $key $value
+        } elseif {$position < [llength $fields]} {
+          dict set chain [lindex $fields $position] $word
+          incr position
+        } else {
+          error "$path:$number: more fields than the header names"
+        }
+      }
+      dict set chains $current $chain
+      set flops($current) {}
+    } elseif {[info exists current] && [regexp {^\s+(\S+)$} $line -> name]} {
+      lappend flops($current) $name
+    } else {
+      error "$path:$number: line not understood: $line"
+    }
+  }
+  foreach index [array names flops] {
+    dict set chains $index flops $flops($index)
+  }
+  return $chains
 }
 
 proc mode_value {mode port} {
@@ -195,73 +291,159 @@ proc mode_value {mode port} {
   return $value
 }
 
+# PARTITION CHAINS
+# The views of each partition list its chains with their inversion counts.
+set partition_chains {}
+set partition_inputs {}
 if {$task eq "abstract"} {
-  set listed {}
-  set handle [open $::env(VIEWS_CHAINS)]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)} $line -> index domain length scan_in scan_out]} {
-      set current $index
-      dict set listed $index domain $domain
-      dict set listed $index length $length
-      dict set listed $index flops {}
-    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
-      dict with listed $current { lappend flops $name }
+  foreach entry [expr {[info exists ::env(VIEWS_PARTITION_CHAINS)] ? $::env(VIEWS_PARTITION_CHAINS) : ""}] {
+    lassign [split $entry =] master path
+    set chains [read_chains $path]
+    dict for {index chain} $chains {
+      if {![dict exists $chain inversions] || [llength [dict get $chain flops]] != [dict get $chain length]} {
+        error "$path: chain $index lacks its inversion count or its length differs from its flops"
+      }
+      dict set partition_inputs $master [dict get $chain scan_in] $index
     }
+    dict set partition_chains $master $chains
   }
-  close $handle
+  if {[lsort $partitions] ne [lsort [dict keys $partition_chains]]} {
+    error "scan trace: chain descriptions for [dict keys $partition_chains], partitions $partitions"
+  }
+}
 
-  # Shift clock and edge of every flop, as the timer sees them under the shift constraints.
+if {$task eq "abstract"} {
+  set listed [read_chains $::env(VIEWS_CHAINS)]
+  set partition_cells [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    $inst getName
+  }]
+
+  # Shift clock and edge of every flop and of every partition's scan input, as the timer sees them under
+  # the shift constraints.
   read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
   set scan_pins [get_pins -hierarchical */SI]
+  foreach master $partitions {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *]] {
+      if {[dict exists $partition_inputs $master [get_property $pin lib_pin_name]]} {
+        lappend scan_pins $pin
+      }
+    }
+  }
   set ends [sta::find_timing_paths -to $scan_pins -path_delay min -group_path_count [llength $scan_pins] \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
   set shift_clocks {}
   foreach end $ends {
-    set inst [[sta::sta_to_db_pin [$end pin]] getInst]
-    set clocks [lmap clock [get_property [[[$end pin] instance] find_pin CLK] clocks] { get_name $clock }]
+    set pin [sta::sta_to_db_pin [$end pin]]
+    set inst [$pin getInst]
     set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+    if {[[$inst getMaster] getName] in $partitions} {
+      dict set shift_clocks [$inst getName]/[[$pin getMTerm] getName] "[get_name [get_property $end endpoint_clock]] $edge"
+      continue
+    }
+    set clocks [lmap clock [get_property [[[$end pin] instance] find_pin CLK] clocks] { get_name $clock }]
     dict set shift_clocks [$inst getName] "[join $clocks +] $edge"
+  }
+
+  # Every scan_in port starts a chain.
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      lappend ports $index
+    }
+  }
+  set ports [lsort -integer $ports]
+  foreach index [dict keys $listed] {
+    if {$index ni $ports} {
+      error "scan trace: $::env(VIEWS_CHAINS) lists chain $index, which has no scan_in port"
+    }
   }
 
   set out [open $views/scan_chains.txt w]
   puts $out "# Scan chains of the routed layout, each traced from its scan_in port to its scan_out port."
   puts $out "# Each stage inverts: SDFH holds the inverse of SI and drives it on QN, which feeds the next SI."
+  if {[llength $partitions]} {
+    puts $out "# A partition's flops are named INSTANCE/FLOP. segments= gives the order through the levels,"
+    puts $out "# top:FLOPS for the top's own flops and INSTANCE:CHAIN:FLOPS for a chain of a partition."
+  }
   puts $out "# mode NAME test_mode=VALUE scan_en=VALUE, as the constraints of each mode hold the ports"
   foreach mode $::env(VIEWS_MODES) {
     puts $out "mode $mode test_mode=[mode_value $mode test_mode] scan_en=[mode_value $mode scan_en]"
   }
   puts $out "# chain INDEX DOMAIN LENGTH SCAN_IN SCAN_OUT clock=SHIFT_CLOCK edge=EDGE inversions=SCAN_IN_TO_SCAN_OUT"
   set total 0
-  foreach index [lsort -integer [dict keys $listed]] {
-    lassign [trace_chain $index] flops scan_out inversions
-    set names [lmap flop $flops { $flop getName }]
-    if {$names ne [dict get $listed $index flops]} {
-      error "scan trace: chain $index in the layout differs from $::env(VIEWS_CHAINS)"
+  foreach index $ports {
+    lassign [trace_chain "scan_in\[$index\]"] names scan_out inversions segments entries
+
+    # The listing names the top's flops, and a partition's too if it lists them.
+    set partition_flop {^([^/]+)/}
+    if {[dict exists $listed $index]} {
+      set expected [dict get $listed $index flops]
+      set partition_listed [llength [lmap name $expected {
+        if {![regexp $partition_flop $name -> cell] || $cell ni $partition_cells} continue
+        set name
+      }]]
+      set compared [expr {$partition_listed ? $names : [lmap name $names {
+        if {[regexp $partition_flop $name -> cell] && $cell in $partition_cells} continue
+        set name
+      }]}]
+      if {$compared ne $expected || [dict get $listed $index scan_out] ne $scan_out} {
+        error "scan trace: chain $index in the layout differs from $::env(VIEWS_CHAINS)"
+      }
+      set domain [dict get $listed $index domain]
+    } else {
+      set domains [lsort -unique [lmap segment $segments {
+        if {[lindex $segment 0] eq "top"} {
+          error "scan trace: chain $index holds flops of the top, and $::env(VIEWS_CHAINS) does not list it"
+        }
+        set cell [$block findInst [lindex $segment 0]]
+        dict get $partition_chains [[$cell getMaster] getName] [lindex $segment 1] domain
+      }]]
+      if {[llength $domains] != 1} {
+        error "scan trace: chain $index runs through the domains [join $domains {, }]"
+      }
+      set domain [lindex $domains 0]
     }
-    set clocks [lsort -unique [lmap name $names {
-      if {[dict exists $shift_clocks $name]} { dict get $shift_clocks $name } else { list none }
+
+    set keys [concat [lmap name $names {
+      if {[regexp $partition_flop $name -> cell] && $cell in $partition_cells} continue
+      set name
+    }] $entries]
+    set clocks [lsort -unique [lmap key $keys {
+      if {[dict exists $shift_clocks $key]} { dict get $shift_clocks $key } else { list none }
     }]]
     if {[llength $clocks] != 1 || [llength [lindex $clocks 0]] != 2 || [string match *+* [lindex $clocks 0]]} {
       error "scan trace: chain $index shifts on [join $clocks {, }]"
     }
     lassign [lindex $clocks 0] clock edge
-    puts $out "chain $index [dict get $listed $index domain] [llength $names] scan_in\[$index\] $scan_out clock=$clock edge=$edge inversions=$inversions"
+    set line "chain $index $domain [llength $names] scan_in\[$index\] $scan_out clock=$clock edge=$edge inversions=$inversions"
+    if {[llength $partitions]} {
+      append line " segments=[join [lmap segment $segments { join $segment : }] ,]"
+    }
+    puts $out $line
     foreach name $names {
       puts $out "  $name"
     }
     incr total [llength $names]
   }
   close $out
-  puts "scan chains: [dict size $listed] chains, $total flops traced"
+  puts "scan chains: [llength $ports] chains, $total flops traced"
 }
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so every corner's parasitics are the same.
+# A layout that is not detail routed can't be extracted, so a trial names its estimated parasitics instead.
 if {$task eq "timing"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef $views/${design}_$::env(VIEWS_CORNER).spef
-  write_spef $spef
+  if {[info exists ::env(VIEWS_PARASITICS)] && $::env(VIEWS_PARASITICS) ne ""} {
+    # The copy keeps the source's date, which would leave make rebuilding this view on every call.
+    file copy -force $::env(VIEWS_PARASITICS) $spef
+    file mtime $spef [clock seconds]
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  }
   read_spef $spef
 } elseif {$task eq "mode"} {
   read_spef $::env(VIEWS_SPEF)

@@ -118,6 +118,8 @@ def main():
     lines += ["", "# CLOCKS"] + clocks + [""]
 
     lines += ["# DRIVERS AND LOADS"]
+    lines += comment("The block was timed with this cell driving every input and this load on every output, so "
+                     "a weaker driver or a heavier load at the top must be timed again.")
     for driver, ports in sorted(invert(drivers).items()):
         lines.append(f"set_driving_cell {driver} {port_list(ports)}")
     for load, ports in sorted(invert(loads).items()):

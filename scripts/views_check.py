@@ -51,9 +51,19 @@ def netlist_instances(path):
     names = set()
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*\w+\s+\\(\S+)\s+\(", line)
+            match = re.match(r"\s*\w+\s+\\(\S+)\s+\(", line) or re.match(r"\s*\w+\s+(\w+)\s+\(", line)
             if match:
                 names.add(match.group(1))
+    return names
+
+
+def netlist_references(path, module):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*%s\s+\\?(\S+)\s+\(" % re.escape(module), line)
+            if match:
+                names.append(match.group(1))
     return names
 
 
@@ -211,11 +221,66 @@ def check_layout(args, results, ports):
     missing = sorted(set(ports) - labels)
     results.check("gds_pin_labels", not missing, f"{len(labels)} pin labels on M4 and M5"
                   + (f", missing {missing[:5]}" if missing else ""))
+    for name in args.partitions:
+        check_partition_gds(args, results, layout, top, name, (width, height))
+
+
+# PARTITIONS IN THE GDS
+def cell_tree(layout, cell):
+    # Shapes by layer and child instances of every cell under and including this one, by name.
+    tree = {}
+    for index in [cell.cell_index()] + list(cell.called_cells()):
+        child = layout.cell(index)
+        shapes = {}
+        for layer in layout.layer_indexes():
+            count = child.shapes(layer).size()
+            if count:
+                info = layout.get_info(layer)
+                shapes[(info.layer, info.datatype)] = count
+        tree[child.name] = (shapes, child.child_instances())
+    return tree
+
+
+def check_partition_gds(args, results, layout, top, name, outline):
+    views = pathlib.Path(args.views)
+    cell = layout.cell(name)
+    expected = netlist_references(views / f"{args.design}.v", name)
+    if cell is None:
+        results.check(f"gds_{name}", False, f"no cell {name} for {len(expected)} instances in the netlist")
+        return
+    placements = [instance.dcplx_trans for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+    _, size, _, _ = read_lef(pathlib.Path(args.partition_views) / f"{name}.lef")
+    box = cell.dbbox()
+    source = db.Layout()
+    source.read(str(pathlib.Path(args.partition_views) / f"{name}.gds"))
+    merged_tree = cell_tree(layout, cell)
+    source_tree = cell_tree(source, source.cell(name))
+    different = sorted(child for child in source_tree if merged_tree.get(child) != source_tree[child])
+    extra = sorted(set(merged_tree) - set(source_tree))
+    outside = [str(trans) for trans in placements
+               if not box.transformed(trans).inside(db.DBox(0, 0, *outline))]
+    passed = (len(placements) == len(expected) and not different and not extra and not outside
+              and abs(box.width() - size[0]) < 1e-3 and abs(box.height() - size[1]) < 1e-3)
+    results.check(f"gds_{name}", passed,
+                  f"{len(placements)} placements for {len(expected)} instances in the netlist, cell "
+                  f"{box.width():.3f} x {box.height():.3f} um against its LEF {size[0]} x {size[1]}, "
+                  f"{len(source_tree)} cells with the shapes of {name}.gds"
+                  + (f"; differing {different[:3]}" if different else "")
+                  + (f"; not in {name}.gds {extra[:3]}" if extra else "")
+                  + (f"; off the outline {outside}" if outside else ""))
+    results.note(f"{name} placed at " + ", ".join(str(trans) for trans in placements))
 
 
 # SCAN CHAINS
-def check_chains(args, results, instances):
+def check_chains(args, results, instances, partition_cells):
     path = pathlib.Path(args.views) / "scan_chains.txt"
+
+    # A partition's flop is named INSTANCE/FLOP and must stand in the partition's own netlist.
+    def known(flop):
+        cell, _, inner = flop.partition("/")
+        if inner and cell in partition_cells:
+            return inner in partition_cells[cell]
+        return flop in instances
     chains, modes = [], {}
     for line in path.read_text().splitlines():
         words = line.split()
@@ -232,7 +297,7 @@ def check_chains(args, results, instances):
                   all(set(values) == {"test_mode", "scan_en"} for values in modes.values()),
                   "; ".join(f"{mode} {values}" for mode, values in modes.items()))
     short = [index for index, chain in enumerate(chains) if len(chain["flops"]) != chain["length"]]
-    unknown = [flop for chain in chains for flop in chain["flops"] if flop not in instances]
+    unknown = [flop for chain in chains for flop in chain["flops"] if not known(flop)]
     unclocked = [index for index, chain in enumerate(chains) if not {"clock", "edge", "inversions"} <= set(chain)]
     # The flush test takes each stage as one inversion, so the parity must match the length.
     parity = [index for index, chain in enumerate(chains)
@@ -244,6 +309,19 @@ def check_chains(args, results, instances):
                   if not short and not unknown and not unclocked else
                   f"length mismatch {short}, {len(unknown)} flops not in the netlist {unknown[:3]}, "
                   f"no clock on {unclocked}")
+    if args.partitions:
+        wrong = []
+        for index, chain in enumerate(chains):
+            counts = [segment.split(":") for segment in chain.get("segments", "").split(",") if segment]
+            inner = [flop.partition("/")[0] for flop in chain["flops"] if flop.partition("/")[0] in partition_cells]
+            through = [re.sub(r"\\(.)", r"\1", count[0]) for count in counts for _ in range(int(count[-1]))
+                       if count[0] != "top"]
+            if not counts or sum(int(count[-1]) for count in counts) != chain["length"] or inner != through:
+                wrong.append(index)
+        results.check("chain_segments", not wrong, "segments of every chain add up to its length and name the "
+                      "partition of each of its partition flops" + (f"; not on chains {wrong}" if wrong else ""))
+        results.note("chain order through the levels: " + "; ".join(
+            f"{index} {chain.get('segments')}" for index, chain in enumerate(chains)))
     tool = subprocess.run([sys.executable, str(pathlib.Path(__file__).with_name("scan_chain_args.py")),
                            "--chains", str(path), "--count", str(len(chains)),
                            "--out", str(args.work / "chains.args"), "--cells", str(args.work / "chains.sv")],
@@ -253,15 +331,20 @@ def check_chains(args, results, instances):
 
 
 # TIMING
-def run_sta(args, name, environment, out=None):
+def run_sta(args, name, environment, out=None, timer=None):
     log = args.work / f"{name}.log"
     if out is not None and out.exists():
         out.unlink()
+    cost = args.work / f"{name}.time"
     with open(log, "w") as handle:
-        code = subprocess.run([args.sta, "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", str(TCL)],
+        code = subprocess.run(["/usr/bin/time", "-f", f"{name}: %e s wall %M kB peak", "-o", str(cost),
+                               timer or args.sta, "-no_splash", "-no_init", "-threads", str(args.threads), "-exit",
+                               str(TCL)],
                               env={**os.environ, "PLATFORM_DIR": args.platform, **environment},
                               stdout=handle, stderr=subprocess.STDOUT).returncode
     text = log.read_text()
+    if cost.exists():
+        args.sessions.append(cost.read_text().strip().splitlines()[-1])
     problems = [line for line in text.splitlines()
                 if line.startswith(("Error", "[ERROR")) or "not found" in line]
     return code, problems, text
@@ -355,6 +438,48 @@ def compare_slacks(args, results, corner, model, routed, budgeted, unbounded):
                      if only_routed else ""))
 
 
+def check_levels(args, results, corner, delay_file, routed_out):
+    # Both levels linked and annotated by the project's flat timing, with the block's constraints
+    # without drivers. It takes one partition, so a second one is refused here.
+    views = pathlib.Path(args.views)
+    if len(args.partitions) != 1:
+        results.check(f"netlist_read_{corner}", False, f"flat timing links one partition, not {args.partitions}")
+        return
+    partition = args.partitions[0]
+    annotation = args.work / f"annotation_{corner}.txt"
+    if annotation.exists():
+        annotation.unlink()
+    code, problems, text = run_sta(args, f"routed_{corner}", {
+        "CHECK_CORNER": corner, "CHECK_SIDE": "levels", "CHECK_FLAT_TIMING": str(args.flat_timing),
+        "LEVELS_TOP": args.design, "LEVELS_PARTITION": partition,
+        "LEVELS_TOP_NETLIST": str(views / f"{args.design}.v"), "LEVELS_TOP_SPEF": str(views / f"{args.design}_{corner}.spef"),
+        "LEVELS_PARTITION_NETLIST": str(views / f"{partition}.v"),
+        "LEVELS_PARTITION_SPEF": str(views / f"{partition}_{corner}.spef"),
+        "LEVELS_CONSTRAINTS": str(args.block_sdc.parent), "LEVELS_MODE": args.block_sdc.stem,
+        "LEVELS_CORNERS": corner, "LEVELS_REPORT": str(args.work / f"levels_{corner}.txt"),
+        "THREADS": str(args.threads), "CHECK_ANNOTATION": str(annotation),
+        "CHECK_DELAYS": str(delay_file), "CHECK_OUT": str(routed_out)}, routed_out, args.levels_timer)
+    results.check(f"netlist_read_{corner}", code == 0 and not problems and routed_out.exists(),
+                  f"{args.design}.v and {partition}.v linked as one design with {args.design}_{corner}.spef and "
+                  f"{partition}_{corner}.spef, block's func constraints, exit {code}"
+                  + (f", such as {problems[0]}" if problems else ""))
+    fields = {}
+    if annotation.exists():
+        for line in annotation.read_text().splitlines():
+            key, _, value = line.partition(" ")
+            fields.setdefault(key, []).append(value)
+    try:
+        instances = int(fields["instances"][0])
+        unannotated = int(fields["unannotated"][0])
+        partial = int(fields["partial"][0])
+    except (KeyError, ValueError):
+        results.check(f"spef_{corner}", False, f"no annotation counts from the session ({annotation.name})")
+        return
+    results.check(f"spef_{corner}", instances > 0 and unannotated == 0 and partial == 0,
+                  f"{partition}_{corner}.spef under {instances} instances, {unannotated} loaded nets without "
+                  f"parasitics and {partial} in part" + (f", such as {fields['pin'][:3]}" if "pin" in fields else ""))
+
+
 def check_timing(args, results, ports):
     views = pathlib.Path(args.views)
     integration = views / f"{args.design}_func.sdc"
@@ -385,8 +510,9 @@ def check_timing(args, results, ports):
                           + (f", {len(problems)} problems such as {problems[0]}" if problems else ""))
 
         # The flat netlist with each integration copy, at the first corner only, since each session
-        # loads the whole layout.
-        if corner == args.corners[0]:
+        # loads the whole layout. Both levels flat take several minutes a session, so there the copies are
+        # read on the timing views alone.
+        if corner == args.corners[0] and not args.partitions:
             for mode in args.modes:
                 code, problems, text = run_sta(args, f"routed_{corner}_{mode}", {
                     "CHECK_CORNER": corner, "CHECK_SIDE": "routed", "CHECK_NETLIST": str(views / f"{args.design}.v"),
@@ -407,14 +533,17 @@ def check_timing(args, results, ports):
                       + (f", such as {problems[0]}" if problems else ""))
 
         routed_out = args.work / f"routed_{corner}.txt"
-        code, problems, text = run_sta(args, f"routed_{corner}", {
-            "CHECK_CORNER": corner, "CHECK_SIDE": "routed", "CHECK_NETLIST": str(views / f"{args.design}.v"),
-            "CHECK_SPEF": str(views / f"{args.design}_{corner}.spef"), "CHECK_TOP": args.design,
-            "CHECK_SDC": str(args.block_sdc), "CHECK_DELAYS": str(delay_file), "CHECK_OUT": str(routed_out)},
-            routed_out)
-        results.check(f"netlist_read_{corner}", code == 0 and not problems and routed_out.exists(),
-                      f"{args.design}.v and {args.design}_{corner}.spef with the block's func constraints, exit {code}"
-                      + (f", such as {problems[0]}" if problems else ""))
+        if args.partitions:
+            check_levels(args, results, corner, delay_file, routed_out)
+        else:
+            code, problems, text = run_sta(args, f"routed_{corner}", {
+                "CHECK_CORNER": corner, "CHECK_SIDE": "routed", "CHECK_NETLIST": str(views / f"{args.design}.v"),
+                "CHECK_SPEF": str(views / f"{args.design}_{corner}.spef"), "CHECK_TOP": args.design,
+                "CHECK_SDC": str(args.block_sdc), "CHECK_DELAYS": str(delay_file), "CHECK_OUT": str(routed_out)},
+                routed_out)
+            results.check(f"netlist_read_{corner}", code == 0 and not problems and routed_out.exists(),
+                          f"{args.design}.v and {args.design}_{corner}.spef with the block's func constraints, exit {code}"
+                          + (f", such as {problems[0]}" if problems else ""))
         if model_out.exists() and routed_out.exists():
             compare_slacks(args, results, corner, read_slacks(model_out), read_slacks(routed_out),
                            {port for _, _, port in delays}, latency_free_ports(integration))
@@ -431,6 +560,10 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--block-sdc", type=pathlib.Path, required=True, help="the block's func constraints without drivers")
     parser.add_argument("--keepout", type=float, required=True, help="side of the south-east keep-out, um")
+    parser.add_argument("--partitions", nargs="*", default=[], help="partition modules whose views stand beside the top's")
+    parser.add_argument("--partition-views", help="the partitions' own views, which the GDS must hold")
+    parser.add_argument("--levels-timer", help="the timer that links both levels, by default --sta")
+    parser.add_argument("--flat-timing", type=pathlib.Path, default=pathlib.Path(__file__).with_name("flat_timing.tcl"))
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--sta", default="sta")
@@ -440,11 +573,16 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
     args.report.parent.mkdir(parents=True, exist_ok=True)
 
+    args.sessions = []
     results = Results()
     views = pathlib.Path(args.views)
     expected = [f"{args.design}{suffix}" for suffix in
                 [".gds", ".lef", ".v"] + [f"_{corner}.lib" for corner in args.corners]
                 + [f"_{corner}.spef" for corner in args.corners] + [f"_{mode}.sdc" for mode in args.modes]] + ["scan_chains.txt"]
+    for partition in args.partitions:
+        expected += [f"{partition}.v"] + [f"{partition}_{corner}.spef" for corner in args.corners]
+    if args.partitions and not args.partition_views:
+        parser.error("--partitions needs --partition-views")
     missing = [name for name in expected if not (views / name).exists()]
     results.check("files", not missing, f"{len(expected) - len(missing)} of {len(expected)} views in {views}"
                   + (f", missing {missing}" if missing else ""))
@@ -452,9 +590,16 @@ def main():
         ports = netlist_ports(views / f"{args.design}.v")
         results.check("netlist_ports", bool(ports), f"{len(ports)} port bits in {args.design}.v")
         check_layout(args, results, ports)
-        check_chains(args, results, netlist_instances(views / f"{args.design}.v"))
+        partition_cells = {}
+        for partition in args.partitions:
+            inner = netlist_instances(views / f"{partition}.v")
+            for cell in netlist_references(views / f"{args.design}.v", partition):
+                partition_cells[cell] = inner
+        check_chains(args, results, netlist_instances(views / f"{args.design}.v"), partition_cells)
         check_timing(args, results, ports)
 
+    for session in args.sessions:
+        results.note(f"session {session}")
     verdict = "FAIL" if results.failed else "PASS"
     text = "\n".join(results.lines + [verdict]) + "\n"
     args.report.write_text(text)

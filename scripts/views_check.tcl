@@ -4,8 +4,20 @@ set platform $::env(PLATFORM_DIR)
 
 # DESIGN
 # The model side links a wrapper around the block's timing view. The routed side links the final
-# netlist with the corner's parasitics.
-if {$side eq "model"} {
+# netlist with the corner's parasitics, and the levels side both levels as the project's flat timing
+# links them, constraints included.
+if {$side eq "levels"} {
+  set levels_design_only 1
+  source $::env(CHECK_FLAT_TIMING)
+  set handle [open $::env(CHECK_ANNOTATION) w]
+  puts $handle "instances [llength $instances]"
+  puts $handle "unannotated [llength $unannotated]"
+  puts $handle "partial [llength $partial]"
+  foreach name [lrange [concat $unannotated $partial] 0 4] {
+    puts $handle "pin $name"
+  }
+  close $handle
+} elseif {$side eq "model"} {
   # The integration constraints name the kit's buffer as the driver of every input.
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
   read_liberty $::env(CHECK_LIB)
@@ -27,8 +39,10 @@ if {$side eq "model"} {
 }
 
 # CONSTRAINTS
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
+if {$side ne "levels"} {
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+}
 if {$::env(CHECK_OUT) eq ""} {
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2

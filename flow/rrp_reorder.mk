@@ -13,7 +13,6 @@ export PARTITIONS
 PARTITION_SIZE = 140.832 114.48
 PARTITION_MARGIN_X = 0.432
 PARTITION_MARGIN_Y = 0.54
-CHECK_UTILIZATION = 64
 BANK_CHANNEL_WIDTH = 44
 BANK_DATA_PIN_SPAN = 80
 BANK_DATA_PIN_OFFSET = 5
@@ -44,9 +43,15 @@ EQUIV_CLOCKS = clk
 EQUIV_CONSTANTS = scan_en=0
 
 # FLOORPLAN CHECK
+# The check reads the floorplan stage after the scan swap and with its taps, where the same netlist
+# holds 3,454 um2 of cells against the 3,119 um2 of synthesized cells that the outline was sized for,
+# so the frozen outline stands at 67.6% there, not 64%.
+CHECK_UTILIZATION = 67.6
 # The inner channel is 10.7 um, under the top's 14 um rule for rows beside a memory, and the check's
 # own tap rule shows that its rows got taps.
-CHECK_FLOORPLAN_ARGS = --size $(PARTITION_SIZE) --bank-channel $(BANK_CHANNEL_MIN) --edge-gap 10
+CHECK_FLOORPLAN_INPUTS = $(RESULTS_DIR)/2_1_floorplan.def
+CHECK_FLOORPLAN_ARGS = --size $(PARTITION_SIZE) --bank-channel $(BANK_CHANNEL_MIN) --edge-gap 10 \
+  --floorplan-def $(RESULTS_DIR)/2_1_floorplan.def
 
 # SIGN-OFF
 # The partition is fed over its M7 supply pins, so it has no bump feed points of its own.

@@ -116,7 +116,7 @@ PARTITION_VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v $(VIEWS_C
 partition_views: $(PARTITION_VIEW_FILES)
 
 # READ-BACK
-# Reads every view back with KLayout and OpenSTA and compares the timing models with the routed
+# Reads every view back with KLayout and the timer and compares the timing models with the routed
 # netlist and its parasitics. VIEWS_CHECK_DIR names another folder of views to check.
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
 VIEWS_CHECK_WORK ?= $(RESULTS_DIR)/views_check
@@ -124,12 +124,14 @@ VIEWS_CHECK_REPORT ?= $(REPORTS_DIR)/views_check.txt
 VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
 VIEWS_CHECK_TOLERANCE ?= 5
 STA ?= sta
-# The timer that runs the project's flat timing of both levels for the comparison.
-VIEWS_LEVELS_TIMER ?= $(STA)
+# Both sides of the comparison run on the timer of the project's flat timing, which also writes the
+# models. On the plain timer the model read up to 19 ps under flat timing at the inputs (run record
+# *Hand-off views*).
+VIEWS_CHECK_TIMER ?= $(or $(LEVELS_TIMER),$(STA))
 views_check: $(VIEW_FILES)
 	@mkdir -p $(LOGS_DIR)
 	$(call VIEWS_TIMER,check) $(PYTHON_KLAYOUT) scripts/views_check.py --views $(VIEWS_CHECK_DIR) --design $(DESIGN) --platform $(PLATFORM_DIR) \
 	  --corners $(VIEWS_CHECK_CORNERS) --modes $(VIEWS_MODES) --tolerance $(VIEWS_CHECK_TOLERANCE) \
-	  --block-sdc $(VIEWS_SDC_DIR)/func.sdc --keepout $(KEEPOUT_SIZE) --threads $(THREADS) --sta $(STA) \
-	  $(if $(PARTITIONS),--partitions $(PARTITIONS) --partition-views $(PARTITION_VIEWS) --levels-timer $(VIEWS_LEVELS_TIMER)) \
+	  --block-sdc $(VIEWS_SDC_DIR)/func.sdc --keepout $(KEEPOUT_SIZE) --threads $(THREADS) --sta $(VIEWS_CHECK_TIMER) \
+	  $(if $(PARTITIONS),--partitions $(PARTITIONS) --partition-views $(PARTITION_VIEWS) --levels-timer $(VIEWS_CHECK_TIMER)) \
 	  --work $(VIEWS_CHECK_WORK) --report $(VIEWS_CHECK_REPORT)

@@ -102,7 +102,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(STAMPS_DIR)/views.sha256
 	  --allow-empty 'fake.*' --out $@.tmp > $(LOGS_DIR)/views_gds.log 2>&1 || { tail -20 $(LOGS_DIR)/views_gds.log; exit 1; }
 	@mv $@.tmp $@
 
-$(PARTITION_COPIES): $(VIEWS_DIR)/%: $(PARTITION_VIEWS)/% $(STAMPS_DIR)/views.sha256
+$(PARTITION_COPIES): $(VIEWS_DIR)/%: $(PARTITION_VIEWS)/%
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 endif

@@ -1,16 +1,236 @@
 Hand-off views
 ==============
 
-The views of ``rrp`` are written by ``make views`` from the run 11 layout (flow of commit
+The block is handed over in two levels. ``make views`` at the top writes the top's views and
+places the partition's own netlist and parasitics beside them, and ``make views_check`` reads
+them back. The second part of this record keeps the views of the flat block (run 11).
+
+Two levels, trial on the earlier outline
+----------------------------------------
+
+This is a trial of the scripts, not a hand-off. No detail-routed top of two levels exists yet.
+The files ``6_final.*`` in ``build/rrp_oldoutline`` are those of the flat run 11 (their netlist
+has no ``rrp_reorder`` instance), and the two-level top of that outline only reached global
+routing, with the partition of ``build/rrp_reorder_v1``. Its global route already warned that
+29% of the die asks for more than detailed routing can fill. We tried to detail route it in
+``build/views_dev_top`` with two threads and stopped the run after 29 minutes, during iteration 4,
+which had started with 364,855 violations (peak 4.3 GB).
+
+For the trial we therefore took the globally routed top (``5_1_grt.odb``), placed fillers and
+wrote parasitics estimated from the global routes, with a stand-in script in that build folder
+that is not part of the flow (4.2 s, 1.25 GB). ``VIEWS_PARASITICS`` names that SPEF in place of
+extraction. The trial's GDS therefore has no top signal wiring, and its timing rests on estimated
+top wires and the partition's extracted ones. Everything else ran as it will on the routed top::
+
+   make DESIGN=rrp THREADS=2 RESULTS_DIR=build/views_dev VIEWS_ODB=build/views_dev_top/6_final.odb \
+     VIEWS_CHAINS=build/views_dev_top/scan_chains.txt VIEWS_PARASITICS=build/views_dev_top/6_final.spef \
+     PARTITION_VIEWS=build/rrp_reorder_v1/views PARTITION_RESULTS=build/rrp_reorder_v1 views views_check
+
+The scripts are those of commit 47f2253. The machine was otherwise lightly loaded.
+
+Views
+~~~~~
+
+A full ``make views`` took 228 s with a peak of 2.5 GB, one session after another. A second call
+does nothing (0.4 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Written by
+     - Wall time
+     - Peak memory
+   * - ``rrp.gds`` (93 MB)
+     - ``scripts/merge_gds.py``: the top's DEF with the kit's cells, each partition cell filled from
+       the partition's own GDS
+     - 13.2 s
+     - 0.60 GB
+   * - ``rrp.lef``, ``rrp.v``, ``scan_chains.txt``
+     - one session at SS, as for the flat block, with the chains traced through the partitions
+     - 3.8 s
+     - 0.91 GB
+   * - ``rrp_{SS,TT,FF}.lib``, ``rrp_{SS,TT,FF}.spef``
+     - one session a corner, each with only that corner's libraries and the partition's view of
+       that corner, from the func constraints without ``set_driving_cell``, then
+       ``scripts/derate_lib.py`` (671 arcs a side)
+     - 36.8, 36.3 and 35.8 s
+     - 1.30 to 1.32 GB
+   * - ``rrp_{func,shift,capture}.sdc``
+     - the mode resolved with SS, TT and FF loaded, then ``scripts/integration_sdc.py``
+     - 31.4, 28.1 and 33.1 s
+     - 2.42 to 2.51 GB
+   * - ``rrp_reorder.v``, ``rrp_reorder_{SS,TT,FF}.spef``
+     - copies of the partition's views
+     - under 1 s
+     - n/a
+
+The merge reads the partition's GDS under the name of its cell. Of its 257 cells, 241 (the kit's
+cells and vias) were already read from the top, and the merge stops unless each has the same
+shapes as the top's. It also stops on an empty cell other than the memories, which have no
+layout in the kit.
+
+``rrp.v`` holds the top alone, and ``rrp_reorder.v`` the partition, so that the two are read
+together and linked as one design. Each corner has a SPEF for each level, and the partition's is
+read under each of the two instances.
+
+The integration SDCs keep the form of the flat block's. The drivers and loads now have a comment
+that the block was timed with them. The mean clock arrivals in their comments are those of the
+trial's estimated wires (``core_clk`` 429.3, 346.7 and 303.4 ps at SS, TT and FF in func), so they
+are not figures to hand over.
+
+Scan chains
+~~~~~~~~~~~
+
+The trace follows each chain from its ``scan_in`` port. At a partition's scan input it takes that
+partition's chain as the partition's own views list it, with its inversion count, and goes on from
+the partition's scan output. The chain line gives the order through the levels, and a partition's
+flops are named ``INSTANCE/FLOP``. Chain files are read by the field names of their header line,
+and any line that the reader does not know stops the trace.
+
+On the trial top all 16 chains traced as the top's chain file lists them: 12 top chains (ten of
+2,338 or 2,339 flops, 1,736 and 57) and four that run straight from a top port through one
+partition chain of 1,869 flops. Every chain shifts on the rising edge of ``scan_clk``.
+
+The stitch that puts a segment of top flops ahead of each partition chain came in during the
+trial. We traced it on the placed top of ``build/scan_dev`` (3.0 s), and the trace again matched
+that top's chain file::
+
+   chain 12 core 2204 scan_in[12] scan_out[12] clock=scan_clk edge=rise inversions=2420 segments=top:335,g_channel\[0\].u_reorder:0:1869
+
+Read-back
+~~~~~~~~~
+
+``make views_check`` took 49 s with a peak of 1.27 GB and passed. The timing view of each corner
+is linked under a wrapper and compared with the project's flat timing of both levels:
+``scripts/flat_timing.tcl`` links ``rrp.v`` with ``rrp_reorder.v`` and both SPEF files of the
+corner, from the func constraints without drivers, and stops before its own reports. Every
+budgeted port then gets a delay of 0 against its own clock and the uncertainty goes to 0 on both
+sides, so the slack at a port is its arc. A model slack more than 5 ps above flat timing fails.
+Both sides run on the timer of the flat timing, which also writes the models. Each flat session
+took 12.6 to 14.0 s and 1.24 to 1.27 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read back with
+     - Result
+   * - ``rrp.lef``
+     - KLayout, own parse
+     - pass: 1,407 signal pins as in the netlist, each on an edge (548 bottom and 556 top on M5, 184
+       left and 119 right on M4), VDD and VSS, M1 to M7 blocked outside the keep-out, the keep-out
+       open on M1 to M4 and blocked on M5 to M7
+   * - ``rrp.gds``
+     - KLayout
+     - pass: one top cell of 314.496 x 197.370 um, 75,797 fillers, no M1 to M4 shape in the
+       keep-out, 1,407 pin labels, ``rrp_reorder`` placed twice (R0 at 1.104, 81.792 and MY with its
+       right edge at 313.416) with every one of its 257 cells as in the partition's GDS
+   * - ``scan_chains.txt``
+     - own parse and ``scripts/scan_chain_args.py``
+     - pass: 16 chains and 32,658 flops, each in the netlist of its level, segments adding up to
+       each length
+   * - ``rrp_{SS,TT,FF}.lib`` with both netlists and SPEF files
+     - the timer, both levels linked
+     - pass at each corner: 2,678 port slacks compared, no loaded net without parasitics under
+       either instance
+   * - ``rrp_{func,shift,capture}.sdc``
+     - the timer on each corner's timing view
+     - read without error (func setup at SS -1269.7 ps on the trial)
+
+Model slack minus flat slack (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - SS
+     - -0.13 to +0.02
+     - -0.04 to +0.01
+     - -1.68 to +0.02
+     - -0.90 to +0.01
+   * - TT
+     - -0.10 to +0.02
+     - -0.04 to +1.20
+     - -1.52 to -0.08
+     - -0.63 to +0.02
+   * - FF
+     - -0.09 to +0.03
+     - -0.04 to +3.12
+     - -1.03 to -0.03
+     - -0.52 to +0.02
+
+The largest optimistic figure is the hold of ``sch_iss1_cmd[61]`` at FF, 3.12 ps above flat
+timing and inside the 5 ps tolerance. The resets are noted but not compared, as for the flat
+block.
+
+We also ran the comparison with OpenSTA (``sta``) on both sides. It passed too, but took 765 s and
+2.9 GB, and read the model up to 19.1 ps under flat timing at the inputs (hold of
+``sch_iss1_cmd[18]`` at SS), with 259 port slacks more than 5 ps lower at SS. We did not find
+why the two timers differ there. The check now runs on the flat timing's timer.
+
+Bad inputs
+~~~~~~~~~~
+
+We gave the check a folder that links every trial view but two, at SS only: the FF timing view
+copied in as ``rrp_SS.lib``, and a GDS whose ``rrp_reorder`` cell we emptied. It failed in 22 s and
+make stopped with exit 2::
+
+   FAIL gds_top: top cells ['rrp', 'AND2x6_ASAP7_75t_R', ...
+   FAIL gds_rrp_reorder: 2 placements for 2 instances in the netlist, cell -2.000 x -2.000 um against its LEF 140.832 x 114.48, ...
+   FAIL lib_timing_SS: 2678 port slacks compared, 1419 of the model's above routed timing by more than 5 ps, worst sch_iss1_slot_ok max by +788.89 ps
+
+The emptied cell left its former children as top cells, so ``gds_top`` failed beside the
+partition check. The first read-back, before the session command was mended, ran no timer
+session at all, and every timing check failed on it rather than passing.
+
+The merge and the trace were also seen to fail:
+
+- ``merge_gds.py`` with a partition GDS in which one kit cell (``INVx1_ASAP7_75t_R``) has an extra
+  box stopped with "cell INVx1_ASAP7_75t_R differs from the one of the same name in the top", and
+  without the partition's GDS with "cell rrp_reorder is empty".
+- The trace on the ``build/scan_dev`` top stopped on a chain file with two partition flops of chain
+  12 swapped ("chain 12 in the layout differs") and on one with an unknown line ("line not
+  understood").
+
+Partition views unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's ``partition_views``, run with these scripts from the routed partition of
+``build/rrp_reorder_v1`` into ``build/views_dev_part`` (43 s, 0.61 GB), wrote all 13 files byte
+for byte as the partition's own views, its chain file included.
+
+Open items
+~~~~~~~~~~
+
+- No view of a detail-routed two-level top exists. The trial's GDS lacks the top's signal wires,
+  and its SPEF, arrivals and port slacks rest on estimates. ``make views`` and ``make
+  views_check`` must be run on the routed top of the new outline, without ``VIEWS_PARASITICS``.
+- The timing views hold func timing only, as for the flat block. The shift and capture SDCs are
+  read on the views, but not on the netlists of both levels.
+- The resets' latency-free bound is not in the model, so the top must bound the reset ports
+  itself.
+- Flat timing links one partition, so a top with a second kind of partition would need it
+  extended. The check refuses such a top rather than passing it.
+- The integration notes still describe the flat block.
+
+Flat block (run 11)
+-------------------
+
+The flat block's views were written by ``make views`` from the run 11 layout (flow of commit
 020016b), copied into ``build/rrp/`` from a full routed run together with its stage stamps. The
 stamps matched the committed flow files, so the target ran only its own sessions. We ran it with
 ``THREADS=4`` and read the views back with ``make views_check``. Another sign-off check shared the
 machine (load average 10 to 30), so the times below are upper bounds.
 
 Views
------
+~~~~~
 
-Every view lies in ``build/rrp/views/``. The last ``make views``, with the scripts as they stand,
+Every view lies in ``build/rrp/views/``. The last ``make views``, with the scripts of that time,
 took 197 s with a peak of 3.1 GB and wrote the same files, byte for byte, as the two runs before
 it (the first took 603 s, of which the capture session took 405 s at a load average of 30). A
 further call did nothing in 1.7 s.
@@ -64,7 +284,7 @@ resistances come from the database, which holds the platform's values because th
 ``setRC.tcl`` (vias of 17.2 ohm on V1 to V3 appear in the SPEF).
 
 Derates in the timing models
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first comparison with routed timing found every output optimistic in the model, by 14 to 30
 ps at SS for setup and 7 to 27 ps for hold, while the inputs gave the figures they give now. A
@@ -104,7 +324,7 @@ The integration constraints say that the timing views carry the block's derates 
 the top must leave the block's instance out of its own derates.
 
 Integration constraints
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Each mode's integration SDC holds ports and clocks only. The budgets keep the block's figures,
 and a comment above each group says where they count from. The scheduler, return, APB and test
@@ -148,7 +368,7 @@ registers are also clocked by scan_clk, and the apb_clk to scan_clk bound of 740
 2500 ps input budget. The integration copies are for the timing views, not for flat timing.
 
 Scan chains
------------
+~~~~~~~~~~~
 
 ``scan_chains.txt`` keeps the flow's lines and adds the values of ``test_mode`` and ``scan_en``
 in each mode and the shift clock, edge and inversion count of each chain. All 16 chains (14 in
@@ -158,7 +378,7 @@ core_clk's domain of 2,198 or 2,199 flops, one of 1,736 in dfi_clk's and one of 
 the chains, always an even number.
 
 Read-back
----------
+~~~~~~~~~
 
 ``scripts/views_check.py`` reads the LEF (after the kit's technology LEF) and the GDS with
 KLayout's Python module and parses the pins and obstructions itself. For each corner it runs
@@ -241,7 +461,7 @@ count the capture latency. The model reads them 87 to 248 ps better than routed 
 ``dfi_rst_n`` 379.8 against 131.6 ps).
 
 Bad input
----------
+~~~~~~~~~
 
 We ran the read-back at SS on a folder outside the repository that links every view but two: a
 LEF without the pin ``sch_iss0_valid``, and the SS model as the layout tool wrote it, without
@@ -254,7 +474,7 @@ LEF without the pin ``sch_iss0_valid``, and the SS model as the layout tool wrot
 The run took 169 s. The other checks of that run passed, as they should on the linked views.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The timing views hold func timing only. Read with the shift and capture integration SDCs they
   give meaningless figures (shift: ``scan_out[4]`` at -3221 ps at SS, from func arcs against

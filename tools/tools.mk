@@ -41,9 +41,10 @@ unit_counts:
 	@cat $(UNITS_DIR)/unit_counts.txt
 
 # HOOKS
-# The routed repair uses the layout tool's own command.
+# The routed repair uses the layout tool's own command. The top's layout settings turn off its noise cures.
 ECO_HOOK ?= tools/hooks/eco.tcl
-export ECO_HOOK
+LAYOUT_HOOK := $(if $(PARTITIONS),tools/hooks/top_layout.tcl)
+export ECO_HOOK LAYOUT_HOOK
 
 # CHECKS
 -include tools/checks.mk

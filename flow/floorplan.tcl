@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] scan.tcl]
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN)
 set block [ord::get_db_block]
+
+# LAYOUT TOOL SETTINGS
+# Settings of the layout tool's own come from the hook that the make include names, and stay in the database.
+if {$::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # AREA FROM THE NETLIST
@@ -99,15 +105,18 @@ puts $floorplan_report [format "centre_opening_um %.3f %.3f" [expr {$west_origin
 # FIFO MEMORIES
 # The ten FIFO memories draw most of the south band's power, so each group is centred on the first VSS
 # bump row, with the DFI capture logic beneath it. Each group pairs its memories around shared logic
-# channels. Channel 0 is flush with the west edge; channel 1 stops short of the keep-out, leaving a gap
-# for the dfi clock pin and its controller.
+# channels. Channel 1 stops short of the keep-out, leaving a gap for the dfi clock pin and its controller.
+# The DFI inputs are timed from that pin, so channel 0's group starts no farther west of it than on the
+# flat run 11, whose capture paths met setup.
 lassign [bump_grid $die_width $die_height] first_x first_y columns rows
 set vss_row [expr {$first_y + $::bump_offset}]
 set fifo_width 8.36
 set fifo_height 28.0
 set fifo_bottom [expr {round(($vss_row - $fifo_height / 2) / $track_pitch) * $track_pitch}]
 puts $floorplan_report [format "fifo_rows_um %.3f %.3f first_vss_row_um %.3f" $fifo_bottom [expr {$fifo_bottom + $fifo_height}] $vss_row]
-set x [expr {ceil($core_left / $track_pitch) * $track_pitch}]
+set dfi_clock_x [expr {$die_width - $keepout - $::env(DFI_CLOCK_GAP) / 2.0}]
+set west_fifo_x [expr {max($core_left, $dfi_clock_x - $::env(DFI_CLOCK_REACH))}]
+set x [expr {ceil($west_fifo_x / $track_pitch) * $track_pitch}]
 set gaps {1 0 1 0 0}
 foreach inst [macros_of fakeregfile_64x64 0] orient {MY R0 MY R0 MY} gap $gaps {
   place_memory $inst $x $fifo_bottom $orient
@@ -173,7 +182,6 @@ proc ports_matching {pattern} {
 
 set fifo_top [expr {$fifo_bottom + $fifo_height}]
 set centre [expr {$die_width / 2}]
-set dfi_clock_x [expr {$die_width - $keepout - $::env(DFI_CLOCK_GAP) / 2.0}]
 set io_gap 2.0
 
 # Each return data, tag and status pin stands on the M5 track of the partition pin that drives it, and
@@ -201,7 +209,7 @@ set_io_pin_constraint -pin_names [concat [ports_matching core_clk] [ports_matchi
   [ports_matching ret_ready] [ports_matching ret_sector_valid*]] -region top:[expr {$centre - 8}]-[expr {$centre + 8}]
 set_io_pin_constraint -pin_names [concat [ports_matching dfi_clk] [ports_matching dfi_rst_n]] \
   -region bottom:[expr {$dfi_clock_x - 2}]-[expr {$dfi_clock_x + 2}]
-set_io_pin_constraint -pin_names [ports_matching dfi_rd0_*] -region bottom:$io_gap-[expr {$centre - $io_gap}]
+set_io_pin_constraint -pin_names [ports_matching dfi_rd0_*] -region bottom:[expr {$west_fifo_x + $io_gap}]-[expr {$centre - $io_gap}]
 set_io_pin_constraint -pin_names [ports_matching dfi_rd1_*] \
   -region bottom:[expr {$centre + $io_gap}]-[expr {$dfi_clock_x - $::env(DFI_CLOCK_GAP) / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching sch_*] \

@@ -42,13 +42,28 @@ proc has_cells {prefix} {
   }
   return 0
 }
-if {[has_cells u_core_occ]} {
-  fence_at_pin u_core_occ core_clk
+# The core clock's controller goes with the registers into the opening beside its pin.
+if {[has_cells u_dfi_occ]} {
   fence_at_pin u_dfi_occ dfi_clk
+}
+
+# REGIONS BY DATA FLOW
+# The top's units are held in regions for the first global placement only: the registers and the memories
+# give each unit its place, and the bank writes run straight up into their own partition's south edge.
+# Clock and repair buffers join no group, so the regions are taken away again before any buffering.
+if {[llength $::env(PARTITIONS)]} {
+  source [file join [file dirname [info script]] regions.tcl]
+  set regions [data_flow_regions]
+  write_regions $regions $results/regions.txt
+  fill_regions $regions
 }
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[llength $::env(PARTITIONS)]} {
+  report_region_density $regions $reports/3_place_regions.txt
+  remove_regions $regions
+}
 
 # SCAN CHAINS
 # Chains are cut and ordered from the first global placement, then timing repair sees the new nets.

@@ -12,6 +12,17 @@ PARTITION_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef \
   $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/rrp_reorder_$(corner).lib $(PARTITION_VIEWS)/rrp_reorder_$(corner).arrival)
 export PARTITIONS PARTITION_VIEWS
 
+# REGIONS
+# The first global placement holds each unit in a region of the data flow (design plan, Floorplan): the bank
+# write registers in a band under their partition, the write-back's queues and the registers in the opening
+# between the partitions, and the dispatcher and lanes in the band below. Sizes put each at about 60%.
+BANK_WRITE_DEPTH = 10
+LANE_BAND_HEIGHT = 40
+OPENING_NORTH_DEPTH = 24
+DISPATCH_WIDTH = 48
+REGION_VARS = BANK_WRITE_DEPTH LANE_BAND_HEIGHT OPENING_NORTH_DEPTH DISPATCH_WIDTH
+export $(REGION_VARS)
+
 # EQUIVALENCE
 # Each partition is compared at its pins; its own run proves its inside.
 EQUIV_BLACKBOXES = $(PARTITIONS)

@@ -563,31 +563,69 @@ SRAM clock pins are taken off the tree builder's macro tree and balanced with th
 Floorplan
 ---------
 
-The die is a landscape rectangle of about 1.6:1, sized from the first synthesis to 62%
-utilization (cells and macros over the core). With the first estimate of 14,000 um2 of cells and
-16,897 um2 of macros, the core is (14,000 + 16,897) / 0.62 = 49,800 um2, about 283 x 177 um.
+The die is a landscape rectangle of about 1.6:1 at 62% starting utilization: the cells and
+memories of both levels, scan cells in, each partition counted by its own cells and memories,
+over the core. The first outline (314.496 x 197.370 um) was derived from the flat netlist before
+the scan cells were swapped in. On the first top floorplan the two-level design filled 72.1% of
+its core (43,940 um2 of cells and memories, measured on that trial's placed layout of both
+levels), because each partition keeps about 4,950 um2 of whitespace for its bank channel, and the
+global route overflowed (run record *First top floorplan*). So the outline is derived again from
+that figure: 43,940 / 0.62 = 70,870 um2 of core at 1.6:1. Within that, the width is chosen so that
+the stand-in bump array (section Power) gives each rail seven columns, since the flow's rule
+centres the array and a die under about 341 um wide gets six, with the outer columns about 12 um
+further in.
 
-- South band: the ten FIFO macros flush with the south edge in two groups, channel 0 west and
-  channel 1 east, each macro facing a channel of logic on its pin side. DFI pins of channel 0 on
-  the west half of the edge and channel 1 on the east half, with the capture and CRC flip-flops
-  beside and between the FIFO groups, and each channel's core front end beside its FIFOs.
-- Keep-out: the 35 x 35 um south-east corner holds the PHY's process and temperature monitor. It
-  has a hard placement blockage and routing blockages on M1 to M4. ``dfi_clk`` enters beside it.
-- Middle band, about 55 um: the dispatcher in the centre and the decode lanes side by side, lane
-  0 in the west. The first estimate gave the lanes most of the cells, so this band set the
-  height of the others.
-- North band: each channel's four banks as two columns of two, the west column MY and the east
-  column R0, so that both pin edges face a logic region of at least 35 um for the write
-  arbitration, read multiplexers, slot state and release. Channel 0 sits in the north-west, flush
-  with the west edge, and channel 1 in the north-east, flush with the east edge. The centre holds
-  the tag and command memories (MY for channel 0, R0 for channel 1) and the return output stage.
-  Return pins run along the whole north edge.
-- Band heights are set so that no region holds more than about 60% cells before the clock tree
-  and repair. Macros sit flush with the core edge or at least 14 um from it, so that every row
-  gets taps.
+.. list-table:: Outline
+   :header-rows: 1
 
-The banks need 93.6 um of height. A FIFO row kept 14 um off the south edge would need 42 um and
-leave 41 um for the lanes, about 91% full, so the FIFO row is flush with the edge.
+   * - Figure
+     - Value
+   * - die
+     - 341.496 x 212.220 um (72,472 um2, within the 72,500 um2 limit)
+   * - core
+     - 339.336 x 210.060 um (6,284 sites by 778 rows, 71,281 um2), 1.62:1
+   * - starting utilization, placed figure of the first trial
+     - 43,940 / 71,281 = 61.6%
+   * - bump columns and rows a rail
+     - 7 and 4, VDD from (8.25, 18.61) um, VSS from (33.25, 43.61) um
+
+The floorplan check reads the starting utilization after the scan swap and before any buffering,
+from the floorplan stage of the top and the partition's own layout. Measured so, the first layout
+of this outline holds 16,552 um2 of top cells, 150 um2 of taps, 2,341 um2 of FIFO memories and
+two partitions of 11,540 um2 each (cells, taps and memories of the routed partition), 42,123 um2
+or 59.1% of the core. The 43,940 um2 above included the top's placement buffering and sizing, so
+this outline misses 62% by 2.9 points on the check's own rule. The item stays open in
+``signoff/pending``, because a core sized to 62% of the unbuffered figure (about 67,900 um2)
+would leave six bump columns a rail.
+
+The outline changed and the RTL did not: the netlist is that of the RTL freeze (section RTL
+freeze).
+
+- North-west and north-east: the two partitions flush with the core's north edge, channel 0 (R0)
+  at the west edge and channel 1 (MY) at the east edge, each ``ret_`` pin on the track of the
+  partition pin that drives it. The opening between them is 57.6 um wide.
+- Opening, north part (24 um): the ``core_clk`` pin and its controller, the core reset
+  synchronizers, the registers, the APB bridge and the replay unit, beside the partitions'
+  inner-edge reissue and log pins.
+- Opening, south part: the write-back's lane result queues and lane selection, which take results
+  from all four lanes and feed both channels' bank write registers.
+- Bank write band (10 um) under each partition: that channel's bank write registers, so that
+  about 1,100 write bits run straight up into the partition's south edge.
+- Lane band (40 um) below: the dispatcher in the centre (48 um wide) and the four lanes side by
+  side, lane 0 in the west, in columns of equal free area.
+- South band: the ten FIFO memories in two groups centred on the first VSS bump row (y = 43.61 um),
+  with the core fronts, the DFI capture and CRC logic and the FIFO control around them. Channel 1's
+  group ends 16 um short of the keep-out, where ``dfi_clk`` enters. Channel 0's group and its DFI
+  pins start 270.4 um west of the ``dfi_clk`` pin, as on the flat run 11, so that no capture
+  flip-flop is farther from that pin than there.
+- Keep-out: the 35 x 35 um south-east corner holds the PHY's process and temperature monitor, with
+  a hard placement blockage and routing blockages on M1 to M4.
+
+The regions hold the top's units during the first global placement only. Registers are matched by
+their RTL path, and each logic cell of the flat netlist joins the region of most of its
+neighbours. The regions are removed before any buffering, because clock and repair buffers would
+join no region and be legalized outside them. Their sizes put every region near 50 to 60% of
+cells after global placement (run record *Top in the 62% outline*).
 
 Power
 -----
@@ -631,3 +669,7 @@ area.
 Commit cbebad3 changed the return buffer after the freeze, because the sign-off slack report
 missed setup from ``ret_ready`` to the buffer's count by 4 to 12 ps on three routed layouts. The
 buffer's ports, capacity and cycle timing are unchanged.
+
+The two-level outline of 341.496 x 212.220 um (section Floorplan) replaced the freeze's outline
+once the first top floorplan showed that the partitions' whitespace left the rest of the core at
+75%. The RTL is unchanged by it.

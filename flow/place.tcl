@@ -47,10 +47,10 @@ if {[has_cells u_dfi_occ]} {
   fence_at_pin u_dfi_occ dfi_clk
 }
 
-# REGIONS BY DATA FLOW
-# The top's units are held in regions for the first global placement only: the registers and the memories
-# give each unit its place, and the bank writes run straight up into their own partition's south edge.
-# Clock and repair buffers join no group, so the regions are taken away again before any buffering.
+# REGIONS
+# The bank write registers are held under their own partition's south edge, and the registers and clock
+# controller in the opening's north part, for the first global placement only. Clock and repair buffers
+# join no group and would be legalized outside the regions, so these go again before any buffering.
 if {[llength $::env(PARTITIONS)]} {
   source [file join [file dirname [info script]] regions.tcl]
   set regions [data_flow_regions]

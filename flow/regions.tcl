@@ -1,14 +1,8 @@
 # UNIT PATTERNS
-# Registers keep their RTL path in the flat netlist. The write-back's bank write registers go to the
-# partition of their channel, and everything else of the write-back stays in the opening.
+# Registers keep their RTL path in the flat netlist. The bank write registers and their arbitration state
+# go to the partition of their channel.
 set region_patterns {
   opening_north {^(u_regs|u_apb_bridge|u_replay|u_core_occ|u_core_rst_sync|u_core_rst_apb_sync|u_apb_rst_sync|u_apb_clock_mux)[./]}
-  opening_south {^u_writeback[./]}
-  dispatch {^u_dispatch[./]}
-  lane_0 {^g_lane\[0\][./]}
-  lane_1 {^g_lane\[1\][./]}
-  lane_2 {^g_lane\[2\][./]}
-  lane_3 {^g_lane\[3\][./]}
 }
 
 proc plain_name {inst} {
@@ -57,26 +51,8 @@ proc free_area {box} {
   return $area
 }
 
-# Splits x0..x1 of a band into columns of equal free area, on the site grid.
-proc equal_columns {x0 x1 y0 y1 count} {
-  set step 0.054
-  set total [free_area [list $x0 $y0 $x1 $y1]]
-  set edges [list $x0]
-  set left $x0
-  for {set column 1} {$column < $count} {incr column} {
-    set x $left
-    while {$x < $x1 && [free_area [list $left $y0 $x $y1]] < $total / $count} {
-      set x [expr {$x + $step}]
-    }
-    lappend edges $x
-    set left $x
-  }
-  lappend edges $x1
-  return $edges
-}
-
 # BOXES FROM THE FLOORPLAN
-# Each region is a list of name, boxes in um and pattern.
+# Each region is a name and its boxes in um.
 proc data_flow_regions {} {
   set block [ord::get_db_block]
   lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
@@ -90,24 +66,11 @@ proc data_flow_regions {} {
   lassign $partition(1) east_x0 - east_x1
 
   set bank_bottom [expr {$partition_bottom - $::env(BANK_WRITE_DEPTH)}]
-  set lane_bottom [expr {$bank_bottom - $::env(LANE_BAND_HEIGHT)}]
   set north_bottom [expr {$core_y1 - $::env(OPENING_NORTH_DEPTH)}]
-  set centre [expr {($west_x1 + $east_x0) / 2}]
-  set dispatch_x0 [expr {$centre - $::env(DISPATCH_WIDTH) / 2.0}]
-  set dispatch_x1 [expr {$centre + $::env(DISPATCH_WIDTH) / 2.0}]
-  lassign [equal_columns $core_x0 $dispatch_x0 $lane_bottom $bank_bottom 2] - lane_edge_0 -
-  lassign [equal_columns $dispatch_x1 $core_x1 $lane_bottom $bank_bottom 2] - lane_edge_2 -
-
   set boxes [dict create \
     opening_north [list [list $west_x1 $north_bottom $east_x0 $core_y1]] \
-    opening_south [list [list $west_x1 $bank_bottom $east_x0 $north_bottom]] \
     bank_write_0 [list [list $west_x0 $bank_bottom $west_x1 $partition_bottom]] \
-    bank_write_1 [list [list $east_x0 $bank_bottom $east_x1 $partition_bottom]] \
-    lane_0 [list [list $core_x0 $lane_bottom $lane_edge_0 $bank_bottom]] \
-    lane_1 [list [list $lane_edge_0 $lane_bottom $dispatch_x0 $bank_bottom]] \
-    dispatch [list [list $dispatch_x0 $lane_bottom $dispatch_x1 $bank_bottom]] \
-    lane_2 [list [list $dispatch_x1 $lane_bottom $lane_edge_2 $bank_bottom]] \
-    lane_3 [list [list $lane_edge_2 $lane_bottom $core_x1 $bank_bottom]]]
+    bank_write_1 [list [list $east_x0 $bank_bottom $east_x1 $partition_bottom]]]
   return $boxes
 }
 
@@ -124,10 +87,13 @@ proc write_regions {regions file} {
 # MEMBERS
 # Registers are matched by name. The flat netlist names no logic cell, so each joins the region that most
 # of its neighbours on small nets belong to, round by round, and a cell whose neighbours are mostly in
-# unfenced units (core fronts, DFI fronts, FIFO control) stays free.
+# units without a region stays free.
 proc region_of_register {name} {
   if {[regexp {^u_writeback\.wb_(\w+)\[([0-9]+)\]} $name -> field index]} {
     return bank_write_[expr {$index >= $::bank_write_half($field)}]
+  }
+  if {[regexp {^u_writeback\.last_grant\[([0-9]+)\]} $name -> group]} {
+    return bank_write_[expr {$group >= 4}]
   }
   foreach {region pattern} $::region_patterns {
     if {[regexp $pattern $name]} {
@@ -201,7 +167,7 @@ proc fill_regions {regions} {
   }
   foreach inst [array names label] {
     set name $label($inst)
-    if {$name eq "free"} continue
+    if {![info exists group($name)]} continue
     $group($name) addInst $inst
     set master [$inst getMaster]
     set member_area($name) [expr {$member_area($name) + [um [$master getWidth]] * [um [$master getHeight]]}]

@@ -13,14 +13,13 @@ PARTITION_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef \
 export PARTITIONS PARTITION_VIEWS
 
 # REGIONS
-# The first global placement holds each unit in a region of the data flow (design plan, Floorplan): the bank
-# write registers in a band under their partition, the write-back's queues and the registers in the opening
-# between the partitions, and the dispatcher and lanes in the band below. Sizes put each at about 60%.
-BANK_WRITE_DEPTH = 10
-LANE_BAND_HEIGHT = 40
-OPENING_NORTH_DEPTH = 24
-DISPATCH_WIDTH = 48
-REGION_VARS = BANK_WRITE_DEPTH LANE_BAND_HEIGHT OPENING_NORTH_DEPTH DISPATCH_WIDTH
+# The first global placement holds the bank write registers in a band under their partition and the
+# registers, clock controller and APB bridge in the opening's north part (design plan, Floorplan). The
+# placer puts the rest by the data flow; finer regions for the lanes, queues and dispatcher overflowed
+# at global route (run record "Top in the 62% outline").
+BANK_WRITE_DEPTH = 12
+OPENING_NORTH_DEPTH = 22
+REGION_VARS = BANK_WRITE_DEPTH OPENING_NORTH_DEPTH
 export $(REGION_VARS)
 
 # EQUIVALENCE

@@ -7,6 +7,7 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_CLOCKS ?= core_clk dfi_clk apb_clk scan_clk
 EQUIV_CONSTANTS ?= scan_en=0 test_mode=0
 EQUIV_REMOVED_PORTS ?= scan_out
+EQUIV_RECONNECT ?=
 # Hardened partitions stay boxes, compared at their pins.
 EQUIV_BLACKBOXES ?=
 EQUIV_BUDGET_S ?= 1800
@@ -31,7 +32,7 @@ $(STAMPS_DIR)/eqcheck.sha256: $(NETLIST) FORCE
 	@{ sha256sum $(NETLIST) $(EQUIV_RTL) $(EQUIV_HINTS)/hints.lec tools/eqcheck.mk tools/eqcheck/*; \
 	  printf '%s\n' 'EQUIV_LIBS=$(strip $(EQUIV_LIBS))' 'EQUIV_CLOCKS=$(EQUIV_CLOCKS)' \
 	  'EQUIV_CONSTANTS=$(EQUIV_CONSTANTS)' 'EQUIV_REMOVED_PORTS=$(EQUIV_REMOVED_PORTS)' 'EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)' \
-	  'EQUIV_BLACKBOXES=$(EQUIV_BLACKBOXES)'; } > $@.new
+	  'EQUIV_BLACKBOXES=$(EQUIV_BLACKBOXES)' 'EQUIV_RECONNECT=$(EQUIV_RECONNECT)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
@@ -44,7 +45,7 @@ $(REPORTS_DIR)/equivalence.txt: $(STAMPS_DIR)/eqcheck.sha256
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(addprefix --blackbox ,$(EQUIV_BLACKBOXES)) --findings $(EQUIV_DIR)/in/ref.findings \
 	  -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/remove_ports.py $(NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(DESIGN) \
-	  $(addprefix --port ,$(EQUIV_REMOVED_PORTS))
+	  $(addprefix --port ,$(EQUIV_REMOVED_PORTS)) $(addprefix --reconnect ,$(EQUIV_RECONNECT))
 	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBS))|' \
 	  -e 's|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|' \
 	  -e 's|@CONSTANTS@|$(subst =,: ,$(call equiv_list,$(EQUIV_CONSTANTS)))|' \

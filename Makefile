@@ -24,6 +24,7 @@ PYTHON ?= python3
 -include tools/tools.mk
 include flow/views.mk
 include flow/levels.mk
+include flow/drop.mk
 ifndef PNR_CMD
 $(error PNR_CMD is not set: tools/tools.mk names the layout tool)
 endif
@@ -146,7 +147,7 @@ $(STAMPS_DIR)/clock_report.sha256: $(RESULTS_DIR)/$(CLOCK_STAGE).odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) scripts/clock_report.tcl $(SDC_INPUTS),SKEW_LIMIT INSERTION_LIMIT SLVT_LIMIT CLOCK_STAGE)
 
 $(STAMPS_DIR)/check_floorplan.sha256: $(RESULTS_DIR)/3_place.odb FORCE
-	$(call stamp,$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/scan_chains.txt scripts/check_floorplan.py signoff/pending $(CHECK_FLOORPLAN_INPUTS),$(FLOORPLAN_VARS) SCAN_CHAINS CHECK_UTILIZATION CHECK_FLOORPLAN_ARGS)
+	$(call stamp,$(RESULTS_DIR)/2_1_floorplan.def $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/scan_chains.txt scripts/check_floorplan.py signoff/pending $(CHECK_FLOORPLAN_INPUTS),$(FLOORPLAN_VARS) SCAN_CHAINS CHECK_UTILIZATION CHECK_FLOORPLAN_ARGS)
 
 # STAGES
 $(RESULTS_DIR)/2_1_floorplan.odb: $(STAMPS_DIR)/floorplan.sha256
@@ -221,7 +222,7 @@ clock_report: $(REPORTS_DIR)/clock_report.txt
 
 $(REPORTS_DIR)/check_floorplan.txt: $(STAMPS_DIR)/check_floorplan.sha256
 	@mkdir -p $(REPORTS_DIR)
-	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --chains $(RESULTS_DIR)/scan_chains.txt \
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --floorplan-def $(RESULTS_DIR)/2_1_floorplan.def --chains $(RESULTS_DIR)/scan_chains.txt \
 	  --platform $(PLATFORM_DIR) --rtl $(RTL_DIR) --top $(DESIGN) --utilization $(CHECK_UTILIZATION) \
 	  --chain-count $(SCAN_CHAINS) $(CHECK_FLOORPLAN_ARGS) --pending signoff/pending > $@.tmp \
 	  || { cat $@.tmp; rm $@.tmp; exit 1; }
@@ -309,10 +310,10 @@ early: $(RESULTS_DIR)/3_place.odb
 
 # The routed layout judged from the flow's own reports: negative slack, router violations and unrouted
 # nets fail unless signoff/pending lists them, and so does a report that is missing or cannot be read.
-routed_gate: routed_reports
+routed_gate: routed_reports $(if $(PARTITIONS),$(FLAT_SUMMARY))
 	@$(PYTHON) scripts/routed_gate.py --name $(DESIGN) --pending signoff/pending --modes "$(REPORT_MODES)" \
 	  --corners "$(REPORT_CORNERS)" --timing $(TIMING_REPORTS) --routing $(ROUTING_REPORT) \
-	  --router $(ROUTER_REPORTS) > $(REPORTS_DIR)/routed_gate.txt; status=$$?; cat $(REPORTS_DIR)/routed_gate.txt; exit $$status
+	  --router $(ROUTER_REPORTS) $(if $(PARTITIONS),--flat $(FLAT_SUMMARY)) > $(REPORTS_DIR)/routed_gate.txt; status=$$?; cat $(REPORTS_DIR)/routed_gate.txt; exit $$status
 
 # LANE CHOICE PROOF
 # Proves that channel 1 never takes decode lane 0 nor channel 0 lane 3 (runs/bench.rst).

@@ -1,14 +1,14 @@
 # TOP LEVEL
 # Everything but the reorder buffers, which are placed as two hardened partitions.
 CONSTRAINTS_DIR = constraints
-SCAN_CHAINS = 12
+SCAN_CHAINS = 16
 
 # PARTITIONS
 # The reorder partition's abstract and timing views come from its own run (make DESIGN=rrp_reorder partition_views).
 PARTITIONS = rrp_reorder
 PARTITION_RESULTS ?= build/rrp_reorder
 PARTITION_VIEWS ?= $(PARTITION_RESULTS)/views
-PARTITION_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef \
+PARTITION_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef $(PARTITION_VIEWS)/scan_chains.txt \
   $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/rrp_reorder_$(corner).lib $(PARTITION_VIEWS)/rrp_reorder_$(corner).arrival)
 export PARTITIONS PARTITION_VIEWS
 
@@ -23,14 +23,19 @@ REGION_VARS = BANK_WRITE_DEPTH OPENING_NORTH_DEPTH
 export $(REGION_VARS)
 
 # EQUIVALENCE
-# Each partition is compared at its pins; its own run proves its inside.
+# Each partition is compared at its pins; its own run proves its inside. The top's scan segments drive the
+# partitions' scan inputs, which the RTL takes straight from the scan pins, so with scan_en held low the
+# compared netlist takes them from the pins again (chains 12 to 15, scan shift simulation).
 EQUIV_BLACKBOXES = $(PARTITIONS)
+EQUIV_RECONNECT = g_channel[0].u_reorder:scan_in=scan_in[13],scan_in[12] g_channel[1].u_reorder:scan_in=scan_in[15],scan_in[14]
 
 # SIGN-OFF
 OWN_CHECKS = clock_levels flat_timing check_floorplan equivalence checks
 
 # FLOORPLAN CHECK
 # Each partition counts at the top by the cells and memories it holds.
-CHECK_FLOORPLAN_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef $(PARTITION_RESULTS)/3_place.def $(PARTITION_RESULTS)/scan_chains.txt
+CHECK_FLOORPLAN_INPUTS = $(PARTITION_VIEWS)/rrp_reorder.lef $(PARTITION_RESULTS)/2_1_floorplan.def $(PARTITION_RESULTS)/3_place.def \
+  $(PARTITION_RESULTS)/scan_chains.txt $(RESULTS_DIR)/regions.txt
 CHECK_FLOORPLAN_ARGS = --aspect $(CORE_ASPECT_RATIO) --keepout $(KEEPOUT_SIZE) --macro-lef $(PARTITION_VIEWS)/rrp_reorder.lef \
-  --partition-def $(PARTITION_RESULTS)/3_place.def --partition-chains $(PARTITION_RESULTS)/scan_chains.txt
+  --partition-def $(PARTITION_RESULTS)/3_place.def --partition-chains $(PARTITION_RESULTS)/scan_chains.txt \
+  --partition-floorplan-def $(PARTITION_RESULTS)/2_1_floorplan.def --regions $(RESULTS_DIR)/regions.txt

@@ -630,22 +630,30 @@ cells after global placement (run record *Top in the 62% outline*).
 Power
 -----
 
-Signal routing uses M1 to M7. M8 and M9 carry power, with M1 and M2 rails and straps on the
-lower layers as the grid needs. Power is fed at a stand-in bump array, VDD and VSS each on a
-50 um grid under 16 um pads, which the sign-off run takes as its power sources. Static drop must
-stay within 2% per rail, taking 4 mW per 64x256, 2 mW per 256x32 or 256x64 and 1.5 mW per 64x64
-macro (55 mW of macros in all). The block is one flat level, so it takes the whole 2%. In a
-chip, the drop of the package and the chip grid adds to it, and integration must share the limit
-out between the levels.
+Signal routing uses M1 to M7 at both levels, and power M8 and M9. Power is fed at a stand-in bump
+array, VDD and VSS each on a 50 um grid under 16 um pads, centred on the die by the flow's rule, VSS
+offset by half a pitch in both directions, which the top's sign-off run takes as its power sources
+(``signoff/power_sources.toml``, written by ``make power_sources``). On this die the VDD pads stand at
+x = 8.25 + 50i, y = 18.61 + 50j um, seven columns and four rows a rail. Static drop is judged with
+4 mW per 64x256, 2 mW per 256x32 or 256x64 and 1.5 mW per 64x64 memory.
 
-The grid has rails on M1 and M2, M5 straps of 0.12 um and M6 straps of 0.544 um every 5.4 um,
-M7 straps of 0.544 um every 2.7 um, and M8 and M9 straps of 2 um every 6 um (each the widest its
-layer allows but M5). The
-memories' supply pins are M4 straps, so each memory gets its own M5 straps every 1.08 um, which
-join the core grid's M6. At about 270 mW on 0.062 mm2 (4.4 W/mm2) the drop is set by the
-distance to the bumps: VDD and VSS bumps are offset by half a pitch, so each rail has one corner
-about 50 um from its nearest bump, and for VSS that is the south-west corner under the channel 0
-DFI front and FIFO.
+The drops of the two levels add along the path from a bump into a partition, so the 2% per rail is
+shared on that path: at most 0.8% inside a partition, from its supply pins, and at most 1.2% at the
+top at each partition's supply pins, which ``make partition_pin_drop`` reads from the top's drop map.
+The top's own cells have no level beneath them and take the whole 2%. Each partition draws its own
+whole run's power (56.3 mW) at its pins in the top's analysis.
+
+- Partition: rails on M1 and M2, a mesh on M5 and M6, M5 straps over the memories, and M7 straps that
+  are its supply pins.
+- Top: rails and an M5 to M7 mesh over its own cells (M5 0.12 um and M6 0.544 um every 5.4 um, M7
+  0.544 um every 2.7 um), M5 straps every 1.08 um over each FIFO memory, and M8 and M9 straps of 2 um
+  every 6 um over the whole die, joined to the partitions' M7 pins by vias.
+
+In the flat run 11, VSS dropped 2.58% at the channel 0 FIFO memories in the south-west, where the band
+south of the first VSS bump row drew 103 mW, 80 of it in the ten FIFO memories. So each FIFO group is
+now centred on the first VSS bump row (y = 43.61 um) beside a VSS pad column, with the DFI capture
+logic beneath it. The estimate of this floorplan (run record *Static drop*) gives 1.39% VDD and
+1.25% VSS at the channel 0 FIFO memories and 0.45% at the partitions' supply pins.
 
 Test
 ----

@@ -90,3 +90,66 @@ What was not checked
 --------------------
 
 - No detailed route, sign-off check, flat timing or drop analysis of the top was run.
+
+Top in the 62% outline
+======================
+
+The outline was derived again from the two-level netlist (design plan, section Floorplan): a die of
+341.496 x 212.220 um around a core of 339.336 x 210.060 um, the partitions flush north, channel 0's
+FIFO group and DFI pins moved 27 um east with the ``dfi_clk`` pin, and the stand-in bump array at
+seven columns a rail. The tree builder now balances each partition's clock pin as a sink with the
+insertion delay of the partition's timing view, and the top's noise cures (buffers on nets over the
+partitions, which no limit asks for) are turned off. All runs below read the partition of the flow
+of commit cc72ab3 (``build/rrp_reorder_v1``) and ran with 4 to 8 threads.
+
+Floorplan trials
+----------------
+
+Each trial set regions for the first global placement and was judged at global route, either in the
+flow after the clock tree or by a global route of the placed layout (before the clock tree, so the
+clock nets count unbuffered).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Regions
+     - Judged by
+     - Result
+   * - 1
+     - opening: registers north, write-back queues and lane selection south; bank write band 14 um;
+       lanes and dispatcher in a 38 um band
+     - placement
+     - dispatcher region 85% after global placement, so resized
+   * - 2
+     - as 1 with bank write band 10 um, lane band 40 um, dispatcher 48 um wide
+     - flow, global route
+     - 25% of the die over capacity, worst at the west partition's south-east corner; -656.6 ps
+       before repair; repair added 7,119 buffers for slew; stopped
+   * - 3
+     - queues in the opening, bank write band 20 um, lanes in four columns, dispatcher between the core
+       fronts in the south
+     - placed layout
+     - 16% over capacity, 7,269 gcell edges short of tracks
+   * - 4
+     - each lane with its own queue; lanes 1 and 2 also in the opening's south part
+     - placed layout
+     - 16% over capacity, 1,171 gcell edges short of tracks
+   * - 5
+     - queues in a band of their own between the bank write bands and the lanes
+     - placed layout
+     - 20% over capacity, 8,207 gcell edges short of tracks
+   * - 6
+     - only the bank write bands (12 um) and the opening's north part (22 um)
+     - placed layout
+     - 2,113 gcell edges over the adjusted capacity by 2,325 tracks, all with free tracks
+
+Every fine-grained trial crowded the centre below the opening (x = 80 to 240 um, y = 30 to 105 um).
+The write-back is a crossbar: each of the eight bank write groups takes all four lanes' queue heads,
+so about 1,080 head bits cross the die's centre whatever the lanes' order. Held in narrow bands, the
+lanes, queues and dispatcher left the router no room to spread these crossings, and the worst gcells
+sat at the west partition's south-east corner, where wires from the opening turn west under the
+partition. With only the two kinds of region the plan needs (P1 and the opening's north part), the
+placer put the dispatcher between the two core fronts, the lanes above it, the queues in a band
+under the bank write bands and partly in the opening, and the bank write registers under their
+partitions, which is the plan's data flow from south to north.

@@ -178,6 +178,26 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0
      - 25,032 synthesized
      - 4,197 (sign-off)
+   * - partition grid attempts 1 to 3
+     - 36ddb22
+     - global route; attempt 3 to views and the power checks
+     - -139.8, -110.8 and -56.0 after repair
+     - -1,479.9, -4,506.7 and -174.9
+     - +7.7, +10.2 and +10.2
+     - 2,652, 8,207 and 2,575 tracks over 115%
+     - attempt 3: 0
+     - 25,032 synthesized
+     - n/a
+   * - partition, signed off (clean clone of bd597c3)
+     - 36ddb22
+     - GDS, views, whole sign-off run: SIGNOFF PASS
+     - +11.7 (flow), +16.8 (sign-off)
+     - 0
+     - +9.0 (flow), +9.7 (sign-off)
+     - 20% of the die over 115% at global route
+     - 0
+     - 25,032 synthesized
+     - 4,194 (sign-off)
    * - first top floorplan, trial
      - 36ddb22
      - global route, stopped
@@ -211,6 +231,8 @@ Records
 - ``drop.rst``: the static drop on VSS, its current by group and budget by layer, and three attempts.
 - ``bench.rst``: the APB clock switch runs and why two write-back mutants survive.
 - ``views.rst``: the hand-off views and how each was read back.
-- ``signoff.rst``: the partition's whole sign-off run, and the whole sign-off runs of run 11 with each check's time and result.
-- ``partition.rst``: the partition's outline, bank channel and pins, over seven trials.
+- ``signoff.rst``: the partition's whole sign-off runs, the first and the signed-off one from a clean clone, and the
+  whole sign-off runs of run 11, with each check's time and result.
+- ``partition.rst``: the partition's outline, bank channel and pins, over seven trials, and its supply grid
+  with the feed points, the drop budget by layer and three grid attempts.
 - ``top.rst``: the first top floorplan, tree and global route.

@@ -217,15 +217,20 @@ sign-off's power checks alone (``--only power,ir,grid``, 271 s, 56.2 mW)::
     pass drop/VDD: 0.39029 % (at most 0.8), 2.73 mV at clkbuf_3_0__f_clk (57.78, 14.85)
     pass drop/VSS: 0.47443 % (at most 0.8), 3.32 mV at clkbuf_3_0__f_clk (57.78, 15.12)
 
+That run still ended FAIL, on the two pending drop rows under which nothing failed any more, and
+the rows were then removed.
+
 The estimate on that run's own layout and power read the same 2.73 and 3.32 mV. Slack and
 electrical on the same layout passed (setup +16.8 ps, hold +9.7 ps). The worst place moved to the
 clock buffers of the south strip, which the top's M8 straps reach as elsewhere.
+
+The whole run on a clean clone of commit bd597c3, whose layout equals this trial's, read the same
+drop and passed DRC and LVS with the new grid (run record *Sign-off of the reorder partition*).
 
 What was not checked
 --------------------
 
 - The estimates of attempts 1 and 2 keep the first run's placement and power, and their layouts were
   not routed, so their sign-off drop is not known.
-- Attempt 3's DRC and LVS were left to the whole run.
-- The M7 supply pins, the outline and every signal pin are unchanged, so the top lands on the
-  partition as before.
+- The top was not rerun on the new views. The partition's M7 supply pins, outline and signal pins
+  are unchanged, so the top's grid lands on it as before.

@@ -163,8 +163,11 @@ logic east of the banks (x = 111 to 140 um) up to 5.3 mV.
 Attempts
 --------
 
-Each change was first put into the grid script and the grid rebuilt on the first run's routed
-layout (the estimate above, with the instance power unchanged), and then ranked. Each was then run
+Each change was first put into a copy of the grid script, whose grid commands were run again on
+the first run's routed DEF after its supply wires were removed (a short session kept with the
+trials in ``build/rrp_reorder_ir0``, not committed), and the estimate above then ranked it with the
+instance power unchanged. The same session with the committed grid script gave back the first
+run's 6.71 and 7.05 mV. Each was then run
 in its own folder (``build/rrp_reorder_irN``, from the flow with the scan enable constraints of this
 record's commit, 2 threads for attempts 1 and 2, 4 for attempt 3) to global route and judged there
 against the same flow with the present grid (``build/rrp_reorder``): before repair, the share of the

@@ -272,10 +272,19 @@ $(RESULTS_DIR)/klayout.lyt: $(STAMPS_DIR)/final.sha256
 	$(PYTHON_KLAYOUT) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(CELL_LEFS) --reference-dir $(RESULTS_DIR)
 
+# At the top each partition's cell takes the GDS of its own run.
+ifeq ($(PARTITIONS),)
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(RESULTS_DIR)/6_final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(RESULTS_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS_DIR)/6_gds.log 2>&1 || { tail -20 $(LOGS_DIR)/6_gds.log; exit 1; }
+else
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(foreach partition,$(PARTITIONS),$(PARTITION_VIEWS)/$(partition).gds)
+	$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $(RESULTS_DIR)/6_final.def --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) $(PARTITIONS:%=$(PARTITION_VIEWS)/%.lef) --gds $(CELL_GDS) \
+	  --partition $(foreach partition,$(PARTITIONS),$(partition)=$(PARTITION_VIEWS)/$(partition).gds) --allow-empty 'fake.*' \
+	  --out $@ > $(LOGS_DIR)/6_gds.log 2>&1 || { tail -20 $(LOGS_DIR)/6_gds.log; exit 1; }
+endif
 gds: $(RESULTS_DIR)/6_final.gds
 
 # POWER SOURCES

@@ -590,29 +590,32 @@ further in.
      - 7 and 4, VDD from (8.25, 18.61) um, VSS from (33.25, 43.61) um
 
 The floorplan check reads the starting utilization after the scan swap and before any buffering,
-from the floorplan stage of the top and the partition's own layout. Measured so, the first layout
-of this outline holds 16,552 um2 of top cells, 150 um2 of taps, 2,341 um2 of FIFO memories and
-two partitions of 11,540 um2 each (cells, taps and memories of the routed partition), 42,123 um2
-or 59.1% of the core. The 43,940 um2 above included the top's placement buffering and sizing, so
-this outline misses 62% by 2.9 points on the check's own rule. The item stays open in
-``signoff/pending``, because a core sized to 62% of the unbuffered figure (about 67,900 um2)
-would leave six bump columns a rail.
+from the floorplan stage of the top and of the partition. Measured so on the routed run of this
+outline (run record *Top in the 62% outline*), the top holds 16,552 um2 of cells, 150 um2 of taps
+and 2,341 um2 of FIFO memories, and each partition 10,732 um2 of cells, taps and memories at its
+floorplan, 40,507 um2 or 56.8% of the core. The 43,940 um2 above was read on placed layouts of both
+levels, after their placement buffering and sizing, so this outline misses 62% by 5.2 points on the
+check's own rule. The item stays open in ``signoff/pending``: a core sized to 62% of the unbuffered
+figure (about 65,300 um2) would leave six bump columns a rail, which the drop limits were set
+against.
 
 The outline changed and the RTL did not: the netlist is that of the RTL freeze (section RTL
 freeze).
 
 - North-west and north-east: the two partitions flush with the core's north edge, channel 0 (R0)
   at the west edge and channel 1 (MY) at the east edge, each ``ret_`` pin on the track of the
-  partition pin that drives it. The opening between them is 57.6 um wide.
-- Opening, north part (24 um): the ``core_clk`` pin and its controller, the core reset
-  synchronizers, the registers, the APB bridge and the replay unit, beside the partitions'
-  inner-edge reissue and log pins.
-- Opening, south part: the write-back's lane result queues and lane selection, which take results
-  from all four lanes and feed both channels' bank write registers.
-- Bank write band (10 um) under each partition: that channel's bank write registers, so that
-  about 1,100 write bits run straight up into the partition's south edge.
-- Lane band (40 um) below: the dispatcher in the centre (48 um wide) and the four lanes side by
-  side, lane 0 in the west, in columns of equal free area.
+  partition pin that drives it. The opening between them is 57.6 um wide. The partitions' south
+  pins stand on adjacent M5 tracks, so the top keeps M4 and M6 clear for 0.3 um under each south
+  edge, where the pins' access vias would otherwise have no room.
+- Opening, north part (22 um): the ``core_clk`` pin and its controller, the core reset
+  synchronizers, the registers and the APB bridge.
+- Bank write band (12 um) under each partition: that channel's bank write registers and their
+  arbitration state, so that about 1,100 write bits run straight up into the partition's south edge.
+- Below the bank write bands and in the opening's south part: the dispatcher between the two core
+  fronts in the south centre, the four lanes above it, and the lanes' result queues in a band under
+  the bank write bands and in the opening. The placer sets these from the data flow (see below).
+- The replay unit goes where the placer puts it, between the partitions' reissue pins and the
+  scheduler's ``sch_rpl_`` pins on the west edge.
 - South band: the ten FIFO memories in two groups centred on the first VSS bump row (y = 43.61 um),
   with the core fronts, the DFI capture and CRC logic and the FIFO control around them. Channel 1's
   group ends 16 um short of the keep-out, where ``dfi_clk`` enters. Channel 0's group and its DFI
@@ -621,11 +624,14 @@ freeze).
 - Keep-out: the 35 x 35 um south-east corner holds the PHY's process and temperature monitor, with
   a hard placement blockage and routing blockages on M1 to M4.
 
-The regions hold the top's units during the first global placement only. Registers are matched by
-their RTL path, and each logic cell of the flat netlist joins the region of most of its
-neighbours. The regions are removed before any buffering, because clock and repair buffers would
-join no region and be legalized outside them. Their sizes put every region near 50 to 60% of
-cells after global placement (run record *Top in the 62% outline*).
+Only the bank write bands and the opening's north part are regions, and only during the first
+global placement. Registers are matched by their RTL path, and each logic cell of the flat netlist
+joins the region of most of its neighbours. The regions are removed before any buffering, because
+clock and repair buffers would join no region and be legalized outside them. Finer regions for the
+lanes, their queues and the dispatcher were tried and left 16 to 25% of the die over the router's
+capacity in the centre below the opening: the write-back is a crossbar, in which each of the eight
+bank write groups takes all four lanes' queue heads, and narrow bands left no room to spread those
+crossings (run record *Top in the 62% outline*).
 
 Power
 -----

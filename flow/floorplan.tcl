@@ -102,6 +102,19 @@ set east_origin [expr {floor(($core_right - $partition_width - $half_pitch) / $t
 place_memory [lindex $partitions 1] $east_origin $partition_bottom MY
 puts $floorplan_report [format "centre_opening_um %.3f %.3f" [expr {$west_origin + $partition_width}] $east_origin]
 
+# PIN ACCESS UNDER THE PARTITIONS
+# The partitions' south pins stand on adjacent M5 tracks. A top wire on the M4 or M6 tracks next to the
+# edge left the pins' access vias no room (ten violations the router could not resolve), so those tracks
+# stay free along each partition's south edge and the vias land below them.
+set access_depth 0.3
+foreach partition $partitions {
+  set box [$partition getBBox]
+  foreach layer {M4 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] \
+      [expr {[$box yMin] - round($access_depth * $dbu)}] [$box xMax] [$box yMin]
+  }
+}
+
 # FIFO MEMORIES
 # The ten FIFO memories draw most of the south band's power, so each group is centred on the first VSS
 # bump row, with the DFI capture logic beneath it. Each group pairs its memories around shared logic

@@ -45,7 +45,7 @@ top_function=$!
 # LEVEL FLOW
 # A level's early checks and floorplan check read its placed layout while routing goes on. Its GDS,
 # equivalence proof and simulation checks read the routed layout beside the routed gate, which judges
-# the flow's own slack, router and routing reports.
+# the flow's own slack, router and routing reports, and at the top the flat timing of both levels.
 level() {
   local prefix=$1
   shift
@@ -63,6 +63,7 @@ level() {
     fi
     wait "$placed_group"
     [ -n "$routed_group" ] && wait "$routed_group"
+    [ -n "$routed_group" ]
   else
     skipped "${prefix}early" "${prefix}check_floorplan" "${prefix}route" "${prefix}gds" "${prefix}equivalence" \
       "${prefix}routed_gate"
@@ -71,25 +72,22 @@ level() {
 }
 
 # PARTITION, THEN TOP
-# The top reads the partition's abstract and timing views, so its flow starts once they are built. The
-# top has not yet been routed, so its flow runs through global routing, and its equivalence proof and
-# scan shift read the placed netlist.
+# The top reads the partition's abstract and timing views, so its flow starts once they are built. Both
+# levels run at full size through detailed routing; the top's scan shift, reset check and clock report
+# over both levels read the routed netlists of both.
 if level partition_ DESIGN=rrp_reorder && step partition_views DESIGN=rrp_reorder partition_views; then
   ( step partition_scan_sim DESIGN=rrp_reorder scan_sim ) &
   partition_checks=$!
-  if step place DESIGN=rrp place; then
-    ( step early DESIGN=rrp early; step check_floorplan DESIGN=rrp check_floorplan;
-      step equivalence DESIGN=rrp equivalence NETLIST=build/rrp/3_place.v;
-      step checks DESIGN=rrp checks NETLIST=build/rrp/3_place.v ) &
-    placed_group=$!
-    step global_route DESIGN=rrp global_route
-    wait "$placed_group"
+  if level "" DESIGN=rrp; then
+    step checks DESIGN=rrp checks
+    step clock_levels DESIGN=rrp clock_levels
   else
-    skipped early check_floorplan equivalence checks global_route
+    skipped checks clock_levels
   fi
   wait "$partition_checks"
 else
-  skipped partition_views partition_scan_sim place early check_floorplan equivalence checks global_route
+  skipped partition_views partition_scan_sim place early check_floorplan route gds equivalence routed_gate checks \
+    clock_levels
 fi
 wait "$partition_function"
 wait "$top_function"

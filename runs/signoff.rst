@@ -93,6 +93,14 @@ Not applicable: lock (the clone has no ``../shared/lock`` beside it), frozen, an
 no antenna rules), rebuilt, levels, goals, faults, and record, whose figures this run wrote rather
 than compared.
 
+The partition's build in the main tree (``build/rrp_reorder``) was then brought to commit 6688635,
+whose layout inputs are bd597c3's. Its synthesized netlist, routed DEF, netlist and parasitics,
+abstract, timing views and chain list equal the clean clone's, and its routed gate, floorplan check,
+equivalence proof and shift simulation passed. A whole run there (``make signoff_level
+SIGNOFF_JOBS=4``, 31 min 57 s, 17.3 GB for the largest process) ended SIGNOFF PASS with 28 checks
+passed, lock (2 of 2) and record (18 of 18, against ``runs/signoff.csv``) among them, so the top's
+levels check finds a passing run of the partition on the GDS it reads.
+
 Earlier runs
 ------------
 
@@ -191,7 +199,6 @@ also gives the check of the feed points against the top's M8 landings).
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- The lock check ran only in main's tree before (first run, 2 of 2), not in the clean clone.
 - The top has not been run on these views. Flat timing of both levels, which sign-off does not
   judge, was not repeated on this layout.
 - The first slack and electrical run after the margin change read the committed constraints in

@@ -93,7 +93,7 @@ Not applicable: lock (the clone has no ``../shared/lock`` beside it), frozen, an
 no antenna rules), rebuilt, levels, goals, faults, and record, whose figures this run wrote rather
 than compared.
 
-The partition's build in the main tree (``build/rrp_reorder``) was then brought to commit 6688635,
+The partition's build in the main tree (``build/rrp_reorder``) was then rebuilt from the tree at commit be0f066,
 whose layout inputs are bd597c3's. Its synthesized netlist, routed DEF, netlist and parasitics,
 abstract, timing views and chain list equal the clean clone's, and its routed gate, floorplan check,
 equivalence proof and shift simulation passed. A whole run there (``make signoff_level

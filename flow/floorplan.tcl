@@ -115,6 +115,20 @@ foreach partition $partitions {
   }
 }
 
+# ROUTING ROOM AT THE OPENING'S CORNERS
+# The write-back's wires from the opening turn west and east under the partitions' inner corners,
+# where the router left its last violations, so a soft blockage keeps the placer's cells out of a
+# box at each corner and leaves its tracks to those wires.
+set corner_half_width 8.0
+set corner_depth 12.0
+foreach partition $partitions inner {xMax xMin} {
+  set box [$partition getBBox]
+  set x [$box $inner]
+  set blockage [odb::dbBlockage_create $block [expr {$x - round($corner_half_width * $dbu)}] \
+    [expr {[$box yMin] - round($corner_depth * $dbu)}] [expr {$x + round($corner_half_width * $dbu)}] [$box yMin]]
+  $blockage setSoft
+}
+
 # FIFO MEMORIES
 # The ten FIFO memories draw most of the south band's power, so each group is centred on the first VSS
 # bump row, with the DFI capture logic beneath it. Each group pairs its memories around shared logic

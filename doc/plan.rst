@@ -608,14 +608,13 @@ freeze).
   pins stand on adjacent M5 tracks, so the top keeps M4 and M6 clear for 0.3 um under each south
   edge, where the pins' access vias would otherwise have no room.
 - Opening, north part (22 um): the ``core_clk`` pin and its controller, the core reset
-  synchronizers, the registers and the APB bridge.
+  synchronizers, the registers, the APB bridge and the replay unit, beside the partitions'
+  inner-edge reissue and log pins.
 - Bank write band (12 um) under each partition: that channel's bank write registers and their
   arbitration state, so that about 1,100 write bits run straight up into the partition's south edge.
 - Below the bank write bands and in the opening's south part: the dispatcher between the two core
   fronts in the south centre, the four lanes above it, and the lanes' result queues in a band under
   the bank write bands and in the opening. The placer sets these from the data flow (see below).
-- The replay unit goes where the placer puts it, between the partitions' reissue pins and the
-  scheduler's ``sch_rpl_`` pins on the west edge.
 - South band: the ten FIFO memories in two groups centred on the first VSS bump row (y = 43.61 um),
   with the core fronts, the DFI capture and CRC logic and the FIFO control around them. Channel 1's
   group ends 16 um short of the keep-out, where ``dfi_clk`` enters. Channel 0's group and its DFI

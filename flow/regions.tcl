@@ -2,7 +2,7 @@
 # Registers keep their RTL path in the flat netlist. The bank write registers and their arbitration state
 # go to the partition of their channel.
 set region_patterns {
-  opening_north {^(u_regs|u_apb_bridge|u_core_occ|u_core_rst_sync|u_core_rst_apb_sync|u_apb_rst_sync|u_apb_clock_mux)[./]}
+  opening_north {^(u_regs|u_apb_bridge|u_replay|u_core_occ|u_core_rst_sync|u_core_rst_apb_sync|u_apb_rst_sync|u_apb_clock_mux)[./]}
 }
 
 proc plain_name {inst} {

@@ -14,10 +14,9 @@ export PARTITIONS PARTITION_VIEWS
 
 # REGIONS
 # The first global placement holds the bank write registers in a band under their partition and the
-# registers, clock controller and APB bridge in the opening's north part (design plan, Floorplan). The
+# registers, clock controller, APB bridge and replay unit in the opening's north part (design plan, Floorplan). The
 # placer puts the rest by the data flow; finer regions for the lanes, queues and dispatcher overflowed
-# at global route, and the replay unit held in the opening missed its west-edge outputs by 226 ps there
-# (run record "Top in the 62% outline").
+# at global route (run record "Top in the 62% outline").
 BANK_WRITE_DEPTH = 12
 OPENING_NORTH_DEPTH = 22
 REGION_VARS = BANK_WRITE_DEPTH OPENING_NORTH_DEPTH

@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work, against the requirements alone, by working concrete
 cases through it. A second set of cases (S1 to S4) came from another reading of the plan and the
 requirements, and was checked against the design as it stood. When the plan was changed to harden
-the reorder buffer as a partition, the changed plan was reviewed the same way (P1 to P5), and the
-first top floorplan added one more case (P6). Each row gives the failing case,
-the fix, and the test or run that covers it. Each covering run says whether it passes on the current design.
+the reorder buffer as a partition, the changed plan was reviewed the same way (P1 to P5), the
+first top floorplan added one more case (P6), and the outline derived again after it was reviewed
+against the trial's records and the limits (O1 to O4). Each row gives the failing case, the fix, and
+the test or run that covers it. Each covering run says whether it passes on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -120,35 +121,34 @@ the fix, and the test or run that covers it. Each covering run says whether it p
      - high
      - Each channel's bank write stage sits under its own partition's south edge, and the north
        centre keeps the clock controller, reset synchronizers, registers and APB bridge.
-     - global route of the first top floorplan (``runs/top.rst``): the crowding sits at the
-       opening's mouth, up to 140% near (148.2, 79.8) um, and the placer filled the opening with
-       write-back and lane cells; open, the stage is not yet fenced
+     - the routed top in the 62% outline (run record *Top in the 62% outline*): the bank write
+       registers are held in a 12 um band under each partition, and the global route leaves no
+       crowded gcell edge without free tracks; passes (run G, 0 router violations)
    * - P2
      - An output with 300 ps inside and 380 ps outside, budgeted from the partition's clock pin,
        gets 399.25 ps of output delay and sees 430 ps against 319.2 ps alone (-110.8 ps).
      - high
      - The partition's budgets count from the mean clock arrival at its registers at every corner,
        through sign-off's reference-pin helper, never from its clock pin.
-     - the partition's constraints (``constraints/rrp_reorder/common.tcl``) and its sign-off
-       slack; flat timing of both levels not yet run, because the top is not routed
+     - the partition's whole run on a clean clone (SIGNOFF PASS) and the flat timing of both levels
+       on the routed top, five worst boundary paths each way at SS and FF (``make flat_timing``,
+       run record *Top in the 62% outline*): the partition passes alone; flat, the worst boundary paths at SS miss by 68.4 ps out of a partition (``slot_ok`` to ``sch_iss1_slot_ok``) and 13.2 ps into one (``ret_ready``), and every boundary path meets at FF and every boundary hold path meets; open, listed with the top's setup miss
    * - P3
      - A partition view written with ``scan_en`` held has either no scan arcs or no functional
        arcs, which hides shift hold at FF at the partitions' scan inputs from the top.
      - medium
      - One view per corner, each in a session of its own, with ``scan_en`` free, so that it holds
        both kinds of arcs.
-     - views written from ``constraints/rrp_reorder/views.sdc`` (``make partition_views``); the
-       top's shift hold at FF against flat timing not yet run
+     - flat timing of both levels on the routed top, shift hold at FF through the partitions' scan
+       inputs: meets by 147.3 and 144.7 ps at FF (run G); passes
    * - P4
      - A partition clock pin beside the controller with 170 ps budgeted outside and 130 ps inside
        leaves the top to pad a route of a few tens of um, while the partition's tree needs about
        190 ps.
      - medium
-     - About 80 ps for the controller, 60 ps to the pin and 220 ps inside, with no padding on the
-       route to the pin.
-     - first top tree (``runs/top.rst``): the partition's SLVT tree gives 146.5 ps, so its
-       registers lead the top's (304.9 ps mean) by about 77 ps; an LVT tree gave 202.4 ps but
-       missed setup by 93.1 ps; open
+     - The tree builder balances each partition's clock pin as a sink with the insertion delay of
+       the partition's timing view, with ordinary tree buffers on the branch and no hand-picked tap.
+     - clock report over both levels on the routed top (``make clock_levels``): core_clk over both levels at SS 81.2 ps of skew and 385.8 ps of insertion (run G), with the partitions' registers 37.6 ps before the top's on average; met at FF (56.5 ps, 246.6 ps); open
    * - P5
      - A FIFO memory is 28 um tall and the first VDD and VSS bump rows are 25 um apart, so the FIFO
        row cannot lie between them, and most of the south band's 103 mW stays south of the first
@@ -156,14 +156,46 @@ the fix, and the test or run that covers it. Each covering run says whether it p
      - medium
      - Each FIFO group is centred on the first VSS row, beside a VSS pad column, with the DFI logic
        beneath it.
-     - first top floorplan: FIFO row centre at 36.176 um against the VSS row at 36.185 um; the
-       top's drop estimate and sign-off drop not yet run
+     - floorplan check of the new outline: FIFO row centre at 43.616 um against the VSS row at
+       43.610 um; the drop estimate of the floorplan (run record *Static drop*) gives 1.39% VDD and
+       1.25% VSS at the channel 0 FIFO memories against 2.0%; the top's sign-off drop not yet run
    * - P6
      - Each partition keeps 7,000 um2 of whitespace of its own (content 11,169 of 16,122 um2,
        the bank channel set by routing), so the rest of the frozen outline carries 75% cells,
        89% in the south band and 77% in the opening, against about 60%.
      - high
-     - None yet. The bank write stage could move into the partition, or the outline grow; both
-       change the plan and need this review.
-     - floorplan check of the first top placement (``runs/top.rst``); open
-
+     - The outline is derived again at 62% of the two-level netlist, 341.496 x 212.220 um.
+     - the routed top in the new outline: 56.8% of the core at the floorplan and 59.3% placed, routed with no violation (run G); the starting utilization misses 62% within one point on the check's rule, listed in ``signoff/pending`` (design plan, Floorplan)
+   * - O1
+     - With the opening kept for clock, reset and register logic only, the band below the
+       partitions starts at 67%.
+     - high
+     - The plan put the write-back's queues and lane selection into the opening's south part. On
+       the trials, regions for the queues, lanes and dispatcher crowded the centre below the
+       opening, so only the bank write bands and the opening's north part are regions, and the
+       placer spreads the queues under the bank write bands and into the opening.
+     - floorplan check on the placed top of run G (``runs/top.rst``): 59.3% of the core after
+       placement, regions at 58.3% (opening, north part), 45.0% and 41.1% (bank write bands); its
+       global route had no gcell edge short of tracks and it routed with no violation; passes
+   * - O2
+     - The wider die moves the ``dfi_clk`` pin east, and the DFI inputs' setup at SS falls with
+       the insertion at FF.
+     - high
+     - Channel 0's DFI pins, capture logic and FIFO group start 270.4 um west of the ``dfi_clk``
+       pin, as on run 11.
+     - DFI input slack on the routed top: DFI input setup at SS on run G (``make dfi_margin``): 459 of 546 DFI read inputs miss, worst -45.7 ps on channel 0 and -44.5 ps on channel 1, with dfi_clk insertion 329.8 ps at SS and 208.2 ps at FF against run 11's +15.5 ps; the channel 1 misses show that the pin distance is not the whole cause; open
+   * - O3
+     - The centred bump array keeps six columns on a die under 341 um, and no fixed split of the
+       drop held at both levels.
+     - high
+     - A die of 341.496 x 212.220 um with seven columns a rail, the partition held to 0.8% from its
+       supply pins and the top to 1.2% at those pins and 2.0% over its own cells.
+     - the partition's whole run (drop within 0.8%, SIGNOFF PASS), the drop estimate of the new
+       floorplan (0.45% at the partitions' pins); the top's sign-off drop and
+       ``make partition_pin_drop`` not yet run, since no whole top run exists
+   * - O4
+     - The limits still bounded the die at 62,100 um2 while the plan gave 72,500 um2.
+     - medium
+     - The fourth version of the limits bounds it at 72,500 um2.
+     - floorplan report: 341.496 x 212.220 um, 72,472 um2; the top's sign-off goal on die area not
+       yet run

@@ -606,7 +606,9 @@ freeze).
   at the west edge and channel 1 (MY) at the east edge, each ``ret_`` pin on the track of the
   partition pin that drives it. The opening between them is 57.6 um wide. The partitions' south
   pins stand on adjacent M5 tracks, so the top keeps M4 and M6 clear for 0.3 um under each south
-  edge, where the pins' access vias would otherwise have no room.
+  edge, where the pins' access vias would otherwise have no room. Under each partition's inner
+  corner a soft blockage of 16 x 12 um keeps cells out, since the write-back's wires from the
+  opening turn there.
 - Opening, north part (22 um): the ``core_clk`` pin and its controller, the core reset
   synchronizers, the registers, the APB bridge and the replay unit, beside the partitions'
   inner-edge reissue and log pins.

@@ -208,6 +208,36 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - not routed
      - 96,687 synthesized
      - 19,261 placed
+   * - top in the 62% outline, floorplan trials 1 to 6
+     - 36ddb22
+     - placement, global route (trial 2)
+     - -656.6 before repair (trial 2)
+     - see record
+     - n/a
+     - 16 to 25% of the die over capacity, trial 6 none short
+     - not routed
+     - 96,687 synthesized
+     - see record
+   * - top runs A, B and S
+     - 36ddb22
+     - detailed route, stopped
+     - -226.1, -513.3, -238.8 at global route
+     - -34,555 (A)
+     - -13.8 (A)
+     - no gcell edge short of tracks
+     - 10 (A, one short), 50 to 560 (B, S)
+     - 96,687 synthesized
+     - see record
+   * - top run G, flow of d26e033
+     - 36ddb22
+     - routed, final
+     - -114.0 (flow), -125.8 (flat)
+     - -25,469 (flat)
+     - +1.8 (shift FF); flat -3.0
+     - none short
+     - 0
+     - 96,687 synthesized
+     - 53,326 (design area)
    * - synthesis, cells per unit
      - cbebad3
      - synthesis, unit borders kept for grouping
@@ -235,4 +265,8 @@ Records
   whole sign-off runs of run 11, with each check's time and result.
 - ``partition.rst``: the partition's outline, bank channel and pins, over seven trials, and its supply grid
   with the feed points, the drop budget by layer and three grid attempts.
-- ``top.rst``: the first top floorplan, tree and global route.
+- ``top.rst``: the first top floorplan, tree and global route, then the top in the 62% outline:
+  six floorplan trials, four routing runs and the routed top (run G).
+- ``levels.rst``: flat timing of both levels and the clock report over both levels, as tried on the
+  earlier outline's globally routed top.
+- ``scan.rst``: the chains through both levels and the floorplan check's rules.

@@ -153,3 +153,171 @@ partition. With only the two kinds of region the plan needs (P1 and the opening'
 placer put the dispatcher between the two core fronts, the lanes above it, the queues in a band
 under the bank write bands and partly in the opening, and the bank write registers under their
 partitions, which is the plan's data flow from south to north.
+
+Routing trials
+--------------
+
+Four layouts were taken past global route. Each global route after repair left no gcell edge
+short of free tracks. Runs A, B and S read 5 to 6% of the die over what detailed routing fills with
+ease (GRT-9012); run G had no such warning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route after repair (func SS)
+     - Detailed route
+   * - A
+     - the bank write bands and the opening's north part, replay unit in the opening
+     - -226.1 ps at ``sch_rpl_cmd[22]``, TNS -34,555 ps, hold -13.8 ps
+     - 10 violations after 64 iterations and four rounds of rerouting the nets around them, all
+       within 0.2 um of the partitions' south edges beside pins on adjacent M5 tracks, one of them
+       a short, so extraction refused the layout (RCX-0577)
+   * - B
+     - as A, M4 and M6 kept clear for 0.3 um under the partitions' south edges, replay unit free
+     - -513.3 ps into ``u_replay.rpl_cmd[31]`` (an unbuffered wire from ``sch_rpl_ready``), TNS
+       -27,798 ps
+     - 50 to 150 violations from the 15th iteration on, around the opening's south-west corner;
+       stopped
+   * - S
+     - as B, with the signed-off partition's views
+     - -238.8 ps at ``u_writeback.wb_data[1200]``, TNS -64,674 ps
+     - 300 to 560 violations at the 24th iteration around the opening's south-west corner; stopped
+   * - G
+     - as B with the replay unit back in the opening's north part, and a soft blockage of 16 x 12 um
+       under each partition's inner corner
+     - -131.6 ps at ``wb_data``, TNS -27,901 ps, hold -6.8 ps; 259 gcell edges over the adjusted
+       capacity before repair, all with free tracks
+     - no violation after 109 s; the routed repair and the final stage followed
+
+Run A's worst path shows why the repair at global route left so much: the replay unit's
+``rpl_cmd`` register, next to the ``core_clk`` pin, is clocked 399 ps after the pin (six tree
+levels, balanced to the far south corners), and its output crosses about 275 um to the west-edge
+``sch_rpl_`` pins through an INVx2 that drives 55 fF with a 229 ps slew into a BUFx4 that takes
+320 ps. The repair judged the target out of reach from its first steps (RSZ-9960: more than 10% of
+the period missed) and took fewer steps. The same applied to the write-back paths from a lane's
+queue read pointer through the head multiplexer and the bank selection to ``wb_data``.
+
+Run G is the routed top of this outline. Its blockages leave the corner's tracks to the
+write-back's wires, which run A and B crowded there.
+
+Routed top
+----------
+
+Run G read the signed-off partition (the clean clone of commit bd597c3, copied into
+``build/rrp_reorder_signed``) and ran the flow of commit d26e033, whose flow files the later commits
+leave unchanged, with 6 threads in ``build/rrp_g``:
+
+.. code-block:: text
+
+    make DESIGN=rrp PARTITION_RESULTS=build/rrp_reorder_signed PARTITION_BUILD= THREADS=6 \
+     RESULTS_DIR=build/rrp_g ... SYNTH_DIR=build/rrp final
+
+From floorplan to the final stage it took about 17 minutes (the final stage's log closed at
+06:49:53 UTC), beside the test command's own run: placement 46 s, tree and repair 4 min 25 s, global
+route 3 min 30 s, detailed route 1 min 49 s, routed repair 1 min 31 s, by the tool's own step times.
+The final stage reports 53,326 um2 of design area at 75% utilization.
+
+.. list-table:: Routed gate of run G (``make routed_gate``, 96 s, 1.4 GB)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Output setup (ps)
+   * - func SS
+     - -114.0 (1,088 endpoints)
+     - +20.3
+     - -129.2 (26 endpoints)
+   * - func FF
+     - +61.8
+     - +7.5
+     - +83.0
+   * - shift SS, FF
+     - +385.7, +560.9
+     - +20.3, +1.8
+     - met
+   * - capture SS
+     - -114.0
+     - +20.3
+     - -129.2
+   * - capture FF
+     - +61.8
+     - +7.5
+     - +83.0
+
+No net is unrouted, and the router's checker finds no violation on the final layout
+(``6_final_drc.rpt``).
+
+Flat timing of both levels (``make flat_timing``, six sessions of 9 to 10 s, 1.3 GB each) links the
+top's final netlist with the partition's for both instances, each with its own parasitics. It reads
+-125.8 ps and 1,157 endpoints in func and capture at SS, met at FF, and one shift hold endpoint at
+FF at -3.0 ps, which the top's own report reads at +1.8 ps. The worst boundary paths at SS are out
+of the partitions (``slot_ok`` to ``sch_iss1_slot_ok``, -68.4 ps; ``alloc_group`` to the core front's
+``entry``, -53.4 ps) and into them (``ret_ready`` to ``head_read``, -13.2 ps; ``wb_slot`` to the
+event backlog, -12.9 ps). Every boundary hold path meets, by 14.4 ps at the least (``ret_data`` at
+FF). Shift hold at FF through the partitions' scan inputs meets by 147.3 and 144.7 ps.
+
+The worst setup paths at SS:
+
+- the scheduler's reissue outputs from the replay unit in the opening's north part, about 275 um
+  from the west-edge pins, launched from registers clocked 399 ps after the pin (-129.2 ps);
+- the core front's slot state of channel 1 (``data_slot``, ``outstanding``, ``queue_count``), which
+  takes the partition's ``alloc_group`` and ``slot_ok`` across the band under channel 1's partition
+  (-114.0 ps);
+- the lanes' queue read pointers through the head multiplexers and the bank selection to
+  ``wb_data`` under the far partition.
+
+.. list-table:: Clock report over both levels (``make clock_levels``, 19 s, 2.2 GB)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Sinks
+     - Insertion (ps)
+     - Skew (ps)
+     - Result
+   * - core_clk SS
+     - 30,942
+     - 385.8
+     - 81.2
+     - miss (380 and 60)
+   * - core_clk FF
+     - 30,942
+     - 246.6
+     - 56.5
+     - met
+   * - dfi_clk SS
+     - 1,781
+     - 329.8
+     - 38.4
+     - met
+   * - dfi_clk FF
+     - 1,781
+     - 208.2
+     - 25.5
+     - met
+
+At SS the partitions' registers arrive at 316.6 ps on average (pin 141.0 ps, own tree 152.5 ps
+against the view's 147.1 ps) and the top's at 354.2 ps, and the latest sink is a FIFO memory's read
+clock (385.8 ps), which the flow hangs on the leaf of its nearest register. The tree builder's own
+report gave a latency of 170.8 to 357.0 ps right after the tree; where the partitions' branch lost
+the difference by the routed layout was not traced. The partitions' own trees match their views
+within 5.4 ps at SS and 2.7 ps at FF.
+
+Other checks on run G:
+
+- equivalence of the final netlist with the RTL, partitions as boxes: PASS (31 s, 2.9 GB);
+- scan shift through all 16 chains on the routed netlists of both levels: PASS, 14 core chains of
+  2,204 or 2,205 flip-flops (four of them 335 top flip-flops ahead of a partition chain of 1,869),
+  one dfi_clk chain of 1,736 and one apb_clk chain of 57;
+- four-state reset check and clock controller simulation: PASS;
+- GDS with both partitions merged in from their own GDS (30 s, 1.6 GB);
+- floorplan check on the placement: every item passes but the starting utilization, 56.83% at the
+  floorplan against 62% within one point (design plan, Floorplan).
+
+What was not run
+----------------
+
+- No whole sign-off run of the top, so no sign-off drop, DRC, LVS or drop at the partitions' pins.
+- The ECO's three rounds ended short of the target (RCX-0970); more rounds were not tried.

@@ -9,65 +9,66 @@ hardened in ASAP7 in two levels: the reorder buffer `rrp_reorder` is a partition
 placed twice (R0 in the north-west, MY in the north-east), under the top `rrp`, which holds the
 rest and the ten FIFO memories.
 
-![Both levels: the top placed, each partition routed and drawn inside its instance](doc/images/rrp_levels.png)
+![Both levels: the top routed, each partition routed and drawn inside its instance](doc/images/rrp_levels.png)
 
-The picture shows the top's placement (flow of commit cc72ab3) with the routed partition drawn inside
-both instances (`make doc_picture DOC_PICTURE_STAGE=3_place`). Partition cells are green, DFI fronts
-orange, core fronts yellow, lanes blue, dispatcher purple, write-back red, registers brown, memories
-pale blue, the keep-out hatched. The block is not signed off.
+The picture shows the routed top in the two-level outline (run G of `runs/top.rst`, flow of commit d26e033) with the signed-off partition
+drawn inside both instances. Partition cells are green, DFI fronts orange, core fronts yellow, lanes
+blue, dispatcher and replay unit purple, write-back red, registers brown, memories pale blue, the
+keep-out and the two corner blockages hatched.
 
 ## Status
 
-The block is not signed off. The partition is routed and had one whole sign-off run, which
-failed on its static drop, slew on two nets, its structure and crossing lists (both corrected in
-its configuration since, not rerun) and the missing record row. The top is placed and globally
-routed only: its global route overflowed after repair, so the top has no routed layout, no whole
-sign-off run and no flat timing of both levels (`runs/top.rst`). Every open item stands in
-`signoff/pending`.
+The partition `rrp_reorder` is signed off: its whole run on a clean clone of commit bd597c3 gave
+SIGNOFF PASS, and `runs/signoff.csv` holds its recorded figures (`runs/signoff.rst`). The top `rrp`
+is routed in the 62% outline with no router violation or unrouted net (run G), but it misses setup at SS by 114 to 129 ps and the core clock's skew and insertion over both levels at SS, and it has no whole sign-off run yet. The block as a whole is not signed off. Every open item stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at least 1.48 bursts per core cycle | 1.4815 | sign-off `bench` of both levels, commit 36ddb22 RTL |
+| Sustained rate | at least 1.48 bursts per core cycle | 1.4815 | sign-off `bench`, partition whole run (clean clone of bd597c3) |
 | Latency, error-free burst | at most 24 core cycles | 22.03 | the same |
-| Bench runs | all pass | top 18 of 18 items, partition 15 of 15 | sign-off `bench` with the bench of commit 3c710f8 |
+| Bench runs | all pass | top 18 of 18 items, partition 15 of 15 | sign-off `bench` (top: commit 3c710f8 bench; partition: bd597c3) |
 | Coverage | 90% of lines and branches | top 97.7% / 96.1%, partition 98.7% / 98.4% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; partition 29 of 30 and 15 of 20 | sign-off `mutants` |
-| Cells | top about 96,000, partition about 25,500 (plan) | top 96,687 synthesized; partition 25,032 (ceiling 52,000) | synthesis; partition sign-off `size` |
-| Partition setup and hold, every mode, SS/TT/FF | no negative slack | met, 54 of 54 items, worst setup +10.7 ps, hold +9.5 ps | partition whole run, flow of cc72ab3 |
-| Partition slew, capacitance, fanout | Liberty and SDC limits | **17 pins over 0.32 ns, worst 0.399 ns** | partition whole run |
-| Partition static drop | at most 0.3% per rail | **0.96% VDD, 1.01% VSS** | partition whole run |
-| Partition DRC, LVS, routing, grid, equivalence, rtl | clean, proven | pass | partition whole run |
-| Partition floorplan and scan | plan | pass (two chains of 1,869) | `make DESIGN=rrp_reorder check_floorplan` |
-| Top setup and hold | no negative slack | **not routed**; -682.7 ps at global route after repair | `runs/top.rst` |
-| Top constraints | sdc, constrained, exceptions | pass with `--early` on the placed layout | `make early` |
-| Skew over both levels | at most 60 ps | **about 77 ps between the levels' means at placement**, not measured routed | `runs/top.rst` |
-| Top static drop | at most 1.7% per rail | not run | |
-| Top utilization and density | 62% at the floorplan, about 60% a region | 71.9% (partitions by content, within 62% + 10), **89.0% in the south band, 75.7% in the opening** | top floorplan check, flow of cc72ab3 |
-| Die area | at most 62,100 um2, frozen | 314.496 x 197.370 um, 62,072 um2 | floorplan report |
-| Equivalence, top placed netlist | proven | proven, partitions compared at their pins | `make equivalence NETLIST=build/rrp/3_place.v` |
-| Scan shift through all 16 chains | pass | pass on the placed top with the routed partition | `make checks` |
+| Partition, whole sign-off run | SIGNOFF PASS | **PASS**, 26 checks, setup +16.8 ps, hold +9.7 ps, drop 0.390% VDD and 0.474% VSS (limit 0.8%), 56.2 mW | clean clone of bd597c3, `runs/signoff.rst` |
+| Partition floorplan and scan | plan | pass (two chains of 1,869) | the same run's own checks |
+| Top setup and hold, every mode, SS/FF | no negative slack | **setup -114.0 ps at SS (output -129.2 ps)**, met at FF; hold +7.5 ps (func FF), +1.8 ps (shift FF) | routed gate of run G, flow of d26e033 |
+| Flat timing of both levels | no negative slack | **-125.8 ps at SS (func, capture), shift hold -3.0 ps at FF (one endpoint)**, met otherwise; shift hold at the partitions' scan inputs +144.7 ps | `make flat_timing` on run G |
+| Skew over both levels | at most 60 ps | **core_clk 81.2 ps at SS**, 56.5 ps at FF; dfi_clk 38.4 / 25.5 ps | `make clock_levels` on run G |
+| Insertion from the pin, controller included | at most 380 ps | **core_clk 385.8 ps at SS**, 246.6 ps at FF; dfi_clk 329.8 / 208.2 ps | the same |
+| DFI read inputs, setup at SS | no negative slack | **459 of 546 inputs miss, worst -45.7 ps** (channel 0), -44.5 ps (channel 1) | `make dfi_margin` on run G |
+| Top routing | no violation, no unrouted net | 0 and 0 | routed gate of run G |
+| Top equivalence | proven | proven, partitions compared at their pins | `make equivalence` on run G |
+| Scan shift through all 16 chains | pass | pass on the routed netlists of both levels; 14 core chains of 2,204 to 2,205 flip-flops | `make checks` on run G |
+| Top constraints | sdc, constrained, exceptions | pass with `--early` on the placed layout | test command of commit 9905a99 (`runs/ci.rst`) |
+| Top starting utilization | 62% within one point | **56.8%** after the scan swap and before buffering; 59.3% placed; regions at 58.3%, 45.0%, 41.1% | floorplan check on run G |
+| Die area | at most 72,500 um2 | 341.496 x 212.220 um, 72,472 um2 | floorplan report of run G |
+| Top static drop | at most 2.0% per rail, 1.2% at the partitions' pins | estimate 1.39% VDD, 1.25% VSS, 0.45% at the pins; sign-off not run | `make drop_estimate` (`runs/drop.rst`) |
 
 ### Open items
 
-- The top is not routed (review case P6): each partition keeps whitespace of its own, set by the
-  routing of its bank channel, so the rest of the frozen outline carries 75% cells, and the global
-  route overflowed once repair buffered the long write-back paths (review case P1).
-- The partition's registers lead the top's by about 77 ps (review case P4).
-- The partition's static drop (0.96% and 1.01% against 0.3%) and 17 slew pins.
+- The top misses setup at SS on run G: the replay unit's reissue outputs (-129.2 ps), the core
+  front's slot state of channel 1 from the partition's `alloc_group` and `slot_ok` (-114.0 ps), and
+  the lanes' queues to the bank write registers. The routed repair's three rounds ended short.
+- The DFI read inputs miss setup at SS by up to 45.7 ps on both channels (review case O2).
+- The core clock misses skew (81.2 ps) and insertion (385.8 ps) over both levels at SS: the
+  partitions' registers arrive 37.6 ps before the top's on average (review case P4).
+- The starting utilization reads 56.8% against 62% within one point, because the outline was sized
+  from the placed figure with its buffering (design plan, Floorplan).
+- The top has no whole sign-off run, so its drop, DRC, LVS and the drop at the partitions' pins
+  are not judged, and no hand-off views of the routed top exist.
 - Two write-back mutants survive at the top. They act only when channel 1 uses lane 0 or channel 0
   lane 3, which a proof shows no input brings about (`make lane_proof`, `runs/bench.rst`); these
   selection paths are unreachable logic. Five partition mutants survive for reasons given there.
-- The top's core chains are 2,338 flops long against the partition's 1,869.
 
 ### Release 1.0
 
-Release 1.0 has not been made: neither level has a whole sign-off run that passes.
+Release 1.0 has not been made: the top has no whole sign-off run.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks of both levels, the unit benches and the lane proof beside the flow; the partition at full size to GDS with `--early`, its floorplan check, routed gate, equivalence and views; then the top through global route with `--early`, its floorplan check, equivalence and scan shift on the placed netlist (the top has not yet routed); `build/ci/steps.txt` gives each step's time |
+| `make ci` | the test command: the function checks of both levels, the unit benches and the lane proof beside the flow; each level at full size through detailed routing, partition first, with `--early`, its floorplan and scan check, the routed gate (at the top with flat timing of both levels), the equivalence proof and GDS; then the top's scan shift through all 16 chains, reset check and clock report over both levels; `build/ci/steps.txt` gives each step's time (`runs/ci.rst`) |
 | `make gds`, `make DESIGN=rrp_reorder gds` | synthesis, floorplan, grid, scan, placement, clock trees, routing, ECO, fill and GDS of a level into `build/LEVEL/`; the top first makes the partition's views |
 | `make signoff` | every level from the partition up: its layout, its own checks and its whole sign-off run (`build/signoff/LEVEL`) |
 | `make views` | the hand-off views in `build/rrp/views/` (list below) |
@@ -89,22 +90,20 @@ equivalence tools, which `tools/README.rst` lists with their versions and the st
 
 ## Hand-off views
 
-The views below were built for the flat block. For the two levels, `make DESIGN=rrp_reorder
-partition_views` writes the partition's abstract, netlist, SPEF and a timing view per corner (with
-`scan_en` free, each corner in a session of its own); the top's views need the routed top, which
-does not exist yet.
-
-`make views` builds them from a clean checkout into `build/rrp/views/`. None is committed.
+`make views` builds the views of the top as integration places it into `build/rrp/views/`, and
+`make views_check` reads each back and compares every port's slack in the timing views with flat
+timing of both levels (`runs/views.rst`). They have run only as a trial on the earlier outline's
+globally routed top, not yet on the routed top of this outline. None is committed.
 
 | file | contents |
 |---|---|
-| `rrp.gds` | the final layout with filler cells (the memories are the kit's empty abstracts) |
-| `rrp.lef` | abstract: outline, every pin with its edge, layer and shape, M1 to M7 obstructed, the keep-out open on M1 to M4, VDD and VSS with the grid |
-| `rrp.v` | the final netlist without filler, tap and decap cells |
-| `rrp_SS.lib`, `rrp_TT.lib`, `rrp_FF.lib` | func timing models, one corner a session, from the routed layout, arcs against the clock pins |
-| `rrp_SS.spef`, `rrp_TT.spef`, `rrp_FF.spef` | parasitics of the final layout per corner |
+| `rrp.gds` | the final layout with both partitions merged in from their own GDS (the memories are the kit's empty abstracts) |
+| `rrp.lef` | abstract: outline, every pin with its edge, layer and shape, M1 to M7 obstructed, the keep-out open on M1 to M4, VDD and VSS |
+| `rrp.v`, `rrp_reorder.v` | the final netlists of both levels, linked as one design |
+| `rrp_SS.lib`, `rrp_TT.lib`, `rrp_FF.lib` | timing models of the top, one corner a session, from an SDC without driving cells |
+| `rrp_CORNER.spef`, `rrp_reorder_CORNER.spef` | parasitics of each level per corner |
 | `rrp_func.sdc`, `rrp_shift.sdc`, `rrp_capture.sdc` | constraints per mode as integration reads them, with the block's assumptions about the outside in comments |
-| `scan_chains.txt` | each chain with its domain, length, ports, flip-flop order, shift clock and edge, and test_mode and scan_en per mode |
+| `scan_chains.txt` | each chain with its domain, length, ports, order through the partitions, shift clock and edge, and test_mode and scan_en per mode |
 
 ## Documents
 

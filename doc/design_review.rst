@@ -183,7 +183,7 @@ the test or run that covers it. Each covering run says whether it passes on the 
      - high
      - Channel 0's DFI pins, capture logic and FIFO group start 270.4 um west of the ``dfi_clk``
        pin, as on run 11.
-     - DFI input slack on the routed top: DFI input setup at SS on run G (``make dfi_margin``): 459 of 546 DFI read inputs miss, worst -45.7 ps on channel 0 and -44.5 ps on channel 1, with dfi_clk insertion 329.8 ps at SS and 208.2 ps at FF against run 11's +15.5 ps; the channel 1 misses show that the pin distance is not the whole cause; open
+     - DFI input slack on the routed top: DFI input setup at SS on run G (``make dfi_margin``): 459 of 546 DFI read inputs miss, worst -45.7 ps on channel 0 and -44.5 ps on channel 1, with dfi_clk insertion 329.8 ps at SS and 208.2 ps at FF against run 11's +15.5 ps; both channels carry hold chains of 244 ps at FF where capture needs 189 ps and func 115 ps, so the cause is the chains' length, not the pin distance; open
    * - O3
      - The centred bump array keeps six columns on a die under 341 um, and no fixed split of the
        drop held at both levels.

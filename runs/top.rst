@@ -316,6 +316,13 @@ Other checks on run G:
 - floorplan check on the placement: every item passes but the starting utilization, 56.83% at the
   floorplan against 62% within one point (design plan, Floorplan).
 
+The DFI read inputs miss setup at SS on both channels (``make dfi_margin``: 459 of 546 inputs,
+worst -45.7 ps at ``dfi_rd0_data[25]``, -44.5 ps on channel 1). Their paths carry delay chains of
+HB4xp67 cells that take 244.2 ps at FF, while hold needs 115.4 ps in func and 188.8 ps in capture at
+FF, so each input keeps 127 to 129 ps of hold slack at FF that costs 892 ps of chain at SS. The
+chains were sized by the hold repair before routing and no later step took them back. Trimming them
+to the capture requirement is the next step; it was not tried here.
+
 What was not run
 ----------------
 

@@ -320,8 +320,15 @@ The DFI read inputs miss setup at SS on both channels (``make dfi_margin``: 459 
 worst -45.7 ps at ``dfi_rd0_data[25]``, -44.5 ps on channel 1). Their paths carry delay chains of
 HB4xp67 cells that take 244.2 ps at FF, while hold needs 115.4 ps in func and 188.8 ps in capture at
 FF, so each input keeps 127 to 129 ps of hold slack at FF that costs 892 ps of chain at SS. The
-chains were sized by the hold repair before routing and no later step took them back. Trimming them
-to the capture requirement is the next step; it was not tried here.
+chains were sized by the hold repair before routing and no later step took them back.
+
+One trim was tried on run G's routed layout with a script kept in ``build/rrp_t`` and not in the flow:
+it followed each DFI input's chain of delay cells and took cells out while the hold slack at FF in
+func and capture stayed 20 ps above zero by the cells' nominal delays, then rerouted the touched nets.
+It took out 973 delay cells from 353 chains, rerouted with no violation, and brought the total
+negative slack at SS from -25,618 to -19,722 ps, but the worst DFI input stayed at -44.9 ps (its chain
+was held by a hold slack near zero in capture at FF) and hold at FF fell to -16.4 ps. It was not
+taken into the flow.
 
 What was not run
 ----------------

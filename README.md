@@ -76,6 +76,8 @@ Release 1.0 has not been made: the top has no whole sign-off run.
 | `make routed_gate` | the test command's routed gate alone |
 | `make equivalence` | the equivalence proof of the layout netlist against synthesis |
 | `make flat_timing`, `make clock_levels` | flat timing of both levels in every mode at SS and FF, and skew and insertion over both levels (need the routed top) |
+| `make dfi_margin` | the setup slack of every DFI read input at SS on the final layout (records only) |
+| `make drop_estimate`, `make partition_pin_drop` | the drop estimate of a floorplan before layout, and the top's drop at each partition's supply pins read from the top's sign-off drop map (needs the top's whole run) |
 | `make lane_proof` | the proof that channel 1 never takes lane 0 nor channel 0 lane 3 |
 | `make clock_report` | insertion, mean arrival and skew of every clock at SS and FF, utilization and SLVT share |
 | `make unit_counts`, `make lane_probe` | the cells per unit, and lane use per channel over the bench runs (records only) |

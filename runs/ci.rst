@@ -252,3 +252,67 @@ about 28 minutes:
 
 The early run on the placed layout is then the longest path, so it decides whether the 30-minute
 aim holds.
+
+Both levels through detailed routing
+====================================
+
+The test command now takes both levels at full size through detailed routing, partition first:
+each level's flow to the final stage with ``--early`` and the floorplan and scan check on its
+placement, then the GDS, the equivalence proof and the routed gate (at the top with flat timing of
+both levels), and at the top the scan shift through all 16 chains, the four-state reset check, the
+clock controller simulation and the clock report over both levels. The function checks of both
+levels, the unit benches and the lane proof run beside the flow.
+
+We ran ``.ci/run`` on a clean clone of commit 101a34d with an empty ``HOME`` and ``build`` a folder of
+the clone, on this 15-core machine, with no other run beside it but short timer sessions. It passed
+in 29 min 12 s of wall time (``scripts/ci.sh`` counted 1,750 s); its largest process held 10.4 GB.
+
+.. list-table:: Steps of the test command, commit 101a34d
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Started at (s)
+   * - partition place (synthesis, floorplan, grid, placement)
+     - 21
+     - 0
+   * - partition route (tree to final stage)
+     - 295
+     - 21
+   * - partition early, floorplan check
+     - 188, 2
+     - 21, 209
+   * - partition GDS, routed gate, equivalence, views, scan shift
+     - 8, 9, 8, 33, 3
+     - 316 to 365
+   * - partition function checks, unit benches, lane proof
+     - 539, 4, 134
+     - 0, 539, 543
+   * - top function checks
+     - 1,039
+     - 0
+   * - top place (synthesis, floorplan, grid, placement)
+     - 463
+     - 365
+   * - top route (tree to final stage)
+     - 792
+     - 828
+   * - top early
+     - 859
+     - 828
+   * - top GDS, equivalence, floorplan check
+     - 31, 31, 11
+     - 1,620 to 1,687
+   * - top routed gate (seven report sessions and flat timing)
+     - 97
+     - 1,620
+   * - top checks (scan shift, reset check, controller simulation), clock report
+     - 14, 19
+     - 1,717, 1,731
+
+The top's routed layout in CI equals run G of ``top.rst`` figure for figure (setup -113.98 ps,
+output setup -129.16 ps, flat -125.8 ps, core_clk skew 81.2 ps and insertion 385.8 ps at SS), with
+8 threads in CI against 6 in run G. The routed gate and the clock report pass because
+``signoff/pending`` lists each of these misses. The top's early run is the longest step, and the
+aim of 30 minutes was met with under a minute to spare; on a machine with fewer cores the function
+checks and the two early runs would set the time.

@@ -305,6 +305,13 @@ report gave a latency of 170.8 to 357.0 ps right after the tree; where the parti
 the difference by the routed layout was not traced. The partitions' own trees match their views
 within 5.4 ps at SS and 2.7 ps at FF.
 
+Where the insertion goes, from run A's clock path at SS to a replay register beside the ``core_clk``
+pin (global-route estimates): 33 ps to the root buffer's output, 52 ps more through the controller's
+gate and OR, then 36, 47, 69, 53, 54 and 52 ps through the six tree levels (BUFx16f, BUFx12, BUFx8,
+BUFx12, BUFx12, BUFx8), 399 ps at the register. Every sink waits for the levels that the far south
+corners need, so the register beside the pin is clocked as late as one 300 um away. The third level
+(69 ps, 30.9 fF) is the longest stage. The tree's cells were not changed.
+
 Other checks on run G:
 
 - equivalence of the final netlist with the RTL, partitions as boxes: PASS (31 s, 2.9 GB);

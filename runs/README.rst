@@ -256,7 +256,8 @@ Records
 - ``placement.rst``: the first placements and the clock-tree trial.
 - ``routing.rst``: clock-tree repair by mode, DFI hold, the routed runs and the power grid.
 - ``ci.rst``: the routed gate that replaces the sign-off layout checks in the test command, its
-  figures against sign-off, the DFI setup margin at SS, and the test command's time.
+  figures against sign-off, the DFI setup margin at SS, and the test command's time, last through
+  both levels' detailed routing (29 min 12 s).
 - ``closing.rst``: the return buffer head, routed shift hold, the memory and M7 grid, and the test command's time.
 - ``drop.rst``: the static drop on VSS, its current by group and budget by layer, and three attempts.
 - ``bench.rst``: the APB clock switch runs and why two write-back mutants survive.

@@ -264,7 +264,8 @@ clock controller simulation and the clock report over both levels. The function 
 levels, the unit benches and the lane proof run beside the flow.
 
 We ran ``.ci/run`` on a clean clone of commit 101a34d with an empty ``HOME`` and ``build`` a folder of
-the clone, on this 15-core machine, with no other run beside it but short timer sessions. It passed
+the clone, on this 15-core machine, with two layout trials of 6 threads on the routed top beside it
+for part of the time. It passed
 in 29 min 12 s of wall time (``scripts/ci.sh`` counted 1,750 s); its largest process held 10.4 GB.
 
 .. list-table:: Steps of the test command, commit 101a34d

@@ -68,7 +68,7 @@ Release 1.0 has not been made: the top has no whole sign-off run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks of both levels, the unit benches and the lane proof beside the flow; each level at full size through detailed routing, partition first, with `--early`, its floorplan and scan check, the routed gate (at the top with flat timing of both levels), the equivalence proof and GDS; then the top's scan shift through all 16 chains, reset check and clock report over both levels; `build/ci/steps.txt` gives each step's time (`runs/ci.rst`) |
+| `make ci` | the test command: the function checks of both levels, the unit benches and the lane proof beside the flow; each level at full size through detailed routing, partition first, with `--early`, its floorplan and scan check, the routed gate (at the top with flat timing of both levels), the equivalence proof and GDS; then the top's scan shift through all 16 chains, reset check and clock report over both levels; `build/ci/steps.txt` gives each step's time; 29 min on a clean clone of commit 101a34d (`runs/ci.rst`) |
 | `make gds`, `make DESIGN=rrp_reorder gds` | synthesis, floorplan, grid, scan, placement, clock trees, routing, ECO, fill and GDS of a level into `build/LEVEL/`; the top first makes the partition's views |
 | `make signoff` | every level from the partition up: its layout, its own checks and its whole sign-off run (`build/signoff/LEVEL`) |
 | `make views` | the hand-off views in `build/rrp/views/` (list below) |

@@ -67,9 +67,9 @@ Global route
 
    func SS setup wns_ps -369.5 tns_ps -160753.0   (before repair)
    u_writeback.wb_data[1518]$_DFF_P_/D  required 1018.72  actual 1388.20  slack -369.48
-   GRT-9012: 13% of the die asks for more than detailed routing can fill, up to 140% near (148.2, 79.8) um
+   global route: 13% of the die over capacity, up to 140% near (148.2, 79.8) um
    func SS setup wns_ps -682.7 tns_ps -879719.4   (after repair)
-   GRT-0752: incremental routing left an overflow of 109589
+   global route after repair: overflow 109,589
 
 The worst paths run from the lanes' result queues to the write-back's bank write registers, which
 the partitions' bank write pins pull under the two partitions, up to 280 um apart. The crowding sits
@@ -98,9 +98,10 @@ The outline was derived again from the two-level netlist (design plan, section F
 341.496 x 212.220 um around a core of 339.336 x 210.060 um, the partitions flush north, channel 0's
 FIFO group and DFI pins moved 27 um east with the ``dfi_clk`` pin, and the stand-in bump array at
 seven columns a rail. The tree builder now balances each partition's clock pin as a sink with the
-insertion delay of the partition's timing view, and the top's noise cures (buffers on nets over the
-partitions, which no limit asks for) are turned off. All runs below read the partition of the flow
-of commit cc72ab3 (``build/rrp_reorder_v1``) and ran with 4 to 8 threads.
+insertion delay of the partition's timing view, and the layout tool's buffering of nets over the
+partitions against crosstalk, which no limit asks for, is turned off for the top (``tools/``). The
+floorplan trials and runs A and B read the partition of the flow of commit cc72ab3
+(``build/rrp_reorder_v1``), runs S and G the signed-off partition, and all ran with 4 to 8 threads.
 
 Floorplan trials
 ----------------
@@ -159,7 +160,7 @@ Routing trials
 
 Four layouts were taken past global route. Each global route after repair left no gcell edge
 short of free tracks. Runs A, B and S read 5 to 6% of the die over what detailed routing fills with
-ease (GRT-9012); run G had no such warning.
+ease, by the global router's own report; run G had no such warning.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +174,7 @@ ease (GRT-9012); run G had no such warning.
      - -226.1 ps at ``sch_rpl_cmd[22]``, TNS -34,555 ps, hold -13.8 ps
      - 10 violations after 64 iterations and four rounds of rerouting the nets around them, all
        within 0.2 um of the partitions' south edges beside pins on adjacent M5 tracks, one of them
-       a short, so extraction refused the layout (RCX-0577)
+       a short, so extraction refused the layout
    * - B
      - as A, M4 and M6 kept clear for 0.3 um under the partitions' south edges, replay unit free
      - -513.3 ps into ``u_replay.rpl_cmd[31]`` (an unbuffered wire from ``sch_rpl_ready``), TNS
@@ -195,8 +196,8 @@ Run A's worst path shows why the repair at global route left so much: the replay
 ``rpl_cmd`` register, next to the ``core_clk`` pin, is clocked 399 ps after the pin (six tree
 levels, balanced to the far south corners), and its output crosses about 275 um to the west-edge
 ``sch_rpl_`` pins through an INVx2 that drives 55 fF with a 229 ps slew into a BUFx4 that takes
-320 ps. The repair judged the target out of reach from its first steps (RSZ-9960: more than 10% of
-the period missed) and took fewer steps. The same applied to the write-back paths from a lane's
+320 ps. The repair judged the target out of reach from its first steps (more than 10% of the period
+missed, by its own log) and took fewer steps. The same applied to the write-back paths from a lane's
 queue read pointer through the head multiplexer and the bank selection to ``wb_data``.
 
 Run G is the routed top of this outline. Its blockages leave the corner's tracks to the
@@ -341,4 +342,5 @@ What was not run
 ----------------
 
 - No whole sign-off run of the top, so no sign-off drop, DRC, LVS or drop at the partitions' pins.
-- The ECO's three rounds ended short of the target (RCX-0970); more rounds were not tried.
+- The routed repair's three rounds ended short of the target, by its own log; more rounds were not
+  tried on the flow's database.

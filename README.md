@@ -20,15 +20,17 @@ keep-out and the two corner blockages hatched.
 
 The partition `rrp_reorder` is signed off: its whole run on a clean clone of commit bd597c3 gave
 SIGNOFF PASS, and `runs/signoff.csv` holds its recorded figures (`runs/signoff.rst`). The top `rrp`
-is routed in the 62% outline with no router violation or unrouted net (run G), but it misses setup at SS by 114 to 129 ps and the core clock's skew and insertion over both levels at SS, and it has no whole sign-off run yet. The block as a whole is not signed off. Every open item stands in `signoff/pending`.
+is routed in the 62% outline with no router violation or unrouted net (run G), but it misses
+setup at SS by 114 to 129 ps and the core clock's skew and insertion over both levels at SS, and it
+has no whole sign-off run yet. The block as a whole is not signed off. Every open item stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at least 1.48 bursts per core cycle | 1.4815 | sign-off `bench`, partition whole run (clean clone of bd597c3) |
+| Sustained rate | at least 1.48 bursts per core cycle | 1.4815 | sign-off `bench` of both levels in the test command of commit 101a34d |
 | Latency, error-free burst | at most 24 core cycles | 22.03 | the same |
-| Bench runs | all pass | top 18 of 18 items, partition 15 of 15 | sign-off `bench` (top: commit 3c710f8 bench; partition: bd597c3) |
-| Coverage | 90% of lines and branches | top 97.7% / 96.1%, partition 98.7% / 98.4% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; partition 29 of 30 and 15 of 20 | sign-off `mutants` |
+| Bench runs | all pass | top 18 of 18 items, partition 15 of 15 | the same |
+| Coverage | 90% of lines and branches | top 97.7% / 96.1%, partition 98.7% / 98.4% | sign-off `coverage`, the same |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; partition 29 of 30 and 15 of 20 | sign-off `mutants`, the same |
 | Partition, whole sign-off run | SIGNOFF PASS | **PASS**, 26 checks, setup +16.8 ps, hold +9.7 ps, drop 0.390% VDD and 0.474% VSS (limit 0.8%), 56.2 mW | clean clone of bd597c3, `runs/signoff.rst` |
 | Partition floorplan and scan | plan | pass (two chains of 1,869) | the same run's own checks |
 | Top setup and hold, every mode, SS/FF | no negative slack | **setup -114.0 ps at SS (output -129.2 ps)**, met at FF; hold +7.5 ps (func FF), +1.8 ps (shift FF) | routed gate of run G, flow of d26e033 |
@@ -39,7 +41,7 @@ is routed in the 62% outline with no router violation or unrouted net (run G), b
 | Top routing | no violation, no unrouted net | 0 and 0 | routed gate of run G |
 | Top equivalence | proven | proven, partitions compared at their pins | `make equivalence` on run G |
 | Scan shift through all 16 chains | pass | pass on the routed netlists of both levels; 14 core chains of 2,204 to 2,205 flip-flops | `make checks` on run G |
-| Top constraints | sdc, constrained, exceptions | pass with `--early` on the placed layout | test command of commit 9905a99 (`runs/ci.rst`) |
+| Top constraints | sdc, constrained, exceptions | pass with `--early` on the placed layout | test command of commit 101a34d (`runs/ci.rst`) |
 | Top starting utilization | 62% within one point | **56.8%** after the scan swap and before buffering; 59.3% placed; regions at 58.3%, 45.0%, 41.1% | floorplan check on run G |
 | Die area | at most 72,500 um2 | 341.496 x 212.220 um, 72,472 um2 | floorplan report of run G |
 | Top static drop | at most 2.0% per rail, 1.2% at the partitions' pins | estimate 1.39% VDD, 1.25% VSS, 0.45% at the pins; sign-off not run | `make drop_estimate` (`runs/drop.rst`) |

@@ -157,8 +157,8 @@ the test or run that covers it. Each covering run says whether it passes on the 
      - Each FIFO group is centred on the first VSS row, beside a VSS pad column, with the DFI logic
        beneath it.
      - floorplan check of the new outline: FIFO row centre at 43.616 um against the VSS row at
-       43.610 um; the drop estimate of the floorplan (run record *Static drop*) gives 1.39% VDD and
-       1.25% VSS at the channel 0 FIFO memories against 2.0%; the top's sign-off drop not yet run
+       43.610 um; sign-off's drop check on the routed top of run G reads 1.354% VDD and 1.475% VSS
+       against 2.0% (worst VSS at (97.9, 27.5) um, south of channel 0's FIFO group); passes
    * - P6
      - Each partition keeps 7,000 um2 of whitespace of its own (content 11,169 of 16,122 um2,
        the bank channel set by routing), so the rest of the frozen outline carries 75% cells,
@@ -190,9 +190,10 @@ the test or run that covers it. Each covering run says whether it passes on the 
      - high
      - A die of 341.496 x 212.220 um with seven columns a rail, the partition held to 0.8% from its
        supply pins and the top to 1.2% at those pins and 2.0% over its own cells.
-     - the partition's whole run (drop within 0.8%, SIGNOFF PASS), the drop estimate of the new
-       floorplan (0.45% at the partitions' pins); the top's sign-off drop and
-       ``make partition_pin_drop`` not yet run, since no whole top run exists
+     - the partition's whole run (0.390% VDD, 0.474% VSS against 0.8%, SIGNOFF PASS); sign-off's
+       power and drop checks on the routed top of run G (1.354% VDD, 1.475% VSS against 2.0%) and
+       ``make partition_pin_drop`` on its drop map (0.450% VDD, 0.315% VSS at the partitions' pins
+       against 1.2%); passes
    * - O4
      - The limits still bounded the die at 62,100 um2 while the plan gave 72,500 um2.
      - medium

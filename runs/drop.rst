@@ -333,3 +333,34 @@ What failed or was not checked:
   cells, which run 11 placed in the south band.
 - The drop along single partition straps is not seen (see above).
 - No sign-off power or drop run of the top was made, because the top is not routed.
+
+Routed top in the 62% outline
+-----------------------------
+
+Sign-off's power and drop checks ran alone on the routed top of run G (``runs/top.rst``; flow of
+commit d26e033 with the signed-off partition), with ``-D results=rrp_g --only power,ir -j 4``: power
+passed in 511 s at 283.6 mW, each partition drawing 56.27 mW at its pins, and the drop passed in
+822 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - VDD
+     - VSS
+     - Limit
+     - Estimate before layout
+   * - top, worst point
+     - 1.354% (9.48 mV at (90.9, 59.7) um)
+     - 1.475% (10.3 mV at (97.9, 27.5) um)
+     - 2.0%
+     - 1.389%, 1.248%
+   * - partitions' supply pins (``make partition_pin_drop``)
+     - 0.450% (channel 1)
+     - 0.315% (channel 0)
+     - 1.2%
+     - 0.447%, 0.315%
+
+The worst VSS point lies south of channel 0's FIFO group, 16 um below the first VSS bump row, as the
+estimate put it; the estimate read VSS 0.23 points low, since the routed top draws 284 mW against
+the 270 mW it assumed. Each partition's own 0.8% comes on top at its pins.

@@ -322,7 +322,12 @@ Other checks on run G:
 - four-state reset check and clock controller simulation: PASS;
 - GDS with both partitions merged in from their own GDS (30 s, 1.6 GB);
 - floorplan check on the placement: every item passes but the starting utilization, 56.83% at the
-  floorplan against 62% within one point (design plan, Floorplan).
+  floorplan against 62% within one point (design plan, Floorplan);
+- sign-off's power and drop checks alone (``signoff run signoff/rrp.toml -D results=rrp_g --only
+  power,ir -j 4``, 17 min): PASS, 283.6 mW with each partition drawing 56.27 mW at its pins, drop
+  1.354% VDD (9.48 mV at (90.9, 59.7) um) and 1.475% VSS (10.3 mV at (97.9, 27.5) um) against 2.0%;
+  ``make partition_pin_drop`` on that map reads 0.450% VDD and 0.315% VSS at the partitions' supply
+  pins against 1.2% (PASS).
 
 The DFI read inputs miss setup at SS on both channels (``make dfi_margin``: 459 of 546 inputs,
 worst -45.7 ps at ``dfi_rd0_data[25]``, -44.5 ps on channel 1). Their paths carry delay chains of
@@ -341,6 +346,7 @@ taken into the flow.
 What was not run
 ----------------
 
-- No whole sign-off run of the top, so no sign-off drop, DRC, LVS or drop at the partitions' pins.
+- No whole sign-off run of the top: its DRC, LVS, slack, electrical and constraint checks by sign-off
+  were not run on run G.
 - The routed repair's three rounds ended short of the target, by its own log; more rounds were not
   tried on the flow's database.

@@ -44,7 +44,7 @@ has no whole sign-off run yet. The block as a whole is not signed off. Every ope
 | Top constraints | sdc, constrained, exceptions | pass with `--early` on the placed layout | test command of commit 101a34d (`runs/ci.rst`) |
 | Top starting utilization | 62% within one point | **56.8%** after the scan swap and before buffering; 59.3% placed; regions at 58.3%, 45.0%, 41.1% | floorplan check on run G |
 | Die area | at most 72,500 um2 | 341.496 x 212.220 um, 72,472 um2 | floorplan report of run G |
-| Top static drop | at most 2.0% per rail, 1.2% at the partitions' pins | estimate 1.39% VDD, 1.25% VSS, 0.45% at the pins; sign-off not run | `make drop_estimate` (`runs/drop.rst`) |
+| Top static drop | at most 2.0% per rail, 1.2% at the partitions' pins | 1.354% VDD, 1.475% VSS; at the partitions' pins 0.450% VDD, 0.315% VSS | sign-off `--only power,ir` on run G (284 mW), then `make partition_pin_drop` (`runs/drop.rst`) |
 
 ### Open items
 
@@ -56,8 +56,9 @@ has no whole sign-off run yet. The block as a whole is not signed off. Every ope
   partitions' registers arrive 37.6 ps before the top's on average (review case P4).
 - The starting utilization reads 56.8% against 62% within one point, because the outline was sized
   from the placed figure with its buffering (design plan, Floorplan).
-- The top has no whole sign-off run, so its drop, DRC, LVS and the drop at the partitions' pins
-  are not judged, and no hand-off views of the routed top exist.
+- The top has no whole sign-off run: only its power and drop checks ran on run G, so its DRC, LVS,
+  slack and the rest are judged by the flow's own reports alone, and no hand-off views of the routed
+  top exist.
 - Two write-back mutants survive at the top. They act only when channel 1 uses lane 0 or channel 0
   lane 3, which a proof shows no input brings about (`make lane_proof`, `runs/bench.rst`); these
   selection paths are unreachable logic. Five partition mutants survive for reasons given there.

@@ -361,6 +361,7 @@ passed in 511 s at 283.6 mW, each partition drawing 56.27 mW at its pins, and th
      - 1.2%
      - 0.447%, 0.315%
 
-The worst VSS point lies south of channel 0's FIFO group, 16 um below the first VSS bump row, as the
-estimate put it; the estimate read VSS 0.23 points low, since the routed top draws 284 mW against
-the 270 mW it assumed. Each partition's own 0.8% comes on top at its pins.
+The worst VSS point lies just south of channel 0's FIFO group, 16 um below the first VSS bump row.
+The estimate read VSS 0.23 points lower; it assumed 270 mW in all against the routed top's 284 mW,
+and plain placement without the clock tree or repair. Each partition's own 0.8% comes on top at its
+pins.

@@ -132,7 +132,10 @@ the test or run that covers it. Each covering run says whether it passes on the 
        through sign-off's reference-pin helper, never from its clock pin.
      - the partition's whole run on a clean clone (SIGNOFF PASS) and the flat timing of both levels
        on the routed top, five worst boundary paths each way at SS and FF (``make flat_timing``,
-       run record *Top in the 62% outline*): the partition passes alone; flat, the worst boundary paths at SS miss by 68.4 ps out of a partition (``slot_ok`` to ``sch_iss1_slot_ok``) and 13.2 ps into one (``ret_ready``), and every boundary path meets at FF and every boundary hold path meets; open, listed with the top's setup miss
+       run record *Top in the 62% outline*): the partition passes alone; flat, the worst boundary
+       paths at SS miss by 68.4 ps out of a partition (``slot_ok`` to ``sch_iss1_slot_ok``) and 13.2
+       ps into one (``ret_ready``), and every boundary path meets at FF and every boundary hold path
+       meets; open, listed with the top's setup miss
    * - P3
      - A partition view written with ``scan_en`` held has either no scan arcs or no functional
        arcs, which hides shift hold at FF at the partitions' scan inputs from the top.
@@ -148,7 +151,9 @@ the test or run that covers it. Each covering run says whether it passes on the 
      - medium
      - The tree builder balances each partition's clock pin as a sink with the insertion delay of
        the partition's timing view, with ordinary tree buffers on the branch and no hand-picked tap.
-     - clock report over both levels on the routed top (``make clock_levels``): core_clk over both levels at SS 81.2 ps of skew and 385.8 ps of insertion (run G), with the partitions' registers 37.6 ps before the top's on average; met at FF (56.5 ps, 246.6 ps); open
+     - clock report over both levels on the routed top (``make clock_levels``): core_clk over both
+       levels at SS 81.2 ps of skew and 385.8 ps of insertion (run G), with the partitions' registers
+       37.6 ps before the top's on average; met at FF (56.5 ps, 246.6 ps); open
    * - P5
      - A FIFO memory is 28 um tall and the first VDD and VSS bump rows are 25 um apart, so the FIFO
        row cannot lie between them, and most of the south band's 103 mW stays south of the first
@@ -165,7 +170,9 @@ the test or run that covers it. Each covering run says whether it passes on the 
        89% in the south band and 77% in the opening, against about 60%.
      - high
      - The outline is derived again at 62% of the two-level netlist, 341.496 x 212.220 um.
-     - the routed top in the new outline: 56.8% of the core at the floorplan and 59.3% placed, routed with no violation (run G); the starting utilization misses 62% within one point on the check's rule, listed in ``signoff/pending`` (design plan, Floorplan)
+     - the routed top in the new outline: 56.8% of the core at the floorplan and 59.3% placed, routed
+       with no violation (run G); the starting utilization misses 62% within one point on the check's
+       rule, listed in ``signoff/pending`` (design plan, Floorplan)
    * - O1
      - With the opening kept for clock, reset and register logic only, the band below the
        partitions starts at 67%.
@@ -183,7 +190,11 @@ the test or run that covers it. Each covering run says whether it passes on the 
      - high
      - Channel 0's DFI pins, capture logic and FIFO group start 270.4 um west of the ``dfi_clk``
        pin, as on run 11.
-     - DFI input slack on the routed top: DFI input setup at SS on run G (``make dfi_margin``): 459 of 546 DFI read inputs miss, worst -45.7 ps on channel 0 and -44.5 ps on channel 1, with dfi_clk insertion 329.8 ps at SS and 208.2 ps at FF against run 11's +15.5 ps; both channels carry hold chains of 244 ps at FF where capture needs 189 ps and func 115 ps, so the cause is the chains' length, not the pin distance; open
+     - DFI input slack on the routed top: DFI input setup at SS on run G (``make dfi_margin``): 459 of
+       546 DFI read inputs miss, worst -45.7 ps on channel 0 and -44.5 ps on channel 1, with dfi_clk
+       insertion 329.8 ps at SS and 208.2 ps at FF against run 11's +15.5 ps; both channels carry hold
+       chains of 244 ps at FF where capture needs 189 ps and func 115 ps, so the cause is the chains'
+       length, not the pin distance; open
    * - O3
      - The centred bump array keeps six columns on a die under 341 um, and no fixed split of the
        drop held at both levels.

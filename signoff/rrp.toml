@@ -54,10 +54,10 @@ rrp_reorder = 56.27
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "rrp_reorder/scan_in[0]" = 0, "rrp_reorder/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched in the layout"
+reason = "scan flip-flops are swapped in and the chains stitched in the layout; the stitch drives each partition's scan inputs from a segment of top flip-flops where the RTL takes them from the scan pins, and the partition reads them only while scan_en is high"
 
 # EXTRA BENCH RUNS
 # design.json holds the twelve runs that the bench may have, so the runs of the APB clock switch stand

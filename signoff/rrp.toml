@@ -86,6 +86,13 @@ reason = "the writable fields (CTRL and IRQ_STATUS) hold bits 4 to 0, and a writ
 # CROSSINGS
 # The scan_out entry comes first, because the last flip-flop of a chain may also start another crossing.
 [[crossing]]
+scheme = "static"
+from = ["g_channel[*].u_reorder.alloc_base[0]", "g_channel[*].u_reorder.alloc_base[1]", "g_channel[*].u_reorder.alloc_base[2]",
+  "g_channel[*].u_reorder.events[0]", "g_channel[*].u_reorder.events[1]", "g_channel[*].u_reorder.events[2]",
+  "g_channel[*].u_reorder.events[7]"]
+reason = "the partition ties these outputs to constants (listed in its own structure check), so its timing view has no arc for them and they never change"
+
+[[crossing]]
 scheme = "other"
 modes = ["func", "capture"]
 from = ["*"]

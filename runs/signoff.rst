@@ -89,7 +89,7 @@ process counted under the check folder it worked in. The sign-off process itself
 25.6 GB at most, at 05:19:14 UTC (sign-off process 16.6 GB, mutants 4.7 GB, routing 4.3 GB). No
 check timed out, so the configuration sets no ``patience``.
 
-Not applicable: lock (the clone has no ``../shared/lock`` beside it), frozen, antenna (the kit has
+Not applicable: lock (the clone has no locked limits beside it to compare with), frozen, antenna (the kit has
 no antenna rules), rebuilt, levels, goals, faults, and record, whose figures this run wrote rather
 than compared.
 
@@ -315,3 +315,93 @@ Slack passed all 60 items, setup and hold in func, shift and capture at SS, TT a
 and LVS passed on the present grid. The drop was last judged by sign-off on run 11 with
 ``--only power,ir`` (``closing.rst``): VDD 1.57%, VSS 2.58% (``drop.rst``). ``runs/signoff.csv``
 is not committed, since the run that writes it had not ended.
+
+Trial whole run of the routed top
+=================================
+
+The top has no sign-off run from a clean checkout yet. To measure its checks, one whole run was made
+on the routed top of run G (``runs/top.rst``) in the main tree at commit abbac52, with the signed-off
+partition's build and views in ``build/rrp_reorder``:
+
+.. code-block:: text
+
+   signoff run signoff/rrp.toml -D results=rrp_g --out build/signoff/rrp_g_whole -j 3
+
+It started at 07:51 UTC and was stopped at 09:12 UTC before its last checks ended, so it gave no
+verdict. The machine's memory in use, sampled every 15 s, peaked at 28.9 GB at 08:17 (bench, macros
+and power checks running, besides a crossings run of 2 jobs from 08:15).
+
+.. list-table:: Trial whole run of the top, run G
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Ended (s from start)
+   * - lock, rebuilt, size, structure, design
+     - pass (2, 1, 2, 7 and 14 items)
+     - 0 to 84
+   * - grid, placement
+     - pass (7 and 4 items)
+     - 176, 189
+   * - equiv
+     - fail: 4 of 3,864 macro inputs (the partitions' scan inputs); mended in the configuration since
+     - 362
+   * - lvs
+     - pass (7 items)
+     - 525
+   * - crossings
+     - fail: 80 crossings from the partitions' tied outputs; mended in the configuration since
+     - 712
+   * - rtl
+     - fail: the same macro inputs, 230 registers undecided; open
+     - 715
+   * - bench, macros, power
+     - pass (18, 11 and 6 items; 283.6 mW)
+     - 1,597, 1,636, 1,836
+   * - coverage, parasitics, corners
+     - pass (3, 3 and 14 items)
+     - 2,045 to 2,153
+   * - electrical
+     - fail: 7 of 19 items (slew at SS and TT, port buffers)
+     - 2,148
+   * - slack
+     - open: 56 of 60 items pass, the 4 setup items at SS are listed
+     - 2,153
+   * - ir
+     - pass: 1.354% VDD, 1.475% VSS
+     - 2,349
+   * - routing, gatesim
+     - pass (6 and 24 items)
+     - 3,306, 3,340
+   * - mutants, drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+     - not finished: the run was stopped at 09:12 UTC, after 81 minutes, to land the session's work
+     - -
+   * - frozen, antenna
+     - not applicable (nothing frozen, no antenna rules in the kit)
+     - -
+
+Three failures come from the configuration and were mended in it after this run, each checked by
+that check alone on the same layout:
+
+- equiv failed on the partitions' four scan inputs, which the stitch drives from top segments where
+  the RTL takes them from the scan pins. With those pins held at 0 under ``[[inserted]]`` (the
+  partition reads them only while ``scan_en`` is high), equiv passes (6 of 6 items, 56 s).
+- rtl failed on the same four macro inputs and left 230 registers undecided (the DFI fronts' CRC
+  registers among them). It was not rerun after the change, so it stays open.
+- crossings found 80 crossings from the partitions' tied outputs (``alloc_base`` bits 0 to 2,
+  ``events`` bits 0, 1, 2 and 7), which have no arc in the partition's timing view. Listed as static,
+  crossings passes (15 of 15 items, 242 s).
+
+The other failures are the layout's:
+
+- slack: setup -98.0 ps at ``g_channel[1].u_core_front.data_slot[4]`` (701 endpoints) and output
+  setup -83.8 ps at ``sch_rpl_cmd[12]`` in func and capture at SS, listed in ``signoff/pending``
+  from the routed gate's figures (-114.0 and -129.2 ps by the flow's own extraction); hold is met
+  in every mode and corner.
+- electrical: 268 pins over the 0.32 ns slew limit at SS, worst 0.499 ns at the write-back's
+  ``wb_data`` scan-enable pins. As in the partition before its sign-off, every mode holds
+  ``scan_en`` constant at the port, so the flow's timer sees no slew on its tree and no repair
+  sizes it.
+- electrical: the 550 return pins meet the partitions' output pins with no buffer between, which
+  the floorplan chose on purpose (each ``ret_`` pin abuts its partition pin, and the partition
+  buffers its outputs), and sign-off's port buffer rule does not accept.

@@ -56,9 +56,12 @@ has no whole sign-off run yet. The block as a whole is not signed off. Every ope
   partitions' registers arrive 37.6 ps before the top's on average (review case P4).
 - The starting utilization reads 56.8% against 62% within one point, because the outline was sized
   from the placed figure with its buffering (design plan, Floorplan).
-- The top has no whole sign-off run: only its power and drop checks ran on run G, so its DRC, LVS,
-  slack and the rest are judged by the flow's own reports alone, and no hand-off views of the routed
-  top exist.
+- The top has no whole sign-off run from a clean checkout. A trial whole run on run G was stopped
+  after 81 minutes before its last checks ended (`runs/signoff.rst`): LVS, routing, gatesim, bench,
+  power, drop and eleven more checks passed; slack is open on the listed setup items; electrical
+  fails on slew at the write-back's scan-enable pins (0.499 ns) and on the unbuffered return pins;
+  rtl failed on the partitions' scan inputs (equiv and crossings failed too and were mended in the
+  configuration). No hand-off views of the routed top exist.
 - Two write-back mutants survive at the top. They act only when channel 1 uses lane 0 or channel 0
   lane 3, which a proof shows no input brings about (`make lane_proof`, `runs/bench.rst`); these
   selection paths are unreachable logic. Five partition mutants survive for reasons given there.

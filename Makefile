@@ -146,7 +146,7 @@ $(STAMPS_DIR)/detail_route.sha256: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/detail_route.tcl,DROUTE_END_ITER)
 
 $(STAMPS_DIR)/eco.sha256: $(RESULTS_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(DFI_HOLD_SCRIPT) $(SDC_INPUTS),$(REPAIR_VARS) ECO_SLEW_MARGIN $(DFI_HOLD_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(DFI_HOLD_SCRIPT) $(HELD_SCRIPT) $(SDC_INPUTS),$(REPAIR_VARS) ECO_SLEW_MARGIN $(DFI_HOLD_VARS) $(HELD_VARS))
 
 $(STAMPS_DIR)/final.sha256: $(RESULTS_DIR)/5_route.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/final.tcl $(SDC_INPUTS),)
@@ -182,15 +182,21 @@ $(RESULTS_DIR)/5_2_route.odb: $(STAMPS_DIR)/detail_route.sha256
 
 # The second round loads shift beside func, as the tree repair does, so that routed hold in shift is
 # repaired without loading shift and capture together. The DFI hold chains are sized first, so that
-# both rounds repair on the final wires.
+# both rounds repair on the final wires. A last stage, where the level names one, sizes the drivers of the
+# trees that every mode holds by case analysis, which no repair before it sees switch.
 $(RESULTS_DIR)/5_route.odb: $(STAMPS_DIR)/eco.sha256
 ifeq ($(DFI_HOLD_SCRIPT),)
 	$(call RUN_LAYOUT,5_3_eco,flow/eco.tcl,STAGE_IN=5_2_route STAGE_OUT=5_3_eco ECO_MODES="func capture")
 	$(call RUN_LAYOUT,5_4_shift,flow/eco.tcl,STAGE_IN=5_3_eco STAGE_OUT=5_route ECO_MODES="func shift")
-else
+else ifeq ($(HELD_SCRIPT),)
 	$(call RUN_LAYOUT,5_3_dfi,$(DFI_HOLD_SCRIPT),STAGE_IN=5_2_route STAGE_OUT=5_3_dfi)
 	$(call RUN_LAYOUT,5_4_eco,flow/eco.tcl,STAGE_IN=5_3_dfi STAGE_OUT=5_4_eco ECO_MODES="func capture")
 	$(call RUN_LAYOUT,5_5_shift,flow/eco.tcl,STAGE_IN=5_4_eco STAGE_OUT=5_route ECO_MODES="func shift")
+else
+	$(call RUN_LAYOUT,5_3_dfi,$(DFI_HOLD_SCRIPT),STAGE_IN=5_2_route STAGE_OUT=5_3_dfi)
+	$(call RUN_LAYOUT,5_4_eco,flow/eco.tcl,STAGE_IN=5_3_dfi STAGE_OUT=5_4_eco ECO_MODES="func capture")
+	$(call RUN_LAYOUT,5_5_shift,flow/eco.tcl,STAGE_IN=5_4_eco STAGE_OUT=5_5_shift ECO_MODES="func shift")
+	$(call RUN_LAYOUT,5_6_held,$(firstword $(HELD_SCRIPT)),STAGE_IN=5_5_shift STAGE_OUT=5_route)
 endif
 
 $(RESULTS_DIR)/6_final.odb: $(STAMPS_DIR)/final.sha256
@@ -206,7 +212,7 @@ ROUTING_REPORT := $(REPORTS_DIR)/6_report_routing.txt
 ROUTER_REPORTS := $(REPORTS_DIR)/5_2_route_drc.rpt $(REPORTS_DIR)/6_final_drc.rpt
 
 $(STAMPS_DIR)/report.sha256: $(RESULTS_DIR)/6_final.odb FORCE
-	$(call stamp,$< $(RESULTS_DIR)/6_final.spef flow/report.tcl $(SDC_INPUTS),)
+	$(call stamp,$< $(RESULTS_DIR)/6_final.spef $(PARTITION_INPUTS) flow/report.tcl flow/held_trees.tcl $(SDC_INPUTS),HELD_PORTS PARTITIONS)
 
 $(ROUTING_REPORT): $(STAMPS_DIR)/report.sha256
 	$(call RUN_LAYOUT,6_report_routing,flow/report.tcl,REPORT_TASK=routing REPORT_STAGE=6_final REPORT_FILE=$@)

@@ -70,6 +70,12 @@ foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# A partition is timed by its own view of this corner, so the paths across its pins are reported too.
+set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : ""}]
+foreach partition $partitions {
+  read_liberty $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+}
+
 # EXTRACTED TIMING
 # ASAP7 has one set of extraction rules, so both corners read the final stage's own SPEF. It is read
 # before the constraints, whose port budgets follow the extracted clock tree.
@@ -143,5 +149,18 @@ foreach delay {max min} {
       puts $out "fail\t[end_kind $end]\t[picoseconds [$end slack]]\t[get_full_name [$end pin]]"
     }
   }
+}
+
+# SLEW AND CAPACITANCE
+# Read with the held trees lifted, as sign-off's electrical check reads every net whatever the mode
+# holds. Each pin over its Liberty limit is listed with its limit and value (ps or fF).
+source [file join [file dirname [info script]] held_trees.tcl]
+set held_ports [expr {[info exists ::env(HELD_PORTS)] ? $::env(HELD_PORTS) : ""}]
+foreach port $held_ports {
+  puts $out "lifted\t$port\t[llength [lift_held_tree $port]]"
+}
+foreach row [limit_violators] {
+  lassign $row check limit value slack pin
+  puts $out "limit\t$check\t$limit\t$value\t$pin"
 }
 close_report $out

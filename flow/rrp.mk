@@ -31,6 +31,14 @@ DFI_HOLD_SCRIPT = flow/dfi_hold.tcl
 DFI_HOLD_MARGIN = 10
 DFI_HOLD_VARS = DFI_HOLD_MARGIN
 
+# HELD TREES
+# Every mode holds test_mode at its port and scan_en at its loads, so no repair sees their trees switch.
+# The last routed stage lifts those holds and sizes the trees' drivers (run record "Held trees").
+HELD_SCRIPT = flow/held_eco.tcl flow/held_trees.tcl
+HELD_PORTS = test_mode scan_en
+HELD_VARS = HELD_PORTS
+export HELD_PORTS
+
 # EQUIVALENCE
 # Each partition is compared at its pins; its own run proves its inside. The top's scan segments drive the
 # partitions' scan inputs, which the RTL takes straight from the scan pins, so with scan_en held low the

@@ -48,7 +48,7 @@ def shown(row):
 
 
 def read_timing(path):
-    report = {"worst": {}, "checks": {}, "fails": []}
+    report = {"worst": {}, "checks": {}, "fails": [], "lifted": {}, "limits": []}
     for row in read_rows(path):
         try:
             if row[0] in ("stage", "mode", "corner") and len(row) == 2:
@@ -59,6 +59,10 @@ def read_timing(path):
                 report["checks"][row[1]] = (float(row[2]), row[3])
             elif row[0] == "fail" and len(row) == 4:
                 report["fails"].append((row[1], float(row[2]), row[3]))
+            elif row[0] == "lifted" and len(row) == 3:
+                report["lifted"][row[1]] = int(row[2])
+            elif row[0] == "limit" and len(row) == 5 and row[1] in ("max_slew", "max_capacitance"):
+                report["limits"].append((row[1], float(row[2]), float(row[3]), row[4]))
             else:
                 raise Unreadable(f"{path}: unparsed row {shown(row)}")
         except ValueError as error:
@@ -201,6 +205,16 @@ def main():
             worst[2] += 1
         for kind, (slack, pin, count) in sorted(missed.items()):
             judge(f"slack:{kind}/{scene[0]}/{scene[1]}", f"{slack:.2f} ps at {pin}, {count} endpoints below 0")
+        lifted = ", ".join(f"{port} ({pins} pins)" for port, pins in sorted(report["lifted"].items()))
+        print(f"limits {scene[0]:8} {scene[1]:3} {len(report['limits'])} pins over, trees lifted: {lifted or 'none'}")
+        over = {}
+        for check, limit, value, pin in report["limits"]:
+            worst = over.setdefault(check, [value - limit, limit, value, pin, 0])
+            if value - limit > worst[0]:
+                worst[:4] = [value - limit, limit, value, pin]
+            worst[4] += 1
+        for check, (_, limit, value, pin, count) in sorted(over.items()):
+            judge(f"limits:{check}/{scene[0]}/{scene[1]}", f"{value:.2f} at {pin} against {limit:.2f}, {count} pins over")
     for mode in args.modes.split():
         for corner in args.corners.split():
             if (mode, corner) not in seen:

@@ -146,7 +146,7 @@ $(STAMPS_DIR)/detail_route.sha256: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/detail_route.tcl,DROUTE_END_ITER)
 
 $(STAMPS_DIR)/eco.sha256: $(RESULTS_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(DFI_HOLD_SCRIPT) $(HELD_SCRIPT) $(SDC_INPUTS),$(REPAIR_VARS) ECO_SLEW_MARGIN $(DFI_HOLD_VARS) $(HELD_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(DFI_HOLD_SCRIPT) $(HELD_SCRIPT) $(ECO_CONSTRAINTS) $(SDC_INPUTS),$(REPAIR_VARS) ECO_SLEW_MARGIN $(DFI_HOLD_VARS) $(HELD_VARS))
 
 $(STAMPS_DIR)/final.sha256: $(RESULTS_DIR)/5_route.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/final.tcl $(SDC_INPUTS),)
@@ -355,8 +355,11 @@ lane_proof:
 OWN_CHECKS ?= clock_report check_floorplan equivalence checks
 own_checks: $(OWN_CHECKS)
 SUPPLY_SOURCES ?= power_sources
+# Checks that read the whole run's own results, such as its drop map, follow it whatever its verdict.
+AFTER_SIGNOFF_CHECKS ?=
 signoff_level: $(RESULTS_DIR)/6_final.gds $(SUPPLY_SOURCES) own_checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(AFTER_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Every level from the partitions up, each with its own checks and whole run.
 signoff:

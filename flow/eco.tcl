@@ -5,6 +5,18 @@ read_stage $stage_in
 set ::clock_tree_built 1
 read_constraints $::env(ECO_MODES)
 
+# REPAIR BUDGETS
+# A level may ask its routed repair for more time on some ports than its own constraints give, where the
+# other level's wires need it. They apply in the modes that time those ports.
+if {[info exists ::env(ECO_CONSTRAINTS)] && $::env(ECO_CONSTRAINTS) ne ""} {
+  foreach mode $::modes {
+    if {$mode eq "shift"} continue
+    set_mode $mode
+    source $::env(ECO_CONSTRAINTS)
+  }
+  set_mode func
+}
+
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$stage_in.spef

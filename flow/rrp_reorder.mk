@@ -32,6 +32,9 @@ SCAN_CHAINS = 2
 # REPAIR
 # Hold inside the partition was 4 to 6 ps worse in flat timing than alone, so the margin is twice the top's.
 HOLD_MARGIN = 10
+# The outputs that cross the top get tighter budgets in the routed repair (run record "Partition outputs").
+ECO_CONSTRAINTS = constraints/rrp_reorder/repair_outputs.tcl
+export ECO_CONSTRAINTS
 
 # VIEWS
 # The timing views hold the functional and the scan arcs, from constraints with scan_en free. The top's

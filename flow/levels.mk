@@ -100,3 +100,26 @@ $(LEVELS_DIR)/clock_levels.txt: $(LEVELS_STAMPS)/clock_levels.sha256
 clock_levels: $(LEVELS_DIR)/clock_levels.txt
 	@cat $<
 	@tail -n 1 $< | grep -qx 'CLOCK LEVELS \(PASS\|OPEN\)'
+
+# PARTITION OUTPUTS
+# Each partition output pin that reaches a top port, with its worst setup margin at SS in func in two
+# readings: flat timing of both levels, and the top against the partitions' views in sign-off's timer.
+# A margin under OUTPUTS_NEAR ps in either fails. The table is copied to runs/ for the records.
+OUTPUTS_NEAR ?= 5
+OUTPUTS_VIEWS_TIMER ?= sta
+PARTITION_OUTPUTS = $(LEVELS_DIR)/partition_outputs.tsv
+.PHONY: partition_outputs
+
+$(LEVELS_DIR)/outputs_views.txt: LEVELS_TIMER = $(OUTPUTS_VIEWS_TIMER)
+$(LEVELS_DIR)/outputs_%.txt: $(LEVELS_STAMPS)/flat_timing.sha256 scripts/partition_outputs.tcl
+	@rm -f $@
+	@$(call RUN_LEVELS,outputs_$*,LEVELS_MODE=func LEVELS_CORNERS=SS OUTPUTS_READING=$* OUTPUTS_REPORT=$@ LEVELS_REPORT=$@.session \
+	  OUTPUTS_VIEWS=$(LEVELS_ARRIVALS),scripts/partition_outputs.tcl) || { rm -f $@; tail -5 $(LEVELS_LOGS)/outputs_$*.log; exit 1; }
+
+$(PARTITION_OUTPUTS): $(LEVELS_DIR)/outputs_flat.txt $(LEVELS_DIR)/outputs_views.txt scripts/partition_outputs.py
+	$(PYTHON) scripts/partition_outputs.py --flat $(LEVELS_DIR)/outputs_flat.txt --views $(LEVELS_DIR)/outputs_views.txt \
+	  --near $(OUTPUTS_NEAR) --source "$(LEVELS_TOP_NETLIST) and $(LEVELS_PARTITION_NETLIST)" > $@.tmp || { rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+partition_outputs: $(PARTITION_OUTPUTS)
+	@head -20 $(PARTITION_OUTPUTS)

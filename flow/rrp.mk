@@ -47,7 +47,7 @@ EQUIV_BLACKBOXES = $(PARTITIONS)
 EQUIV_RECONNECT = g_channel[0].u_reorder:scan_in=scan_in[13],scan_in[12] g_channel[1].u_reorder:scan_in=scan_in[15],scan_in[14]
 
 # SIGN-OFF
-OWN_CHECKS = clock_levels flat_timing check_floorplan equivalence checks routed_gate dfi_margin
+OWN_CHECKS = clock_levels flat_timing partition_outputs check_floorplan equivalence checks routed_gate dfi_margin
 AFTER_SIGNOFF_CHECKS = partition_pin_drop
 
 # FLOORPLAN CHECK

@@ -138,8 +138,13 @@ the test or run that covers it. Each covering run says whether it passes on the 
        ps into one (``ret_ready``), and every boundary path meets at FF and every boundary hold path
        meets. On run T10 of the third outline the top's own timing and sign-off's slack check meet
        every boundary path; flat timing misses two outputs of a partition at SS (-11.9 ps at
-       ``sch_iss1_slot_ok``, -6.8 ps at ``ret_valid``) with the same data arrival as the sign-off
-       view, the difference lying in the reference register of the port budget; open
+       ``sch_iss1_slot_ok``, -6.8 ps at ``ret_valid``). The trace (run record *Partition outputs*)
+       puts the difference in how the timers take the budget's reference register, early with the
+       shared clock path credited in flat timing and late in sign-off's timer; against the mean
+       arrival itself the port also missed. The partition's routed repair now gets tighter budgets
+       for ``slot_ok``, ``half_valid`` and ``alloc_base``, and on run T12 flat timing meets every
+       boundary path (+13.6 ps at SS) and ``make partition_outputs`` reads 17.03 ps flat at the
+       worst of 554 outputs; passes
    * - P3
      - A partition view written with ``scan_en`` held has either no scan arcs or no functional
        arcs, which hides shift hold at FF at the partitions' scan inputs from the top.
@@ -231,7 +236,10 @@ the test or run that covers it. Each covering run says whether it passes on the 
        needs at least +21.2 ps at SS; out of the partitions gets about 1 ps worse per ps, into them
        better; the branch step aims at the top's mean. On run T10 the partitions' registers arrive
        13 to 16 ps before the top's at SS and the clock report passes (42.8 ps); flat timing misses by
-       11.9 ps at ``sch_iss1_slot_ok`` and 6.8 ps at ``ret_valid``, both out of a partition; open
+       11.9 ps at ``sch_iss1_slot_ok`` and 6.8 ps at ``ret_valid``, both out of a partition. Moving the
+       partitions 20 ps earlier would close them but read about 63 ps of skew, so the outputs were
+       closed in the partition's repair instead (P2); on run T12 the clock report reads 40.8 ps and
+       flat timing passes; passes
    * - T2
      - A branch target of the top's mean less the partition's own insertion lands the partitions
        about 23 ps late and near the 380 ps limit.

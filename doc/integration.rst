@@ -347,6 +347,16 @@ and the partitions' registers at 304.4 to 307.0 ps at SS and 190.2 to 192.8 ps a
 arrivals, table above). The
 APB and test port budgets count from the mean arrival of their own clocks in the same way.
 
+Timers differ in how they take the reference register. The layout tool's timer, which flat timing of
+both levels uses, takes its early arrival for the capture of an output and credits back the clock path
+it shares with the launch. Sign-off's timer takes its late arrival and credits nothing, which on T10 put
+the required time of ``sch_iss1_slot_ok`` 34 ps later than the flat reading, and 23.5 ps after the
+mean arrival that defines the budget (run record *Partition outputs*). Integration should rely on the
+flat reading. ``make partition_outputs`` lists every partition output that reaches a port with its
+margin in both readings, and fails under 5 ps in either. On the sign-off layout the worst is
+``sch_iss1_slot_ok`` with 17.03 ps flat and 51.62 ps against the views, and every other output has
+29 ps or more flat (``runs/partition_outputs.tsv``).
+
 DFI inputs
 ~~~~~~~~~~
 

@@ -470,6 +470,15 @@ Minimum delays are 0. The partition keeps a hold margin of 10 ps against the top
 hold inside a block reads 4 to 6 ps worse in flat timing than alone. The project's flat timing of
 both levels together is the final judge of every boundary path.
 
+Three outputs need more time than these budgets leave for the top, because the partition is placed
+twice and one copy is mirrored. Channel 1's ``slot_ok`` leaves at x = 318 um and crosses the die to the
+west-edge ``sch_iss1_slot_ok`` pin, 206 ps of top wire, buffers and the reset gate, and ``half_valid``
+and ``alloc_base`` feed a gate and a far register at the top. The partition's routed repair is asked
+for ``slot_ok`` by 540 ps before the next edge, ``half_valid`` by 500 ps and ``alloc_base`` by 400 ps
+(``constraints/rrp_reorder/repair_outputs.tcl``). Sign-off keeps the budgets of the table, so the
+partition is judged as before, and the top gets the time. Synthesis, placement and the tree of the
+partition do not read these budgets (run record *Partition outputs*).
+
 Views
 ~~~~~
 
@@ -701,3 +710,26 @@ same rate (1.4815 bursts per core cycle) and latency (22.03 cycles) as before. S
 cells against 94,620, and the starting utilization falls from 62.02% to 61.33% (run T10). The unit
 bench of the lane path held lane results back for up to 12 cycles, which sends a channel to the other
 half's lanes; the write-back no longer serves that case, so the bench stays in as a listed miss.
+
+We keep two unit benches on the lane path:
+
+- ``rrp_lane_path_tb`` checks the earlier contract, in which every bank's arbiter heard all four
+  lanes. It holds lane results back at random, so result queues fill and a channel moves onto the
+  other half's lanes. It fails on the present RTL and is listed in ``tests/unit/misses.txt``.
+- ``rrp_lane_path_own_tb`` checks the present contract. Each channel is dispatched only to its own
+  half, ``sec_ready`` and ``lane_room`` never fall, and every sector reaches its bank write port
+  exactly 8 cycles after its handshake with its data, meta, flags and slot scored. Each seed runs
+  20,000 sectors, half with both channels at full rate and half with random gaps and changing ECC
+  error mixes. Four mutants of a copied RTL (slot bits swapped, corrected flag dropped, channel 0 in
+  lane 2, a one-cycle hold on lane 0) each make it fail.
+
+Writing the second bench showed these weaknesses of the present RTL, which stay as they are:
+
+- The result queues (five entries a lane), the round-robin arbiters and the dispatcher's choice of a
+  lane with queue room are never exercised, since every result is written in the cycle after its
+  lane. The queues hold most of the write-back's flip-flops.
+- A lane result for the other channel's bank is dropped by the arbiter mask without a trace. The
+  result then stays at its queue head, the queue fills, ``lane_room`` falls and the dispatcher stalls
+  until reset, with the write-back's assertion firing in every cycle.
+- The half rule holds only at four lanes, and only when the channel bit in ``sec_meta`` matches the
+  dispatcher port. The dispatcher does not check that bit.

@@ -427,3 +427,220 @@ Sign-off's timer stopped on the scan_en constraint (``get_nets -of_objects`` on 
 layout tool had taken, and the constraint's walk stopped at the first inverter that repair had put in
 the tree, which left the rest of the tree constant. Both are fixed in commit de50870, which the
 netlist does not depend on (synthesis gave the same netlist byte for byte).
+
+Held trees
+==========
+
+Sign-off's electrical check read one pin over the slew limit on run T10, ``rebuffer5/A`` at 0.323 ns
+against 0.32 ns at SS, on the ``test_mode`` tree. Every mode holds ``test_mode`` at its port by case
+analysis, so the layout tool's timer treats the tree as a constant and no repair stage reads its slew.
+The second attempt held it at its loads instead, in the constraints that synthesis also reads (commit
+6ac4c5e). Synthesis then changed by 189 cells, and the routed top lost 78.3 ps of setup. That run was
+made on the clean clone, whose reports the next run on the same clone replaced, so the path class that
+moved is no longer at hand; only the summary figure is.
+
+The third attempt leaves synthesis and placement alone. A last routed stage (``flow/held_eco.tcl``,
+``5_6_held``) reads the routed database with extracted wires, lifts the case analysis at the port and
+at every pin of each held tree (``test_mode`` and ``scan_en``, traced through buffers and inverters),
+and reads each pin's slew and capacitance against its limit. A driver over the slew target (the
+Liberty limit less the 20% slew margin of the other repairs, 256 ps) or over its capacitance limit is
+given the next stronger cell of the same function and threshold voltage, one step at a time, until
+every pin meets its target. Resized cells are legalized and their nets routed again incrementally.
+The resets are not held in any mode, so their trees are timed and repaired like any other net.
+
+The routed report (``flow/report.tcl``) now lifts the same trees and lists every pin over its Liberty
+limit, and the routed gate fails on any it finds. The report also reads each partition's timing view
+of its corner, so the paths across the partitions' pins are in the routed figures. Before this change
+they were not timed there, and the gate's output setup (44.7 ps on T10) came from other ports.
+
+Run T11 is the flow of commit da578a2 on T10's netlist (``build/rrp_syn3``, 88,675 cells, the same
+file byte for byte) and the signed-off partition. Every stage up to ``5_5_shift`` gave the same DEF as
+T10, placement included, and the new stage reported::
+
+    tree test_mode: 64 pins
+    tree scan_en: 30164 pins
+    slew limit 320.0 ps, target 256.0 ps
+    before: 2 pins over target
+      max_slew            335.7  _097726_/Y
+      max_slew            341.7  rebuffer5/A
+      step 1: _097726_ INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R
+    1 cells sized, 0 moved, 2 nets routed again
+    after: 0 pins over target
+
+The routed report with the trees lifted, on each final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - T10 setup, output setup, hold (ps)
+     - T11 setup, output setup, hold (ps)
+     - T10 pins over a limit
+     - T11 pins over a limit
+   * - func SS
+     - 1.22, -9.39, 22.01
+     - 1.21, -9.33, 22.01
+     - 2 (``rebuffer5/A`` 341.72 ps, ``_097726_/Y`` 335.75 ps)
+     - 0
+   * - func FF
+     - 138.59, 134.01, 7.71
+     - 138.40, 133.81, 7.71
+     - 0
+     - 0
+   * - capture SS
+     - 1.22, -9.39, 22.01
+     - 1.21, -9.33, 22.01
+     - 2
+     - 0
+   * - capture FF
+     - 138.59, 134.01, 7.71
+     - 138.40, 133.81, 7.71
+     - 0
+     - 0
+   * - shift SS
+     - 387.99, 5,965.49, 22.01
+     - 387.99, 5,966.34, 22.01
+     - 2
+     - 0
+   * - shift FF
+     - 561.92, 6,348.31, 7.71
+     - 561.92, 6,348.75, 7.71
+     - 0
+     - 0
+
+The output setup of -9.39 ps is ``sch_iss1_slot_ok``, which the report now times through channel 1's
+partition view (section Partition outputs). The slew fix moved no slack by more than 0.2 ps. The
+layout tool reads the tree 19 ps slower than sign-off did (341.7 against 323 ps), so a pin that it
+passes passes sign-off's reading too.
+
+Partition outputs
+=================
+
+On T10, flat timing of both levels (``make flat_timing``) read -11.9 ps at ``sch_iss1_slot_ok`` and
+-6.8 ps at ``ret_valid`` at SS, both launched in channel 1's partition, while sign-off's slack check of
+the top passed them. We timed the one output in four sessions on T10's final layout at SS in func,
+each reading the same constraints, which count the port budget from the register nearest the mean
+``core_clk`` arrival (``signoff help timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Registers in the mean
+     - Mean early, late, midway (ps)
+     - Reference register
+     - Its arrival as used (ps)
+     - Pessimism removal (ps)
+     - Required, arrival, slack (ps)
+   * - flat, both levels' netlists and parasitics, layout tool's timer
+     - 30,926 (7,488 in the partitions)
+     - 270.44, 316.48, 293.46
+     - ``u_writeback.wb_slot[58]``
+     - 270.57, early
+     - 15.68
+     - 674.72, 686.57, -11.85
+   * - top against the partition views, layout tool's timer
+     - 23,438
+     - midway 296.64
+     - ``g_lane[3].u_lane.stage2_data[218]``
+     - 273.53, early
+     - 15.68
+     - 677.69, 687.07, -9.39
+   * - top against the partition views, sign-off's timer on the flow's parasitics
+     - 23,438
+     - 273.35, 320.00, 296.68
+     - ``g_lane[0].u_lane.stage3_data[87]``
+     - 320.21, late
+     - 0
+     - 708.68, 687.04, +21.64
+   * - sign-off's whole run (its own extraction)
+     - 23,438
+     - not printed
+     - ``g_channel[1].u_core_front.replay_data[95]``
+     - not printed
+     - not printed
+     - slack +21.03
+
+The data arrival is the same within 0.5 ps in every session. The 34.0 ps between the flat reading and
+sign-off's timer lie in the required time and split as follows:
+
+- the mean and its register: the flat mean counts the partitions' registers, whose midway arrival is
+  283.5 ps against the top's 296.6, so the flat mean is 3.2 ps earlier;
+- the reference register's arrival: the layout tool takes its early arrival for the capture of an
+  output (22.9 ps below its midway), sign-off's timer its late arrival (23.5 ps above), 46.4 ps in all;
+- pessimism removal: the layout tool credits back 15.7 ps for the clock path that the launch and the
+  reference register share, sign-off's timer credits nothing, as it takes the late arrival.
+
+The 56 ps that the earlier record gave compared the flat -11.9 ps with the routed gate's output setup
+of 44.7 ps, which came from another port, because the routed report then did not time the partitions
+(section Held trees). Against the mean arrival itself, which is how the budget is defined, the port
+read -4.6 ps in the flat session and -1.9 ps in the top's, and ``ret_valid`` +0.5 and +3.4 ps. The
+flat script is not wrong, and the port missed in every reading but the one that takes the reference
+register late. Integration relies on the flat reading, the lowest, which times both levels' registers
+and takes the reference early with the shared clock path credited back (``doc/integration.rst``).
+
+The cause is the distance. Channel 1's partition is placed mirrored in the north-east, so its
+``slot_ok`` pin stands at x = 318 um, and the top wire runs to the west-edge pin at x = 0 through the
+reset gate at x = 145 um, 205.7 ps from the partition pin to the port. ``half_valid`` leaves the
+partition 223 ps after its launching register's clock through an AO22x1 (61 ps) and a BUFx2 output
+buffer (36 ps). The partition's own constraints gave those outputs 360 and 440 ps of budget, so its
+repair left them slow. Two trials on the layout did not help:
+
+- Routing 13 top nets of the two ports' paths on M6 and M7 (a layer range on each net, then an incremental
+  route) made ``sch_iss1_slot_ok`` read -14.3 ps against -7.9 ps before in the layout tool's two-corner
+  session, because the via stacks and longer wires added more load than the faster layers saved.
+- The partitions' clocks 20 ps earlier at SS and 13 ps at FF (flat timing's trial shift) gave +3.8 ps
+  at the worst output, but would put the partitions' registers 33 ps before the top's mean, and the
+  clock report over both levels would then read about 63 ps of skew against its 60 ps limit.
+
+The fix is in the partition's routed repair. ``constraints/rrp_reorder/repair_outputs.tcl`` asks it for
+``slot_ok`` by 540 ps before the next edge, ``half_valid`` by 500 ps and ``alloc_base`` by 400 ps, in
+func and capture, and sign-off keeps the partition's own budgets. Synthesis, placement, the tree and
+detailed route of the partition are unchanged (the same files as the signed-off run's, byte for byte).
+A first trial that put the tighter budgets in the partition's constraints changed its synthesis by 405
+cells and left detailed route with 1,315 faults that extraction refused, so it was dropped.
+
+The partition's run with the repair budgets (trial folder ``build/rrp_reorder_p3``, flow of commit
+0794475, 4 threads) gave the signed-off run's files byte for byte up to ``5_2_route``. The routed repair
+then started from -25.8 ps at ``slot_ok`` against the tighter budget and ended at +5.2 ps at SS over
+the partition's worst endpoint. Its routed gate passes with its own budgets: setup +9.51 ps at SS and
+hold +8.77 ps at FF (+11.65 and +9.02 ps on the signed-off layout), no router violation.
+
+Run T12 is the top's flow of the same commit with that partition's views, on T10's netlist. Run T11's
+top with the repaired partition linked in read +2.5 ps in flat timing already; T12's own repair, which
+now sees the faster arcs in the views, left more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T10 (signed-off partition)
+     - T12 (repaired partition)
+   * - flat timing, setup at SS, func and capture
+     - -11.9 ps (``sch_iss1_slot_ok``), -6.8 ps (``ret_valid``)
+     - +13.6 ps (channel 1's ``log_rd_done`` into ``u_regs``)
+   * - flat timing, hold at FF, every mode
+     - +7.7 ps
+     - +7.2 ps
+   * - worst partition output at a port, flat and views readings (``make partition_outputs``)
+     - -11.85 and +21.64 ps, and ``ret_valid`` -6.76 / +26.90 and -5.14 / +28.56 ps
+     - +17.03 and +51.62 ps at ``sch_iss1_slot_ok``; the next is +29.06 ps (``ret_status[1]``)
+   * - routed gate: setup, output setup at SS; hold at FF
+     - +1.22, -9.39 ps; +7.71 ps
+     - +9.40, +19.62 ps; +7.21 ps
+   * - pins over a slew or capacitance limit, trees lifted
+     - 2
+     - 0 (the held-tree stage found none over its target)
+   * - clock report over both levels, core_clk SS and FF (insertion, skew)
+     - 335.3 / 42.8 ps, 221.8 / 41.5 ps
+     - 339.9 / 40.8 ps, 217.8 / 34.2 ps
+   * - clock report, dfi_clk SS and FF
+     - 278.9 / 21.3 ps, 180.3 / 18.1 ps
+     - 298.9 / 26.2 ps, 187.8 / 15.4 ps
+   * - DFI inputs, worst setup at SS
+     - +157.1 ps
+     - +148.34 ps (``dfi_rd1_edc[13]``)
+
+The floorplan check, equivalence (checker exit code 0), the shift simulation of all 16 chains, the
+reset check and the clock controller simulation pass on T12. ``make partition_outputs`` was seen to
+fail on T10's layout, on the three outputs above.

@@ -613,7 +613,11 @@ run G, run record *Top in the 62% outline*). The third outline is derived from t
   each south edge for the pins' access vias, and a soft blockage of 16 x 12 um under each inner
   corner keeps cells out where the write-back's wires turn.
 - Opening, north part (22 um): the ``core_clk`` pin and its controller, the core reset
-  synchronizers, the registers and the APB bridge, beside the partitions' clock pins.
+  synchronizers, the registers and the APB bridge, beside the partitions' clock pins. On run T12 the
+  region holds 65.0% cells against the 65% that the floorplan check allows (64.8% on T10), because the
+  repaired partition's views moved the placement slightly. A 24 um region (run T13) held 59.3%, but
+  that placement left ``sch_iss1_slot_ok`` 17.5 ps short in flat timing, so the 22 um region stands and
+  the miss is listed in ``signoff/pending``.
 - West edge under channel 0's bank write band: the replay unit in a region 24 um wide and 18 um
   tall, with the ``sch_rpl_`` pins beside it, so that the reissue port stage stands at its pins.
 - Bank write band (12 um) under each partition: that channel's bank write registers and their

@@ -9,6 +9,10 @@ CTS_SCRIPTS = flow/cts_rrp_reorder.tcl
 PARTITIONS =
 export PARTITIONS
 
+# The partition is laid out with 4 threads whatever the caller asks, so that every build repeats the
+# signed-off layout (run record "Partition outputs").
+override THREADS := 4
+
 # FLOORPLAN
 # 140.832 x 114.48 um puts the six memories and about 3,100 um2 of cells at 64% (design plan, Levels).
 PARTITION_SIZE = 140.832 114.48

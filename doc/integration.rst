@@ -26,13 +26,13 @@ Outline and pins
 ----------------
 
 The die is 325.458 x 204.120 um around a core of 323.298 x 201.960 um (design plan, Floorplan). Each
-partition is 140.832 x 114.48 um, as its signed-off LEF gives it. On T10 the partitions stand at
+partition is 140.832 x 114.48 um, as its signed-off LEF gives it. On T12 the partitions stand at
 y = 84.768 um under a north strip of 14 rows, channel 0 with its origin at x = 1.104 um and channel 1
 at x = 183.528 um, which leaves an opening of 41.592 um between them. The ten FIFO memories stand in
 two groups in the south band, centred on the first VSS bump row (y = 39.56 um), so each channel's DFI
 pins face its own front end.
 
-.. list-table:: Pins on T10
+.. list-table:: Pins on T12
    :header-rows: 1
 
    * - Edge
@@ -82,7 +82,7 @@ pins face its own front end.
      - M4
 
 Each return data, tag and status pin stands on the M5 track of the partition pin that drives it,
-with no offset on any of the 550 on T10, so these pins follow the partition and stay put from one
+with no offset on any of the 550 on T12, so these pins follow the partition and stay put from one
 top layout to the next. The other pins are placed by the pin placer within fixed stretches of their
 edge, at least 2 um from each corner, and can move within them between layouts. The exact positions
 are in the LEF.
@@ -92,7 +92,7 @@ Keep-out
 
 The south-east corner, x = 290.458 to 325.458 um and y = 0 to 35 um, is kept for the PHY's process
 and temperature monitor. It has no rows, no cells and no taps, and the block draws a placement
-blockage and routing obstructions on M1 to M4 over it. The floorplan check of T10 found no instance
+blockage and routing obstructions on M1 to M4 over it. The floorplan check of T12 found no instance
 and no M1 to M4 shape of the block inside. Nothing else is kept out of the corner, so the block's
 grid straps on M5 to M9 and its signal wires on M5 to M7 may cross it. The monitor and its wiring can
 therefore use M1 to M4 only, and they must reach the corner through its south or east edge. On run G
@@ -102,7 +102,7 @@ of the views checks this.
 Layers over the block
 ~~~~~~~~~~~~~~~~~~~~~
 
-Both levels route signals on M1 to M7 and the supply on M8 and M9, and the floorplan check of T10
+Both levels route signals on M1 to M7 and the supply on M8 and M9, and the floorplan check of T12
 found no signal wire or pin above M7. The block uses every metal layer over its whole outline, so no
 chip wire may cross it on any layer:
 
@@ -118,7 +118,8 @@ Port buffers
 ------------
 
 Every switching port has a buffer of its own beside its pin, so the chip sees one small cell behind
-each pin. The placement of T10 put a BUFx3 (SLVT) on 647 inputs and on all 657 outputs. The 553
+each pin, 647 inputs and 657 outputs. Repair may resize them: on T12 the DFI inputs' buffers are
+mostly delay cells, which their hold needs, and 555 output buffers are BUFx3 (SLVT). The 553
 buffers of the return outputs stand in the north strip, each between its pin and the partition pin
 that drives it, and the layout keeps them as placed. Hold repair had turned 411 of them into delay
 cells on run T8 (run record *Third outline*), which cost setup at SS. The other port buffers may be
@@ -142,7 +143,7 @@ with power fed at a stand-in bump array, and every drop figure below assumes it:
   pads.
 - Each pad feeds the M9 straps of its net that it covers, at points 6 um apart along each strap,
   176 points on VDD and 216 on VSS. ``make power_sources`` writes the list that sign-off reads, and
-  the list of T10 equals the committed one.
+  the list of T12 equals the committed one.
 
 If the chip's bumps or their connections to the M9 straps are sparser than this or stand elsewhere,
 the drop must be run again with the chip's bump map.
@@ -201,7 +202,7 @@ Clocks
      - Period
      - Setup uncertainty
      - Source
-     - Pin on T10
+     - Pin on T12
    * - ``core_clk``
      - 740.7 ps (1.35 GHz)
      - 22.2 ps
@@ -243,7 +244,7 @@ and memory clock pin of both. Insertion is the latest arrival from the block's c
 included, and skew the spread of late arrivals over the domain. The limits are 380 ps and 60 ps for
 ``core_clk`` and ``dfi_clk`` at every corner (design plan, Clock tree budgets).
 
-.. list-table:: Clock report over both levels, T10, func
+.. list-table:: Clock report over both levels, T12, func
    :header-rows: 1
 
    * - Clock, corner
@@ -255,37 +256,37 @@ included, and skew the spread of late arrivals over the domain. The limits are 3
      - At the partitions' clock pins, channel 0 and 1 (ps)
    * - ``core_clk`` SS
      - 30,926
-     - 335.3
-     - 42.8
-     - 319.9
-     - 307.0, 304.4
-     - 135.1, 132.6
+     - 339.9
+     - 40.8
+     - 328.8
+     - 313.2, 311.0
+     - 140.2, 138.1
    * - ``core_clk`` FF
      - 30,926
-     - 221.8
-     - 41.5
-     - 207.3
-     - 192.8, 190.2
-     - 79.9, 77.5
+     - 217.8
+     - 34.2
+     - 209.0
+     - 195.6, 193.5
+     - 82.3, 80.3
    * - ``dfi_clk`` SS
      - 1,781
-     - 278.9
-     - 21.3
-     - 270.6
+     - 298.9
+     - 26.2
+     - 287.5
      - none
      - none
    * - ``dfi_clk`` FF
      - 1,781
-     - 180.3
-     - 18.1
-     - 171.2
+     - 187.8
+     - 15.4
+     - 181.3
      - none
      - none
 
 The means are of late arrivals, and the arrival at a partition's pin is the mean of its early and
-late arrival. Each partition's own tree takes 149.7 ps at SS and 99.7 ps at FF from its pin, against
+late arrival. Each partition's own tree takes 150.3 ps at SS and 99.9 ps at FF from its pin, against
 the 147.1 and 98.4 ps of its view. ``dfi_clk`` does not reach the partitions. No figure over both
-levels exists yet for ``apb_clk`` and ``scan_clk`` on T10, because the clock report covers
+levels exists yet for ``apb_clk`` and ``scan_clk`` on T12, because the clock report covers
 ``core_clk`` and ``dfi_clk`` only.
 
 The Liberty views are written with the propagated trees, so their arcs count from the clock pins and
@@ -341,11 +342,10 @@ scheduler's and the crossbar's clocks the same insertion as that mean at each co
 return port would leave 740.7 - 22.2 - 400 = 318.5 ps for clock insertion, clock to output and the
 output buffer, which is less than the insertion alone (design plan, Clock reference per interface).
 
-The integration constraints state the mean they assume in their comments. They have not been
-written for T10, whose clock report puts the top's registers at 319.9 ps at SS and 207.3 ps at FF
-and the partitions' registers at 304.4 to 307.0 ps at SS and 190.2 to 192.8 ps at FF (late
-arrivals, table above). The
-APB and test port budgets count from the mean arrival of their own clocks in the same way.
+The integration constraints state the mean they assume in their comments. On T12 the clock report
+puts the top's registers at 328.8 ps at SS and 209.0 ps at FF and the partitions' registers at 311.0
+to 313.2 ps at SS and 193.5 to 195.6 ps at FF (late arrivals, table above). The APB and test port
+budgets count from the mean arrival of their own clocks in the same way.
 
 Timers differ in how they take the reference register. The layout tool's timer, which flat timing of
 both levels uses, takes its early arrival for the capture of an output and credits back the clock path
@@ -367,9 +367,9 @@ and it may change 0 ps after it. The chip routing between the PHY and the block 
 ``dfi_clk`` and the 546 data, CRC and valid inputs matched, because any skew between them is taken
 from the PHY's window.
 
-Hold on these inputs is met inside the block with delay cells, 3,321 of them on T10 after the DFI
-hold stage, which left 9.8 ps of hold at FF at the least. On T10 every DFI input meets setup at SS
-with 157.1 ps to spare at the least (``dfi_rd0_edc[7]``, ``make dfi_margin``).
+Hold on these inputs is met inside the block with delay cells, 3,759 of them on T12 after the DFI
+hold stage, which left 9.2 ps of hold at FF at the least. On T12 every DFI input meets setup at SS
+with 148.34 ps to spare at the least (``dfi_rd1_edc[13]``, ``make dfi_margin``).
 
 Resets
 ------
@@ -463,7 +463,7 @@ placement, so the flip-flop order changes with every layout, and the chain descr
 from the same release as the netlists. Each partition holds two chains of 1,869 flip-flops, and each
 of chains 12 to 15 runs through a segment of 334 top flip-flops into one whole partition chain.
 
-.. list-table:: Scan chains on T10
+.. list-table:: Scan chains on T12
    :header-rows: 1
 
    * - Chains
@@ -487,7 +487,7 @@ of chains 12 to 15 runs through a segment of 334 top flip-flops into one whole p
 
 The chains hold 32,642 scan flip-flops, 25,166 at the top and 3,738 in each partition. The
 synchronizers, the reset synchronizers included, and the flip-flops of the clock controllers and
-clock switches are not scanned (134 at the top of T10). Scanning them would break shift or the pulse
+clock switches are not scanned (134 at the top of T12). Scanning them would break shift or the pulse
 count, and those with an asynchronous reset have no scan flip-flop in the kit. The memories are not
 scanned. Every stage inverts (the scan flip-flop drives the inverse of its scan input on ``QN``),
 which the chain description states. The longest chain sets a load of 2,204 shifts, or 22.0 us at
@@ -499,7 +499,7 @@ Capture and the clock controllers
 The controllers take ``scan_en`` through a two-flop synchronizer in their own clock. After the fall
 of ``scan_en`` the launch pulse comes 11 to 12 functional periods later and the capture pulse one
 period after it, so ``scan_en`` must stay low for at least 14 ns. In the controller simulation of
-T10 the launch pulse came 8.177 to 8.864 ns after the fall on ``core_clk`` and 11.021 to 11.963 ns
+T12 the launch pulse came 8.177 to 8.864 ns after the fall on ``core_clk`` and 11.021 to 11.963 ns
 after it on ``dfi_clk``. One ``scan_clk`` pulse while ``scan_en`` is low is the APB domain's capture.
 The capture pulses are the functional clocks themselves, so the partition clock generator must run
 ``core_clk``, and the PHY must forward ``dfi_clk``, at speed while the block is in test mode.
@@ -522,7 +522,7 @@ tester must therefore give these edges (interface specification, Test mode):
 - No ``scan_clk`` edge is needed at power-up for the functional clocks to start.
 
 The controller simulation checks 30 capture windows per controller and the exit from test mode by
-the pins and by reset, and it passed in the checks of T10. The shift simulation of all 16 chains
+the pins and by reset, and it passed in the checks of T12. The shift simulation of all 16 chains
 through the routed netlists of both levels passed there as well.
 
 Memories

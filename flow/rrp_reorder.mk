@@ -5,9 +5,11 @@ SDC_INPUTS = $(addprefix $(CONSTRAINTS_DIR)/,func.sdc shift.sdc capture.sdc comm
 FLOORPLAN_SCRIPT = flow/floorplan_rrp_reorder.tcl
 PDN_SCRIPT = flow/pdn_rrp_reorder.tcl
 CTS_SCRIPTS = flow/cts_rrp_reorder.tcl
-# A partition holds no partition of its own.
+# A partition holds no partition of its own, and no mode holds a tree that the top's held-tree stage
+# sizes. Both are set here, since a top's make passes its own down in the environment.
 PARTITIONS =
-export PARTITIONS
+HELD_PORTS =
+export PARTITIONS HELD_PORTS
 
 # The partition is laid out with 4 threads whatever the caller asks, so that every build repeats the
 # signed-off layout (run record "Partition outputs").

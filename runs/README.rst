@@ -268,6 +268,36 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0
      - 88,663 synthesized, 104,249 placed
      - 17,525 (sign-off)
+   * - partition, routed repair with the output budgets (trial ``build/rrp_reorder_p3``)
+     - 8764e30
+     - routed, final, views
+     - +9.51 (routed gate)
+     - 0
+     - +8.77
+     - as the signed-off run (same route)
+     - 0
+     - 25,032 synthesized, 34,852 routed
+     - 4,194 (sign-off)
+   * - top, runs T11, T12 and T13
+     - 8764e30
+     - routed, final
+     - T11 +1.21 (routed gate), T12 +9.40 and flat +13.6, T13 flat -17.5
+     - 0 (T12)
+     - +7.7 (T11), +7.2 (T12), +7.4 (T13)
+     - none short
+     - 0
+     - 88,675 synthesized, 104,922 routed (T12)
+     - see record
+   * - partition, whole sign-off run (clean clone of 99682e9)
+     - 8764e30
+     - GDS, views, whole sign-off run: SIGNOFF PASS
+     - +14.9 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - none short
+     - 0
+     - 25,032 synthesized
+     - 4,194 (sign-off)
    * - synthesis, cells per unit
      - cbebad3
      - synthesis, unit borders kept for grouping
@@ -298,7 +328,9 @@ Records
   with the feed points, the drop budget by layer and three grid attempts.
 - ``top.rst``: the first top floorplan, tree and global route, then the top in the 62% outline:
   six floorplan trials, four routing runs and the routed top (run G), then the third outline: runs T4
-  to T10, the write-back crossbar that set its congestion, and the routed top of T10.
+  to T10, the write-back crossbar that set its congestion, and the routed top of T10; the held-tree
+  stage (T11), the trace of the partition outputs' port budgets and their repair (T12), and a deeper
+  north region (T13).
 - ``levels.rst``: flat timing of both levels and the clock report over both levels, as tried on the
   earlier outline's globally routed top.
 - ``scan.rst``: the chains through both levels and the floorplan check's rules.

@@ -1,3 +1,48 @@
+Sign-off of both levels after the output repair
+===============================================
+
+Both levels were signed off again from the clean clone ``/var/cache/rrp-clean/clone`` at commit
+99682e9 (later commits up to 9c68c9a add checks and records only; the flow, constraint and RTL inputs
+are those of 99682e9). The partition's routed repair now reads ``repair_outputs.tcl`` and the top
+has the held-tree stage, so the partition's GDS changed and its whole run came first. The clone's
+existing builds were reused: the partition redid its routed repair onward and the top its whole flow,
+since the partition's views changed. Both layouts equal the trial runs byte for byte (the partition
+``build/rrp_reorder_p3``, the top T12 of ``runs/top.rst``).
+
+Partition
+---------
+
+``partition.sh``: the partition's views (119 s), then ``make signoff_level SIGNOFF_JOBS=4
+SIGNOFF_ARGS=--record`` with 4 threads, 31 min 20 s from 17:19 UTC, 17.1 GB for the largest process.
+It ended::
+
+    SIGNOFF PASS rrp_reorder: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Partition, signed-off run against this one
+   :header-rows: 1
+
+   * - Figure
+     - Clean clone of be1e842
+     - Clean clone of 99682e9
+   * - setup at SS, hold at FF (sign-off's slack check)
+     - +16.8 ps, +9.7 ps
+     - +14.9 ps, +9.3 ps
+   * - drop VDD, VSS (limit 0.8%)
+     - 0.390%, 0.474%
+     - 0.389%, 0.474%
+   * - power
+     - 56.20 mW
+     - 56.20 mW
+   * - cell area, wire length
+     - 4,193.98 um2, 429,922 um
+     - 4,193.92 um2, 429,907 um
+   * - coverage, mutants (all, control)
+     - 98.7% / 98.4%, 29 of 30, 15 of 20
+     - 98.7% / 98.4%, 29 of 30, 15 of 20
+
+The four changed figures are written to ``runs/signoff.csv`` by ``--record``; the synthesized cell
+count (25,032) and every bench figure are unchanged.
+
 Sign-off of the top
 ===================
 

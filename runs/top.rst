@@ -644,3 +644,10 @@ now sees the faster arcs in the views, left more.
 The floorplan check, equivalence (checker exit code 0), the shift simulation of all 16 chains, the
 reset check and the clock controller simulation pass on T12. ``make partition_outputs`` was seen to
 fail on T10's layout, on the three outputs above.
+
+The floorplan check then read 65.0% cells in the opening's north region on T12 (595 of 915 um2),
+against its own limit of 65% and 64.8% on T10, because the faster views moved the placement a little.
+Run T13 is T12 with a 24 um region in place of 22 um: the region held 59.3%, but the new placement
+left ``sch_iss1_slot_ok`` at -14.36 ps in the routed gate and -17.5 ps in flat timing at SS, the top
+path from channel 1's pin having moved. T12 stands, and the density miss is listed in
+``signoff/pending``.

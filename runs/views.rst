@@ -3,8 +3,28 @@ Hand-off views
 
 The block is handed over in two levels. ``make views`` at the top writes the top's views and
 places the partition's own netlist and parasitics beside them, and ``make views_check`` reads
-them back. This record covers the views of the third outline's routed top, then those of run G,
+them back. This record covers the views of the sign-off layouts and of the third outline's first
+routed top, then those of run G,
 the trial on the earlier outline, and last the views of the flat block (run 11).
+
+Views of the sign-off layouts
+-----------------------------
+
+We built the views again on the clean clone of commit 9c68c9a, whose top is run T12 and whose
+partition is the repaired one, both byte for byte (``runs/signoff.rst``, Sign-off of both levels after
+the output repair). ``make THREADS=3 PARTITION_BUILD= views views_check`` ran beside the top's whole
+sign-off run: 4 min 46 s, 2.5 GB for the largest process.
+
+``make views_check`` passed 43 of its 44 checks and failed one::
+
+    FAIL lib_timing_SS: 2678 port slacks compared, 1 of the model's above routed timing by more than 5 ps, worst sch_iss0_cmd[60] max by +5.47 ps
+
+The top's SS timing model gives the input ``sch_iss0_cmd[60]`` 5.47 ps more setup slack than flat
+timing of both levels does, against the check's tolerance of 5 ps. Its flat path ends at the top
+register ``g_channel[0].u_core_front.data_slot[1]`` through a full adder, an AO32 and three hold
+delay cells, with 46.17 ps of slack, so no partition is on it. The next port differs by 0.30 ps the
+other way, and TT and FF pass. The cause inside the model was not traced, and the views are not
+released with this miss open.
 
 Views of the third outline
 --------------------------

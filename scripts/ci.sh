@@ -37,7 +37,7 @@ skipped() {
 
 # FUNCTION CHECKS AND UNIT BENCHES
 # They read only the RTL and the testbench, so they run beside the flow, the partition's first.
-( step partition_bench DESIGN=rrp_reorder bench FUNCTION_JOBS=3; step unit unit; step lane_proof lane_proof ) &
+( step partition_bench DESIGN=rrp_reorder RESULTS_DIR=build/rrp_reorder bench FUNCTION_JOBS=3; step unit unit; step lane_proof lane_proof ) &
 partition_function=$!
 ( step bench bench FUNCTION_JOBS=4 ) &
 top_function=$!
@@ -72,11 +72,16 @@ level() {
 }
 
 # PARTITION, THEN TOP
+# The partition's folders are named as the top's own make names them, because the test command's
+# make passes the top's folders down in the environment.
+partition=(DESIGN=rrp_reorder RESULTS_DIR=build/rrp_reorder REPORTS_DIR=build/rrp_reorder/reports
+  LOGS_DIR=build/rrp_reorder/logs STAMPS_DIR=build/rrp_reorder/stamps SYNTH_DIR=build/rrp_reorder
+  SYNTH_NETLIST=build/rrp_reorder/1_synth.v)
 # The top reads the partition's abstract and timing views, so its flow starts once they are built. Both
 # levels run at full size through detailed routing; the top's scan shift, reset check and clock report
 # over both levels read the routed netlists of both.
-if level partition_ DESIGN=rrp_reorder && step partition_views DESIGN=rrp_reorder partition_views; then
-  ( step partition_scan_sim DESIGN=rrp_reorder scan_sim ) &
+if level partition_ "${partition[@]}" && step partition_views "${partition[@]}" partition_views; then
+  ( step partition_scan_sim "${partition[@]}" scan_sim ) &
   partition_checks=$!
   if level "" DESIGN=rrp; then
     step checks DESIGN=rrp checks

@@ -15,12 +15,12 @@ each level, constraints for the func, shift and capture modes, and the scan chai
 written by ``make views``. It contains 22 memory macros, the ten FIFO memories at the top and six in
 each partition.
 
-The block is not signed off at the top. The partition is signed off by its own whole run (run
-record *Sign-off of the reorder partition*). The top's whole run on a clean clone of commit bcf66be
-ended SIGNOFF OPEN on one pin over the slew limit (run record *Sign-off of the top*). Its layout is
-trial run T10, the routed top of the third outline, byte for byte, so every figure below that names
-no other run comes from T10. The hand-off views of that layout were built and read back on the same
-clone (run record *Hand-off views*, section Views of the third outline).
+Both levels are signed off. The partition's whole run and the top's, on one clean clone, gave SIGNOFF
+PASS (run record *Sign-off of both levels after the output repair*). The top's layout is trial run
+T12, the routed top of the third outline, byte for byte, and the partition's is the repaired one, so
+every figure below that names no other run comes from T12. The hand-off views of these layouts were
+built and read back on the same clone, where one of 44 read-back checks failed (run record *Hand-off
+views*, section Views of the sign-off layouts).
 
 Outline and pins
 ----------------
@@ -155,7 +155,7 @@ The top's own cells and memories take the whole 2%. In the chip, the drop of the
 chip grid down to the M9 straps adds to all of these, so any share given to the chip is taken from
 the block's.
 
-The top's figures come from the drop check of its whole sign-off run (275.6 mW), and
+The top's figures come from the drop check of its whole sign-off run (275.7 mW), and
 ``make partition_pin_drop`` on that run's map; the partition's come from its own sign-off. The
 estimate of the floorplan before layout (``make drop_estimate`` on run T4) is kept for comparison.
 
@@ -169,18 +169,18 @@ estimate of the floorplan before layout (``make drop_estimate`` on run T4) is ke
      - Run
    * - partition, worst cell from its supply pins
      - 0.8%
-     - 0.390% (2.73 mV)
+     - 0.389% (2.72 mV)
      - 0.474% (3.32 mV)
-     - partition sign-off, clean clone of commit bd597c3
+     - partition sign-off, clean clone of commit 99682e9
    * - top, at the partitions' supply pins
      - 1.2%
-     - 0.568% (3.97 mV), channel 1
+     - 0.567% (3.97 mV), channel 1
      - 0.177% (1.24 mV), channel 1
      - top's whole run; estimate 0.576% and 0.179% (T4)
    * - top, worst point
      - 2%
-     - 1.76% (12.3 mV) at (250.4, 51.6) um
-     - 1.73% (12.1 mV)
+     - 1.98% (13.8 mV) at (250.4, 51.6) um
+     - 1.53% (10.7 mV) at (73.7, 28.6) um
      - top's whole run; estimate 1.236% and 1.325% (T4)
 
 The worst VDD point lies beside channel 1's FIFO group, at a memory clock leaf driver.
@@ -541,26 +541,26 @@ The kit gives each of the 22 memory macros one Liberty view for every corner (cl
 - the simulation models of the memories, which the project wrote from the LEF and Liberty pins
   (design plan, Memories)
 
-What is not signed off
-----------------------
+What stays open
+---------------
 
-The top's whole run passed 28 checks and left electrical open. What stands open:
+Both whole runs passed every check. The top's slack check passed every item in func, shift and
+capture at SS, TT and FF, with 11.5 ps of setup at SS and 5.3 ps of hold at FF at the least, and its
+electrical check passed every pin. Its power check read 275.7 mW and its drop check 1.98% VDD and
+1.53% VSS, with 0.567% and 0.177% at the partitions' supply pins. What stays open:
 
-- One pin over the slew limit at SS in each mode (``rebuffer5/A``, 0.323 ns against 0.32 ns) on the
-  ``test_mode`` tree, which every mode holds at the port, so the layout flow never repairs it.
-  ``test_mode`` is static in every mode, so the slew costs no timing, but the rule is not met.
-- Flat timing of both levels (``make flat_timing``) misses setup in func and capture at SS at two
-  endpoints, by 11.9 ps at ``sch_iss1_slot_ok`` and 6.8 ps at ``ret_valid``, both launched in
-  channel 1's partition. The top alone, timed against the partition's views as sign-off times it,
-  meets them with 44.7 ps or more of output setup at SS. The data arrival is the same in both; the
-  port budget's reference register differs.
+- The VDD drop leaves 0.02 points of the 2% limit with the stand-in bump array, so the chip's own bump
+  map must be run again before the block's share is taken as met.
+- The opening's north region holds 65.0% cells (595 of 915 um2) and fails the floorplan check's own
+  limit of 65% by a fraction of a point, listed in ``signoff/pending``. The layout routes with no
+  violation.
+- The top's SS timing model gives the input ``sch_iss0_cmd[60]`` 5.47 ps more setup slack than flat
+  timing of both levels, against the read-back check's 5 ps tolerance. A chip that times the block by
+  its SS view alone sees that input up to 5.47 ps better than it is; flat timing gives it 46 ps.
 
-The whole run's slack check passed every item in func, shift and capture at SS, TT and FF, with
-9.1 ps of setup at SS and 4.5 ps of hold at FF at the least. Its power check read 275.6 mW and its
-drop check 1.76% VDD and 1.73% VSS, with 0.568% and 0.177% at the partitions' supply pins.
-
-Checks that passed on T10: the routed gate (106,784 nets, none unrouted, no router violation), the
+Checks that passed on T12: the routed gate (107,458 nets, none unrouted, no router violation), the
 floorplan check at 61.33% starting utilization, equivalence of the final netlist with the RTL with
-the partitions and memories as boxes (4,523 compare points), the clock report over both levels, the
-shift simulation of all 16 chains, the four-state reset check on the synthesized netlists, and the
-clock controller simulation.
+the partitions and memories as boxes (4,523 compare points), the clock report over both levels, flat
+timing of both levels in every mode, the partition outputs at the ports, the shift simulation of all
+16 chains, the four-state reset check on the synthesized netlists, and the clock controller
+simulation.

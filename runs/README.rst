@@ -298,6 +298,16 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0
      - 25,032 synthesized
      - 4,194 (sign-off)
+   * - top, whole sign-off run (clean clone of 9c68c9a, layout of T12)
+     - 8764e30
+     - GDS, views, whole sign-off run: SIGNOFF PASS
+     - +11.5 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - none short
+     - 0
+     - 88,663 synthesized, 104,922 routed
+     - 17,644 (sign-off)
    * - synthesis, cells per unit
      - cbebad3
      - synthesis, unit borders kept for grouping
@@ -322,7 +332,7 @@ Records
 - ``drop.rst``: the static drop on VSS, its current by group and budget by layer, and three attempts.
 - ``bench.rst``: the APB clock switch runs and why two write-back mutants survive.
 - ``views.rst``: the hand-off views and how each was read back.
-- ``signoff.rst``: the top's whole sign-off run from a clean clone, the partition's whole sign-off runs, the first and the signed-off ones from clean clones, and the
+- ``signoff.rst``: both levels' whole sign-off runs after the output repair (SIGNOFF PASS), the top's first whole sign-off run from a clean clone, the partition's whole sign-off runs, the first and the signed-off ones from clean clones, and the
   whole sign-off runs of run 11, with each check's time and result.
 - ``partition.rst``: the partition's outline, bank channel and pins, over seven trials, and its supply grid
   with the feed points, the drop budget by layer and three grid attempts.

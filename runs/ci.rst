@@ -361,3 +361,53 @@ The unit benches pass with one listed miss (``tests/unit/misses.txt``): the lane
 delayed half the write-back no longer serves. An earlier attempt on commit 6ac4c5e, before
 the unit runner cut its logs, filled the disk with a 37 GB log of that bench and was stopped.
 
+
+Test command after the output repair
+------------------------------------
+
+``.ci/run`` on a clean clone of commit 62a7859 (``/var/cache/rrp-ci/clone``, ``HOME`` an empty
+folder) passed in 22 min 59 s, from 18:41 UTC, beside the top's whole sign-off run in another clone.
+Both levels went through detailed routing, and their final DEFs equal the sign-off layouts (the
+repaired partition and run T12) byte for byte.
+
+Two faults of the test command showed on the way. The top's make passes its own folders down in the
+environment, so the partition's steps had built into ``build/rrp`` and the top's make then built the
+partition a second time in ``build/rrp_reorder``; the partition's steps now name its folders as the
+top's make does, and the top finds the partition built. The partition also inherited the top's held
+ports, and its routed report stopped on ``no net test_mode``; the partition now clears them.
+
+.. list-table:: Steps, clean clone of 62a7859
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Started at (s)
+   * - partition place, early, floorplan check
+     - 22, 197, 2
+     - 0, 22, 219
+   * - partition route
+     - 273
+     - 22
+   * - partition GDS, routed gate, equivalence, views, scan shift
+     - 9, 10, 10, 37, 2
+     - 295 to 351
+   * - partition function checks, unit benches, lane proof
+     - 530, 44, 120
+     - 0, 530, 574
+   * - top function checks
+     - 925
+     - 0
+   * - top place, route, early
+     - 143, 702, 835
+     - 351, 494, 494
+   * - top GDS, equivalence, routed gate, floorplan check
+     - 27, 22, 100, 12
+     - 1,196 to 1,329
+   * - top checks, clock report over both levels
+     - 16, 20
+     - 1,341, 1,357
+
+The unit benches pass with their one listed miss, the lane path bench of the earlier write-back
+contract, and ``rrp_lane_path_own_tb`` passes on seeds 1 to 3. The floorplan check passes with the
+density miss that ``signoff/pending`` lists. The routed gate reads flat timing of both levels at
++13.6 ps setup at SS and +7.2 ps hold at FF.

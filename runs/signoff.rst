@@ -43,6 +43,96 @@ It ended::
 The four changed figures are written to ``runs/signoff.csv`` by ``--record``; the synthesized cell
 count (25,032) and every bench figure are unchanged.
 
+Top
+---
+
+``top.sh`` ran the top's flow on the clone at 99682e9 with 8 threads (12 min 49 s), since the
+partition's views had changed; its synthesized netlist is the same file as T10's. The clone was then
+pulled to 9c68c9a, which adds ``make partition_outputs`` to the top's own checks and the density row
+to ``signoff/pending`` and changes no flow, constraint or RTL input. ``own.sh`` ran the own checks (all
+pass, the floorplan check with the listed density miss), and ``release.sh`` ran ``make signoff_level
+PARTITION_BUILD= SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record THREADS=8``. A first start of that run, at 18:01
+UTC beside the test command's run and the views, was stopped by the kernel's out-of-memory killer
+after 7 minutes, with 11.6 GB in sign-off's own process. It was started again at 18:59 UTC with only
+the test command's run beside it: 72 min 58 s, 12.3 GB for the largest process. It ended::
+
+    SIGNOFF PASS rrp: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+.. list-table:: Whole run of the top, clean clone of commit 9c68c9a
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Ended (s from the run's start)
+   * - rebuilt, size, structure, design, placement
+     - pass (1, 2, 7, 14 and 4 items)
+     - 0 to 206
+   * - equiv, crossings, grid, lvs
+     - pass (6, 15, 7 and 7 items)
+     - 560 to 810
+   * - bench
+     - pass (18 items): rate 1.4815, latency 22.03 cycles
+     - 1,452
+   * - macros, parasitics, electrical, slack, corners
+     - pass (11, 3, 19, 60 and 14 items): setup +11.5 ps at SS, hold +5.3 ps at FF, every pin within
+       its slew and capacitance limits, port buffers included
+     - 1,569 to 1,580
+   * - power, coverage, rtl, ir
+     - pass: 275.7 mW; lines 97.7%, branches 96.1%; drop 1.98% VDD (13.8 mV at ``clkmem_11870``,
+       (250.4, 51.6) um, beside channel 1's FIFO group) and 1.53% VSS against 2.0%
+     - 1,616 to 1,915
+   * - routing, gatesim, drc, mutants
+     - pass (6, 24, 3 and 2 items): 0 violations; mutants 100%, control 100%
+     - 2,810 to 4,005
+   * - clocks, constrained, exceptions, sdc
+     - pass (27, 26, 3 and 35 items)
+     - 4,339 to 4,340
+   * - levels, goals
+     - pass (1 and 3 items): the partition's whole run passes; die area 66,432 um2 against 67,500
+     - 4,340
+   * - lock, frozen, antenna, faults, record
+     - not applicable (no locked copy beside the clone, nothing frozen, no antenna rules, no fault
+       listed, the run writes the figures)
+     -
+
+``make partition_pin_drop`` followed on the run's drop map: 0.567% VDD and 0.177% VSS at the
+partitions' supply pins against 1.2% (PASS).
+
+.. list-table:: The top's whole runs
+   :header-rows: 1
+
+   * - Figure
+     - Clean clone of bcf66be (T10)
+     - Clean clone of 9c68c9a (T12)
+   * - verdict
+     - SIGNOFF OPEN, electrical open on one pin
+     - SIGNOFF PASS
+   * - electrical
+     - 16 of 19 items, ``rebuffer5/A`` 0.323 ns against 0.32 ns
+     - 19 of 19 items
+   * - setup at SS, hold at FF
+     - +9.1 ps, +4.5 ps
+     - +11.5 ps, +5.3 ps
+   * - power, drop VDD, VSS
+     - 275.6 mW, 1.76%, 1.73%
+     - 275.7 mW, 1.98%, 1.53%
+   * - drop at the partitions' pins, VDD and VSS
+     - 0.568%, 0.177%
+     - 0.567%, 0.177%
+   * - cell area, wire length
+     - 17,524.7 um2, 927,917 um
+     - 17,644.2 um2, 936,410 um
+   * - flat timing of both levels (own check)
+     - OPEN, -11.9 ps at SS
+     - PASS, +13.6 ps setup at SS, +7.2 ps hold at FF
+   * - time, largest process
+     - 98 min 43 s, 12.6 GB
+     - 72 min 58 s, 12.3 GB
+
+The VDD drop rose by 0.22 points on the same grid and nearly the same power, at the same place
+beside channel 1's FIFO group. The cause was not traced, and it leaves 0.02 points of the 2% limit. ``runs/signoff.csv`` holds
+both levels' figures from these two runs.
+
 Sign-off of the top
 ===================
 

@@ -432,9 +432,9 @@ No port accepts a transfer while the logic behind it is in reset:
    * - ``dfi_rdN_valid``
      - ignored while the dfi domain is in reset
    * - ``apb_pready``
-     - low while the APB bridge is in reset. An access that starts while the core domain is in reset
-       waits with ``pready`` low, and one already passed to the core domain when the core reset
-       arrives completes with ``pslverr`` high and read data 0.
+     - low from the first ``apb_clk`` edge in reset, at which a completion registered at the edge
+       before is still seen. An access that starts while the core domain is in reset waits with
+       ``pready`` low. The interface specification (APB) gives the end of an access in progress.
    * - ``apb_irq``
      - falls after a core reset, which clears ``IRQ_STATUS``
 

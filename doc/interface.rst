@@ -263,7 +263,9 @@ high half.
      - The crossbar takes the transfer
 
 A transfer happens in a cycle where ``ret_valid`` and ``ret_ready`` are high, and it takes every
-half whose ``ret_sector_valid`` bit is high. The offered values hold until then. Each channel
+half whose ``ret_sector_valid`` bit is high. An offered half holds its values until the transfer.
+The other half may be offered meanwhile (``ret_sector_valid`` from 01 or 10 to 11 while
+``ret_ready`` is low), and the transfer then takes both. Each channel
 returns its sectors exactly once each, in the order in which their new data reads were accepted.
 The order between the channels is free. A sector with the corrected bit set carries corrected
 data. The replayed bit is set when the sector was reissued at least once. A poisoned sector
@@ -337,13 +339,14 @@ An address with ``paddr[1:0]`` not zero completes with ``pslverr`` high.
      - RW
      - 0x00000001
      - [0] log enable, [1] interrupt on uncorrectable, [2] interrupt on poisoned, [3] interrupt on
-       CRC failure, [4] interrupt on FIFO overflow
+       CRC failure, [4] interrupt on FIFO overflow. Bits 31:5 read 0 and ignore writes.
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] uncorrectable seen, [1] poisoned seen, [2] CRC failure seen, [3] FIFO overflow of
-       channel 0, [4] FIFO overflow of channel 1
+     - [0] uncorrectable first decode seen (the events of ``COUNT_N_4``; an uncorrectable replay
+       poisons the sector and sets [1]), [1] poisoned seen, [2] CRC failure seen, [3] FIFO
+       overflow of channel 0, [4] FIFO overflow of channel 1
    * - 0x00C
      - reserved
      - RO
@@ -380,17 +383,19 @@ is set together with its enable in ``CTRL``.
    * - k
      - Event
    * - 0
-     - a burst with a CRC failure (data or check)
+     - a burst taken from the FIFO with a CRC failure (data or check), dropped (k = 1) and
+       discarded (k = 2) bursts included. It also sets ``IRQ_STATUS[2]``.
    * - 1
      - a burst with no read waiting for it, dropped
    * - 2
      - a burst discarded after a core reset
    * - 3
-     - a sector returned corrected
+     - a sector corrected, counted when its corrected result is stored in the reorder buffer,
+       before its return
    * - 4
      - an uncorrectable first decode
    * - 5
-     - a sector poisoned
+     - a sector poisoned, counted at its second failure, before its return
    * - 6
      - a stale or duplicate return dropped
    * - 7
@@ -400,16 +405,23 @@ Each event counts once per cycle and channel, one cycle after it happens. A writ
 in the same cycle as a counted event clears it, and the event is lost. An ``IRQ_STATUS`` bit that
 is set in the same cycle as a write that clears it stays set.
 
-An access already passed to the core domain when a core reset arrives completes with ``pslverr``
-high and read data 0, and it may or may not have taken effect. An access that starts while the
-core domain is in reset waits and then runs normally.
+At a core reset or an APB reset an access in progress ends as follows.
+
+- An access whose completion is registered before the reset reaches the APB bridge completes
+  normally at the next ``apb_clk`` edge, with its result from before the reset. This is the only
+  APB access that completes while the APB bridge is in reset.
+- At a core reset, an access already passed to the core domain and not completed completes with
+  ``pslverr`` high and read data 0, and it may or may not have taken effect.
+- An access that starts while the core domain is in reset waits and then runs normally.
 
 Error log
 ~~~~~~~~~
 
 Each channel keeps the first 128 records after the log was enabled. Further records are
 dropped until ``CTRL[0]`` is cleared, which empties the log, and set again. Records are in
-event order.
+event order. A first failure writes one record with its cause (events 1 to 4), a second failure
+one record with event 5, and a dropped return one record with event 6. A data CRC failure is
+recorded as event 1 even when its check burst also failed or is missing.
 
 .. list-table:: Error-log record
    :header-rows: 1
@@ -428,7 +440,7 @@ event order.
    * - 16
      - the return was a replay
    * - 15:0
-     - sequence number of the record since the log was enabled
+     - sequence number, counted per channel from 0 when the log is enabled
 
 Reading a record index at or above ``LOG_COUNT`` returns 0.
 
@@ -448,7 +460,8 @@ Resets
 Each reset is asserted asynchronously and released synchronously inside the block. Each must be
 held low for the length below. No port accepts a transfer while the logic behind it is in
 reset: ``sch_issN_ready``, ``sch_issN_slot_ok``, ``sch_rpl_valid`` and ``ret_valid`` are low
-while the core domain is in reset, and an APB access waits with ``pready`` low.
+while the core domain is in reset, and an APB access waits with ``pready`` low (see APB for an
+access in progress).
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +475,8 @@ while the core domain is in reset, and an APB access waits with ``pready`` low.
        queue, the return port and the registers. The count of reads owed by the PHY and the
        FIFO read pointer are kept. ``ready`` stays low after the reset until that many bursts
        have arrived and been discarded. Every read accepted after that and before the next new
-       check read of the channel is discarded with its burst.
+       check read of the channel is discarded with its burst. The first group after the reset
+       takes slots 0 to 7.
    * - ``dfi_rst_n``
      - 8 ``dfi_clk`` cycles and 8 ``core_clk`` cycles
      - Clears the DFI domain and both sides of both FIFOs, and invalidates the held check
@@ -471,8 +485,9 @@ while the core domain is in reset, and an APB access waits with ``pready`` low.
        failure if it was a replay). ``ready`` is low until those are handled.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
-     - Clears the APB bridge only. An access in progress is abandoned. The registers are in the
-       core domain and keep their values.
+     - Clears the APB bridge only. An access in progress is abandoned, and it may or may not
+       have taken effect, as at a core reset. The registers are in the core domain and keep
+       their values.
 
 At power-up all three resets must be asserted together, with every clock running.
 

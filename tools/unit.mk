@@ -97,4 +97,27 @@ lane_probe:
 	done < tests/cases/lane_use_runs.txt; \
 	cat $(PROBE_REPORT); [ $$failed -eq 0 ]
 
+# BENCH WITH INTERNAL CHECKS
+# The block bench with RRP_TB_INTERNAL defined, over the runs whose tests then also watch and hold
+# signals inside the design. The sign-off bench may not reach inside the design, so these stand apart.
+INTERNAL_DIR ?= build/bench_internal
+INTERNAL_RUNS ?= dfi_reset resets apb
+INTERNAL_PERIOD ?= 0.740741
+
+.PHONY: bench_internal
+bench_internal:
+	@mkdir -p $(INTERNAL_DIR)
+	@printf '%s\n' $(UNIT_RTL) $(UNIT_MODELS) $(addprefix -v ,$(UNIT_CELLS)) tb/rrp_tb_pkg.sv tb/rrp_tb.sv > $(INTERNAL_DIR)/design.f
+	@failed=0; \
+	for run in $(INTERNAL_RUNS); do \
+	  log=$(INTERNAL_DIR)/$$run.log; \
+	  ( ulimit -f $$(( $(UNIT_LOG_KIB) * 2 )); timeout $(UNIT_TIMEOUT) $(SIM_CMD) sim --threads $(THREADS) --build-threads $(THREADS) \
+	    -D RRP_TB_INTERNAL -f $(INTERNAL_DIR)/design.f --top rrp_tb +test=$$run +period_ns=$(INTERNAL_PERIOD) ) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then echo "test=$$run: pass"; \
+	  else echo "test=$$run: FAIL (exit $$status, $${verdict:-no verdict}), see $$log"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 .DEFAULT_GOAL := $(unit_saved_goal)

@@ -24,6 +24,7 @@
     "rtl/rrp_sram_256x64.sv",
     "rtl/rrp_sram_64x256.sv",
     "rtl/rrp_sync.sv",
+    "rtl/rrp_sync_word.sv",
     "rtl/rrp_test_clock_mux.sv",
     "rtl/rrp_writeback.sv",
     "rtl/rrp.sv"

@@ -100,9 +100,10 @@ set reset_inputs [get_ports {core_rst_n dfi_rst_n apb_rst_n}]
 set_input_delay -clock $core_port_clock 0 [get_ports core_rst_n]
 set_input_delay -clock $dfi_port_clock 0 [get_ports dfi_rst_n]
 set_input_delay -clock $apb_port_clock 0 [get_ports apb_rst_n]
-# The resets are asynchronous and enter through the reset synchronizers, so they get a bound and no hold check.
+# The resets are asynchronous and enter the reset synchronizers at their data inputs, so they get a bound and no
+# hold check.
 set_max_delay 740 -ignore_clock_latency -from $reset_inputs
-# The reset synchronizers own the release timing, so hold from the reset pins is not checked.
+# The reset synchronizers sample both edges of each pin, so hold from the reset pins has no meaning.
 set_false_path -hold -from $reset_inputs
 
 # CROSSINGS

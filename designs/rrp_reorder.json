@@ -41,6 +41,7 @@
       "rtl/rrp_replay.sv",
       "rtl/rrp_reset_sync.sv",
       "rtl/rrp_sync.sv",
+      "rtl/rrp_sync_word.sv",
       "rtl/rrp_test_clock_mux.sv",
       "rtl/rrp_writeback.sv",
       "rtl/rrp.sv",

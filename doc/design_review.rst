@@ -7,8 +7,12 @@ requirements, and was checked against the design as it stood. When the plan was 
 the reorder buffer as a partition, the changed plan was reviewed the same way (P1 to P5), the
 first top floorplan added one more case (P6), and the outline derived again after it was reviewed
 against the trial's records and the limits (O1 to O4). The third outline, derived from the floorplan
-check's own figure on run G, was reviewed against run G's records and the pending list (T1 to T5). Each row gives the failing case, the fix, and
-the test or run that covers it. Each covering run says whether it passes on the current design.
+check's own figure on run G, was reviewed against run G's records and the pending list (T1 to T5). After
+RTL freeze the plan was changed to synchronize each reset's assertion, to cross the APB bridge's
+handshake words as whole words and to size the error-log buffer for the worst run of records, and the
+changed plan was reviewed the same way, against the requirements alone (M1 to M9). Each row gives the
+failing case, the fix, and the test or run that covers it. Each covering run says whether it passes on
+the current design.
 
 .. list-table::
    :header-rows: 1
@@ -280,4 +284,73 @@ the test or run that covers it. Each covering run says whether it passes on the 
        arbiter hears only its own channel's two lanes, which the lane proof shows are the only lanes
        that channel uses), runs T7 to T10 had 139 to 246 gcell edges over the adjusted capacity against
        run G's 259, and routed with no violation with the replay unit whole at the west edge; passes
-
+   * - M1
+     - ``dfi_rst_n`` falls and the core domain, on a faster clock than its synchronizer's first
+       edge allows for, still accepts a read at its second edge while the PHY is in reset. If
+       the PHY returned that burst later, every later read of the channel would get the burst of
+       the read before it.
+     - medium
+     - The specification's dfi reset row says that no burst arrives later for a read issued before
+       the pin rises (the PHY's read path is reset with the pin), and that every read accepted up to
+       the edge at which the reset takes effect in the core domain becomes a first failure.
+     - bench run ``test=resets`` (dfi reset at six phases, the model takes the reset at the third
+       ``core_clk`` edge; passes)
+   * - M2
+     - At power-up the synchronizer flip-flops start at random values, so the outputs are unknown
+       for the first two edges of each clock while the resets are already low.
+     - low
+     - The specification says that the outputs are undefined until each domain has entered reset.
+     - reset check of the four-state simulation (``make checks``), which judges the outputs after
+       reset
+   * - M3
+     - A read that is being discarded after a core reset and is lost to a dfi reset could be read as
+       a first failure, which would poison the slot that a later group took.
+     - low
+     - The design drops such reads with no record, count or reissue. The dfi reset row says so.
+     - no test of its own: the bench does not arrange a dfi reset while discarded reads are owed
+   * - M4
+     - The APB domain takes a core reset up to three ``apb_clk`` edges after the pin, long after the
+       core domain. An access that starts in between reaches a core domain in reset.
+     - medium
+     - The APB side ends such an access with ``pslverr`` as soon as it sees ``link_ack`` fall, and
+       the specification (APB) names the access by the APB domain's own view of the core reset.
+     - bench run ``test=apb`` (core reset in a LOG read at several delays, with each acknowledge bit
+       held one cycle under ``make bench_internal``; passes)
+   * - M5
+     - If the core-side response register were cleared by the core reset after its acknowledge
+       left, an access would end normally with read data 0.
+     - medium
+     - No fault in the design: the response and the held access are data registers without reset,
+       loaded before each acknowledge. The plan (Resets) now says which registers have no reset.
+     - no test of its own: a read that ends at the first edges of an APB reset returns its normal
+       data in bench run ``test=apb`` (passes), but no read is cut by a core reset after its
+       acknowledge
+   * - M6
+     - The minimum reset lengths give no derivation of the bridge's word synchronizer latency, and
+       "24 core_clk cycles and 3 apb_clk cycles" could be read as a sum.
+     - low
+     - The plan (Resets) gives the word synchronizer's latency (four edges, five after a metastable
+       sample). Both counts must hold, and the longer one rules.
+     - bench runs ``test=resets`` and ``test=apb`` at the minimum lengths (pass)
+   * - M7
+     - At a dfi reset the lost reads were taken to reach the log beside the sectors already in the
+       lanes, two records a cycle for about 12 cycles, over the 32 entries.
+     - medium
+     - No fault in the design: the lost reads leave the core front through the same output as every
+       sector, one a cycle, so the records still reach the log at most one a cycle on average. The
+       plan (Memories) now says so.
+     - bench run ``test=dfi_reset`` (a dfi reset with about 60 reads of each channel owed, every
+       record checked; passes); unit bench ``rrp_reorder_tb`` (records at the write-back's rate
+       with the tag memory busy; passes)
+   * - M8
+     - ``slot_ok`` is a register, so in the cycle that the eighth record starts to wait it is still
+       high.
+     - low
+     - The specification (Error log) says that ``slot_ok`` falls from the cycle after.
+     - no test of its own: the bench's scheduler keeps to ``slot_ok`` but does not time its fall
+   * - M9
+     - Whether ``LOG_COUNT`` counts a record when it enters the buffer or when it is written is not
+       stated.
+     - low
+     - It counts on the write, and the specification says so.
+     - no test of its own: the bench reads ``LOG_COUNT`` only once the records have been written

@@ -374,9 +374,10 @@ with 148.34 ps to spare at the least (``dfi_rd1_edc[13]``, ``make dfi_margin``).
 Resets
 ------
 
-The three resets are active low. Each pin asserts its domain's reset at once, through the clear of
-its two-flop synchronizers, and is released inside the block on the second rising edge of each clock
-it reaches after the pin rises. ``core_rst_n`` is synchronized into the core and APB domains,
+The three resets are active low. Each pin enters a two-flop synchronizer in every domain it
+resets, at the data input, so both its assertion and its release reach the domain on the second
+rising edge of the domain's clock after the pin changes (the third when it changes inside the first
+flip-flop's setup window). ``core_rst_n`` is synchronized into the core and APB domains,
 ``dfi_rst_n`` into the dfi and core domains, and ``apb_rst_n`` into the APB domain. The flip-flops
 behind them use synchronous reset, so every clock must run while a reset is held.
 
@@ -413,6 +414,11 @@ The interface specification (Resets) gives the full effect of each. For integrat
   it.
 - The reset pins are bounded at 740 ps to the synchronizers and have no hold check. In test mode the
   synchronizers are bypassed, and the resets must be held steady through shift and capture.
+- The scheduler needs no reset of its own to stay in step with the block. Every port changes only
+  after a rising edge of its clock, also when a reset pin falls between edges, so a read is
+  accepted exactly at the edges where the scheduler saw ``valid`` and ``ready`` high. A read
+  accepted before a core reset takes effect is owed its burst, which the block discards after the
+  reset, and one accepted before a dfi reset takes effect becomes a first failure and is reissued.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -439,10 +445,8 @@ No port accepts a transfer while the logic behind it is in reset:
      - falls after a core reset, which clears ``IRQ_STATUS``
 
 The core-domain outputs (``sch_issN_ready``, ``sch_issN_slot_ok``, ``sch_rpl_valid``, ``ret_valid``
-and ``ret_sector_valid``) fall as soon as the reset pin is asserted, through the synchronizers'
-clear, not on a ``core_clk`` edge. The block takes no read in the cycle of the assertion, but the
-scheduler may see ``ready`` fall at any point of that cycle. The scheduler should therefore be reset
-with the block, or take no transfer in that cycle.
+and ``ret_sector_valid``) fall just after the ``core_clk`` edge at which the domain enters reset,
+two or three edges after the pin falls. A transfer at that edge or before it completes normally.
 
 Test
 ----

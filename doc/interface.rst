@@ -21,7 +21,7 @@ Clocks and resets
      - Core clock, 1.35 GHz (740.7 ps), from the partition clock generator
    * - ``core_rst_n``
      - in
-     - Core domain reset, active low, asynchronous assertion
+     - Core domain reset, active low
    * - ``dfi_clk``
      - in
      - DFI read clock, 1.0 GHz, forwarded by the PHY with the data, asynchronous to ``core_clk``
@@ -47,9 +47,10 @@ Clocks and resets
      - in, out
      - Scan chain inputs and outputs, one bit per chain
 
-Every input other than a clock is sampled on the rising edge of its interface clock. Every
-output changes only after a rising edge of its clock, because every output is driven from a
-flip-flop (the return and reissue valid bits are the OR or AND of two flip-flops).
+Every input other than a clock or a reset is sampled on the rising edge of its interface clock.
+The reset pins may change at any time (see Resets). Every output changes only after a rising edge
+of its clock, also at a reset, because every output is driven from a flip-flop or from an AND or OR
+of flip-flops of its domain.
 
 DFI read data
 -------------
@@ -128,7 +129,8 @@ One link per channel, prefix ``sch_iss0_`` or ``sch_iss1_``, on ``core_clk``.
    * - ``sch_issN_slot_ok``
      - out
      - 1
-     - At least eight unreserved slots are free, so a new group may start
+     - At least eight unreserved slots are free and the channel's error log is not backed up
+       (see Error log), so a new group may start
 
 A read is accepted in a cycle where ``valid`` and ``ready`` are both high. ``ready`` depends
 only on the block's own registered state and never on ``valid`` or on the command. It is high
@@ -361,7 +363,7 @@ An address with ``paddr[1:0]`` not zero completes with ``pslverr`` high.
      - ``LOG_COUNT_0``, ``LOG_COUNT_1``
      - RO
      - 0
-     - Number of records in the channel's error log, 0 to 128
+     - Number of records written into the channel's error log, 0 to 128
    * - 0x400 + 4 * i
      - ``LOG_0[i]``
      - RO
@@ -407,12 +409,14 @@ is set in the same cycle as a write that clears it stays set.
 
 At a core reset or an APB reset an access in progress ends as follows.
 
-- An access whose completion is registered before the reset reaches the APB bridge completes
-  normally at the next ``apb_clk`` edge, with its result from before the reset. This is the only
-  APB access that completes while the APB bridge is in reset.
-- At a core reset, an access already passed to the core domain and not completed completes with
-  ``pslverr`` high and read data 0, and it may or may not have taken effect.
-- An access that starts while the core domain is in reset waits and then runs normally.
+- An access whose completion is registered before the reset takes effect in the APB domain
+  completes normally at the next ``apb_clk`` edge, with its result from before the reset. This is
+  the only APB access that completes while the APB bridge is in reset.
+- At a core reset, an access that started before the core reset takes effect in the APB domain
+  and has not completed completes with ``pslverr`` high and read data 0, and it may or may not
+  have taken effect. The APB domain takes the reset up to three ``apb_clk`` edges after the pin
+  falls, later than the core domain.
+- An access that starts while the APB domain sees the core reset waits and then runs normally.
 
 Error log
 ~~~~~~~~~
@@ -422,6 +426,11 @@ dropped until ``CTRL[0]`` is cleared, which empties the log, and set again. Reco
 event order. A first failure writes one record with its cause (events 1 to 4), a second failure
 one record with event 5, and a dropped return one record with event 6. A data CRC failure is
 recorded as event 1 even when its check burst also failed or is missing.
+
+Records wait in a buffer for the tag memory's port, and ``LOG_COUNT`` counts a record once it is
+written. From the cycle after eight or more records of a channel wait, the channel's
+``sch_issN_slot_ok`` is low, so that no new group takes the port from the log, and no record is
+lost before the 128th.
 
 .. list-table:: Error-log record
    :header-rows: 1
@@ -457,11 +466,19 @@ port within 24 ``core_clk`` cycles, counted from the ``dfi_clk`` edge that sampl
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the block. Each must be
-held low for the length below. No port accepts a transfer while the logic behind it is in
-reset: ``sch_issN_ready``, ``sch_issN_slot_ok``, ``sch_rpl_valid`` and ``ret_valid`` are low
-while the core domain is in reset, and an APB access waits with ``pready`` low (see APB for an
-access in progress).
+Each reset pin may be asserted and released at any time. The block takes it into each domain that
+it resets through a two-flop synchronizer, so a domain enters reset just after the second rising
+edge of its clock after the pin falls, or the third when the pin falls within a setup time of the
+first edge, and it leaves reset the same way after the pin rises. ``core_rst_n`` reaches the core
+and APB domains, ``dfi_rst_n`` the dfi and core domains, and ``apb_rst_n`` the APB domain. Up to
+that edge the domain runs normally, and a transfer at that edge or before it completes as usual.
+Each reset must be held low for the length below.
+
+No port accepts a transfer while the logic behind it is in reset. From the first ``core_clk``
+edge with the core domain in reset, ``sch_issN_ready``, ``sch_issN_slot_ok``, ``sch_rpl_valid``
+and ``ret_valid`` are low, and so is ``sch_issN_ready`` with the dfi reset in the core domain.
+An APB access waits with ``pready`` low while the APB bridge or the core domain is in reset
+(see APB for an access in progress).
 
 .. list-table::
    :header-rows: 1
@@ -480,16 +497,19 @@ access in progress).
    * - ``dfi_rst_n``
      - 8 ``dfi_clk`` cycles and 8 ``core_clk`` cycles
      - Clears the DFI domain and both sides of both FIFOs, and invalidates the held check
-       bursts. The PHY read path is reset with it, so no burst owed at the reset arrives later.
-       Every read accepted and not yet taken from the FIFO becomes a first failure (or a second
-       failure if it was a replay). ``ready`` is low until those are handled.
+       bursts. The PHY read path is reset with it, so no burst arrives later for a read issued
+       before the pin rises. Every read accepted and not yet taken from the FIFO, up to the edge
+       at which the reset takes effect in the core domain, becomes a first failure (or a second
+       failure if it was a replay), except reads being discarded after a core reset, which are
+       dropped without a record. ``ready`` is low until those are handled.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - Clears the APB bridge only. An access in progress is abandoned, and it may or may not
        have taken effect, as at a core reset. The registers are in the core domain and keep
        their values.
 
-At power-up all three resets must be asserted together, with every clock running.
+At power-up all three resets must be asserted together, with every clock running. The outputs are
+undefined until each domain has entered reset.
 
 Test mode
 ---------

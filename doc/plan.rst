@@ -78,8 +78,8 @@ that group's symbols alone. A data burst that finds no valid held check burst of
 or replay is a first failure and is not decoded. Either reset invalidates both registers.
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated through the wrappers
-``rrp_sram_*``, ``rrp_regfile_64x64``, ``rrp_clock_gate``, ``rrp_clock_mux``, ``rrp_sync`` and
-``rrp_reset_sync``.
+``rrp_sram_*``, ``rrp_regfile_64x64``, ``rrp_clock_gate``, ``rrp_clock_mux``, ``rrp_sync``,
+``rrp_sync_word`` and ``rrp_reset_sync``.
 
 Memories
 --------
@@ -127,6 +127,17 @@ even slot released before its partner's read is accepted takes its tag from the 
 register. Words 128 to 255 hold the channel's error log. The command memory is written at every
 new data read and read only for reissues.
 
+Records wait for the tag memory's port in a 32-entry buffer, up to four a cycle. The log writes
+in cycles that the tag pair writes and release reads leave free. With four records waiting its
+write goes ahead of release reads and log reads, and with eight waiting ``slot_ok`` falls, so
+that no new group adds tag pair writes. Records reach the buffer at most one per cycle on average,
+since each comes from a sector that the core front passes on at most once per cycle, plus the few
+that the write-back queues hold back. The reads lost to a dfi reset take the same path through the
+core front. Once urgent the buffer drains one a cycle except in the
+tag pair writes still owed, at most eight (the rest of the group in progress and one more group
+accepted as ``slot_ok`` falls). The buffer can then hold at most about 23 records, so no record is
+lost before the 128th.
+
 Slots, release and replay
 -------------------------
 
@@ -156,9 +167,16 @@ poisoned) in flip-flops.
 Resets
 ------
 
-Resets are asserted asynchronously and synchronized per domain. All flip-flops except the
-synchronizers and the clock-select flip-flops use synchronous reset, because ASAP7 has no scan
-flip-flop with an asynchronous reset.
+Each reset pin is synchronized into every domain it clears, for its assertion as well as its
+release, by two flip-flops that take the pin at their data input. Every flip-flop that a reset
+clears, except the clock-select flip-flops, uses a synchronous reset, because ASAP7 has no scan
+flip-flop with an asynchronous reset. Data registers that are loaded before use (the bridge's held
+access and response among them) have no reset. A reset therefore reaches a domain's logic and its ports only at clock edges.
+This matters for the state that a reset keeps (the count of reads owed and the FIFO read pointer
+at a core reset, the issue-order queue at a dfi reset) and for every port handshake, whose next
+values are computed with the reset. An asynchronous assertion would let each of those flip-flops,
+and the scheduler's own flip-flop on ``ready``, take the old or the new decision at the edge it
+fell next to.
 
 DFI bursts carry no tag, so a burst owed for a read accepted before a reset must never be paired
 with a read accepted after it.
@@ -177,6 +195,12 @@ with a read accepted after it.
   failure and is replayed, or poisoned if it was already a replay.
 - An APB reset clears only the bridge. The registers are in the core domain, and an APB access
   to them waits while the core domain is in reset.
+- The bridge's request word (``link``, ``req_toggle``) and acknowledge word (``link_ack``,
+  ``ack_toggle``) each change two bits at once at a reset. Each crosses as one word through
+  ``rrp_sync_word``, which passes a value only when two resolved samples agree, so the other side
+  never acts on a mix of old and new bits. A word passes four edges of the receiving clock after
+  the source changes (five after a metastable first sample). The APB side also takes a fall of
+  ``link_ack`` as the core reset, since it can arrive before the synchronized core reset.
 
 The minimum lengths in the interface specification cover the reset synchronizers (two stages),
 one edge of every flip-flop of the domain, the two-stage pointer synchronizers that must settle

@@ -2,7 +2,7 @@
 # Synchronizers and the clock controllers' flops stay plain flops. They are found by instance path from the
 # RTL, because the netlist is flat and keeps no module names.
 proc unscanned_path_pattern {} {
-  set unscanned_modules {rrp_sync rrp_reset_sync rrp_occ rrp_test_clock_mux rrp_clock_mux}
+  set unscanned_modules {rrp_sync rrp_sync_word rrp_reset_sync rrp_occ rrp_test_clock_mux rrp_clock_mux}
   set parameters {(?:#\s*\((?:[^()]|\((?:[^()]|\([^()]*\))*\))*\))?}
   foreach file [glob $::env(RTL_DIR)/*.sv] {
     set module [file rootname [file tail $file]]

@@ -54,16 +54,24 @@ module rrp_apb_bridge (
   logic       ack_toggle_apb;
   logic       aborted;
 
-  rrp_sync #(.WIDTH(3)) u_apb_sync (
+  // The acknowledge word crosses as one value, so the APB side never acts on a mix of an
+  // old link_ack and a new ack_toggle, which a core reset changes together.
+  rrp_sync_word #(.WIDTH(2)) u_apb_sync (
     .clk (pclk),
-    .d   ({irq_core, link_ack, ack_toggle}),
-    .q   ({irq, link_ack_apb, ack_toggle_apb})
+    .d   ({link_ack, ack_toggle}),
+    .q   ({link_ack_apb, ack_toggle_apb})
+  );
+
+  rrp_sync #(.WIDTH(1)) u_irq_sync (
+    .clk (pclk),
+    .d   (irq_core),
+    .q   (irq)
   );
 
   logic apb_start;
 
-  assign apb_start = apb_state == IDLE && core_rst_n && psel && penable && !pready && !aborted
-                     && ack_toggle_apb == req_toggle;
+  assign apb_start = apb_state == IDLE && core_rst_n && link_ack_apb && psel && penable && !pready
+                     && !aborted && ack_toggle_apb == req_toggle;
 
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
@@ -105,13 +113,20 @@ module rrp_apb_bridge (
               pready <= 1'b1;
               pslverr <= 1'b1;
             end
-            if (apb_start) begin
+            if (!link_ack_apb) begin
+              apb_state <= LINK_DOWN;
+            end else if (apb_start) begin
               apb_state <= BUSY;
               req_toggle <= ~req_toggle;
             end
           end
           BUSY: begin
-            if (ack_toggle_apb == req_toggle) begin
+            // The core side drops link_ack in its reset, which can be seen here before the
+            // core reset itself, and sets ack_toggle to the request at the same time.
+            if (!link_ack_apb) begin
+              apb_state <= LINK_DOWN;
+              aborted <= 1'b1;
+            end else if (ack_toggle_apb == req_toggle) begin
               apb_state <= IDLE;
               pready <= 1'b1;
               pslverr <= resp_error;
@@ -136,7 +151,9 @@ module rrp_apb_bridge (
   logic req_toggle_core;
   logic core_busy;
 
-  rrp_sync #(.WIDTH(2)) u_core_sync (
+  // An APB reset clears link and req_toggle at one edge. Crossing them as one word keeps the
+  // core side from seeing the new req_toggle with the old link and starting the held access.
+  rrp_sync_word #(.WIDTH(2)) u_core_sync (
     .clk (clk),
     .d   ({link, req_toggle}),
     .q   ({link_core, req_toggle_core})

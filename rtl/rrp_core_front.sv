@@ -79,8 +79,8 @@ module rrp_core_front
   logic               take_discard;
   logic [CMD_W-1:0]   take_cmd;
 
-  // Either reset asserts between edges, and the top then drops the port's ready at once while
-  // ready_q clears only at the next edge. Gate ready here too, so that edge takes no read.
+  // ready_q clears one edge after a reset asserts, so ready is gated by both resets too and the
+  // first edge in reset takes no read.
   assign iss_ready = ready_q && rst_n && dfi_rst_n;
   assign accept = iss_valid && iss_ready;
 
@@ -468,16 +468,16 @@ module rrp_core_front
   assign sec_meta = sec_item.meta;
 
   // INVARIANTS
-  a_outstanding_limit: assert property (@(posedge clk) disable iff (!dfi_rst_n)
+  a_outstanding_limit: assert property (@(posedge clk) disable iff (dfi_rst_n !== 1'b1)
     outstanding <= FIFO_DEPTH);
 
-  a_pop_needs_count: assert property (@(posedge clk) disable iff (!rst_n || !dfi_rst_n)
+  a_pop_needs_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || dfi_rst_n !== 1'b1)
     fifo_pop |-> fifo_count != '0);
 
-  a_accept_needs_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  a_accept_needs_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take_valid |-> $past(iss_valid && iss_ready));
 
-  a_skid_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_skid_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     skid_count <= SKID_DEPTH);
 
 endmodule

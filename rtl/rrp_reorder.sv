@@ -129,6 +129,10 @@ module rrp_reorder
     end
   end
 
+  // ERROR LOG STATE
+  logic log_urgent;
+  logic log_backed_up;
+
   // RELEASE DECISION
   // Taken from registers only. An even slot reads its tag pair and keeps the odd half
   // for the next release, so the tag memory is read once for two sectors.
@@ -148,7 +152,7 @@ module rrp_reorder
   assign tag_read = head_even ? !wc_hit : !held_hit;
   assign release_go = state[head] == ST_READY && !wb_valid[head[1:0]]
                       && 3'(out_count + 3'(rd_valid)) < 3'd4
-                      && !(tag_read && pair_write);
+                      && !(tag_read && (pair_write || log_urgent));
 
   // RELEASE PIPELINE
   logic [1:0]          rd_bank;
@@ -427,8 +431,10 @@ module rrp_reorder
         alloc_group <= alloc_group + (SLOT_W - 3)'(1);
       end
       occupied <= occupied + (acc_new_check ? (SLOT_W + 1)'(GROUP) : '0) - (SLOT_W + 1)'(release_go);
+      // A backed-up error log also holds new groups, because their tag pair writes take the
+      // tag memory port that the log drains through.
       slot_ok <= occupied + (acc_new_check ? (SLOT_W + 1)'(GROUP) : '0) - (SLOT_W + 1)'(release_go)
-                 <= (SLOT_W + 1)'(SLOTS - GROUP);
+                 <= (SLOT_W + 1)'(SLOTS - GROUP) && !log_backed_up;
     end
   end
 
@@ -485,7 +491,9 @@ module rrp_reorder
     .head_valid  (log_head_valid),
     .head_record (log_head_record),
     .write_index (log_write_index),
-    .count       (log_count)
+    .count       (log_count),
+    .urgent      (log_urgent),
+    .backed_up   (log_backed_up)
   );
 
   // LOG READ REQUESTS
@@ -524,7 +532,8 @@ module rrp_reorder
   end
 
   // TAG MEMORY PORT
-  // Priority: tag pair write, release read, log read, log write.
+  // Priority: tag pair write, release read, log read, log write. While the log buffer is
+  // urgent its write comes second, ahead of release reads and log reads.
   logic             tag_busy;
   logic             tag_ce;
   logic             tag_we;
@@ -532,8 +541,8 @@ module rrp_reorder
   logic [31:0]      tag_wdata;
 
   assign tag_busy = pair_write || (release_go && tag_read);
-  assign log_read_go = log_rd_pending && !tag_busy;
-  assign log_write_go = log_head_valid && !tag_busy && !log_rd_pending;
+  assign log_read_go = log_rd_pending && !tag_busy && !log_urgent;
+  assign log_write_go = log_head_valid && !tag_busy && (!log_rd_pending || log_urgent);
 
   always_comb begin
     tag_ce = tag_busy || log_read_go || log_write_go;

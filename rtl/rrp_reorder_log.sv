@@ -14,11 +14,18 @@ module rrp_reorder_log
   output logic                         head_valid,
   output logic [31:0]                  head_record,
   output logic [LOG_PTR_W-1:0]         write_index,
-  output logic [LOG_PTR_W:0]           count
+  output logic [LOG_PTR_W:0]           count,
+  output logic                         urgent,      // the next write goes ahead of release reads
+  output logic                         backed_up    // no new group until the buffer drains
 );
 
-  localparam int DEPTH = 8;
-  localparam int PTR_W = 3;
+  // Sized for the worst run of records: they arrive at most one per cycle on average, plus the few
+  // held in the write-back queues, and drain one per cycle once urgent except in the cycles of the
+  // tag pair writes still owed by groups already started when backed_up rises.
+  localparam int DEPTH = 32;
+  localparam int PTR_W = 5;
+  localparam int URGENT_LEVEL = 4;
+  localparam int BACKED_UP_LEVEL = 8;
 
   logic [31:0]      buffer [DEPTH];
   logic [PTR_W-1:0] read_ptr;
@@ -28,18 +35,13 @@ module rrp_reorder_log
   logic [LOG_PTR_W:0] admitted;
 
   // ADMISSION
-  // Records of one cycle are taken in bank order. When the buffer or the 128-record
-  // limit runs out, the rest are dropped but still use up a sequence number, so a
-  // gap in the numbers shows the loss.
+  // Records of one cycle are taken in bank order. Past the 128-record limit the rest are
+  // dropped but still use up a sequence number.
   logic [BANKS-1:0] take;
   logic [PTR_W:0]   taken;
   logic [2:0]       seen;
-  logic [PTR_W:0]   room;
   logic [31:0]      record_word [BANKS];
   logic [PTR_W-1:0] record_ptr [BANKS];
-
-  // Room leaves out this cycle's write, so admission does not wait on the tag memory port.
-  assign room = (PTR_W + 1)'(DEPTH) - used;
 
   always_comb begin
     taken = '0;
@@ -50,7 +52,7 @@ module rrp_reorder_log
       record_word[b] = {rec_event[b], rec_slot[b], rec_gen[b], rec_slot[b][2:0], rec_replay[b],
                         sequence_number + 16'(seen)};
       if (rec_valid[b]) begin
-        take[b] = taken < room && (admitted + (LOG_PTR_W + 1)'(taken)) < (LOG_PTR_W + 1)'(LOG_ENTRIES);
+        take[b] = (admitted + (LOG_PTR_W + 1)'(taken)) < (LOG_PTR_W + 1)'(LOG_ENTRIES);
         seen = seen + 3'd1;
         if (take[b]) begin
           taken = taken + (PTR_W + 1)'(1);
@@ -95,5 +97,11 @@ module rrp_reorder_log
   assign head_valid = used != '0;
   assign head_record = buffer[read_ptr];
   assign write_index = count[LOG_PTR_W-1:0];
+  assign urgent = used >= (PTR_W + 1)'(URGENT_LEVEL);
+  assign backed_up = used >= (PTR_W + 1)'(BACKED_UP_LEVEL);
+
+  // CHECKS
+  a_buffer_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !enable)
+    used + taken - (PTR_W + 1)'(write_go) <= (PTR_W + 1)'(DEPTH));
 
 endmodule

@@ -104,7 +104,7 @@ module rrp_reorder_outbuf
   end
 
   // A word arrives only while the count leaves room for it.
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> count < 3'(BACK + 2));
-  assert property (@(posedge clk) disable iff (!rst_n) back_push && back_count == 2'(BACK) |-> back_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> count < 3'(BACK + 2));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) back_push && back_count == 2'(BACK) |-> back_pop);
 
 endmodule

@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer with synchronous assertion and release.
 module rrp_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -9,14 +9,11 @@ module rrp_reset_sync (
   logic first;
   logic second;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      first <= 1'b0;
-      second <= 1'b0;
-    end else begin
-      first <= 1'b1;
-      second <= first;
-    end
+  // The pin enters at the data input, so both edges of the reset reach the domain at a clock
+  // edge. Registers that a reset keeps, and the ports, then see one decision per edge.
+  always_ff @(posedge clk) begin
+    first <= rst_in_n;
+    second <= first;
   end
 
   // Scan controls the reset directly from the pin.

@@ -22,7 +22,7 @@ ROW_HEIGHT_UM = 0.27
 TRACK_PITCH_UM = 0.048
 TRACK_OFFSET_UM = 0.012
 KIT_MEMORIES = ("fakeram7_64x256", "fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64")
-UNSCANNED_MODULES = {"rrp_sync", "rrp_reset_sync", "rrp_occ", "rrp_test_clock_mux", "rrp_clock_mux"}
+UNSCANNED_MODULES = {"rrp_sync", "rrp_sync_word", "rrp_reset_sync", "rrp_occ", "rrp_test_clock_mux", "rrp_clock_mux"}
 DOMAIN_CLOCKS = {
     "rrp": {"core": "core_clk", "dfi": "dfi_clk", "apb": "apb_clk"},
     "rrp_reorder": {"core": "clk"},

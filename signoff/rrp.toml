@@ -105,7 +105,7 @@ from = ["g_channel[*].u_fifo.read_gray", "g_channel[*].u_fifo.write_gray", "g_ch
   "u_apb_bridge.ack_toggle", "u_apb_bridge.link", "u_apb_bridge.link_ack", "u_apb_bridge.req_toggle",
   "u_core_occ.u_clock_mux.clk0_busy", "u_core_occ.u_clock_mux.clk1_busy", "u_dfi_occ.u_clock_mux.clk0_busy",
   "u_dfi_occ.u_clock_mux.clk1_busy", "u_regs.irq"]
-reason = "Gray FIFO pointers, the overflow flag, the APB request and acknowledge toggles, the interrupt and the clock switches' busy flags each enter a two-flop synchronizer"
+reason = "Gray FIFO pointers, the overflow flag, the APB request and acknowledge words, the interrupt and the clock switches' busy flags each enter a two-flop synchronizer; each APB word (link and toggle) is taken only when two resolved samples agree, so a mix of old and new bits is never acted on"
 
 [[crossing]]
 scheme = "reset"
@@ -128,28 +128,28 @@ reason = "the response is held in the core domain, and the APB side loads it on 
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_core_rst_apb_sync.first", "u_core_rst_apb_sync.second", "u_core_rst_sync.first", "u_core_rst_sync.second"]
-reason = "the core reset enters its synchronizers in the core and APB domains"
+to = ["u_core_rst_apb_sync.first", "u_core_rst_sync.first"]
+reason = "the core reset enters the data input of its two-flop synchronizers in the core and APB domains, so the domains see its assertion and release only at clock edges"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["dfi_rst_n"]
-to = ["u_dfi_rst_core_sync.first", "u_dfi_rst_core_sync.second", "u_dfi_rst_sync.first", "u_dfi_rst_sync.second"]
-reason = "the dfi reset enters its synchronizers in the dfi and core domains"
+to = ["u_dfi_rst_core_sync.first", "u_dfi_rst_sync.first"]
+reason = "the dfi reset enters the data input of its two-flop synchronizers in the dfi and core domains, so the domains see its assertion and release only at clock edges"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["apb_rst_n"]
-to = ["u_apb_rst_sync.first", "u_apb_rst_sync.second"]
-reason = "the APB reset enters its synchronizer"
+to = ["u_apb_rst_sync.first"]
+reason = "the APB reset enters the data input of its two-flop synchronizer, so the APB domain sees its assertion and release only at clock edges"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "dfi_rst_n", "apb_rst_n"]
-reason = "a reset asserts asynchronously through its synchronizer's clear and reaches the synchronous resets of the domain, and every reset is held for many cycles of each clock it clears (interface specification, Resets), so the registers settle while it is asserted; the release is synchronous"
+reason = "besides its synchronizers, each reset pin reaches only the asynchronous clears of its clock switch, which set the values that the switch's flip-flops already hold while test_mode is low and the functional clock is passed, so the clear changes no register in functional operation; at power-up it selects the functional clock"
 
 [[crossing]]
 scheme = "other"

@@ -14,21 +14,53 @@ module rrp_tb;
   logic apb_clk  = 1'b0;
   logic scan_clk = 1'b0;
 
+  // Each generator keeps the times of its last and next toggle, so that a reset pin never falls at
+  // the instant of a clock edge, where the simulator may order the two either way.
+  real core_toggle_last = 0.0, core_toggle_next = 0.05, core_rise = 0.0;
+  real dfi_toggle_last = 0.0, dfi_toggle_next = 0.31, dfi_rise = 0.0;
+  real apb_toggle_last = 0.0, apb_toggle_next = 0.77, apb_rise = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.7407;
     #0.05;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      core_toggle_next = $realtime + core_period / 2.0;
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+      core_toggle_last = $realtime;
+      if (core_clk) core_rise = $realtime;
+    end
   end
 
   initial begin
     #0.31;
-    forever #(DFI_PERIOD / 2.0) dfi_clk = ~dfi_clk;
+    forever begin
+      dfi_toggle_next = $realtime + DFI_PERIOD / 2.0;
+      #(DFI_PERIOD / 2.0);
+      dfi_clk = ~dfi_clk;
+      dfi_toggle_last = $realtime;
+      if (dfi_clk) dfi_rise = $realtime;
+    end
   end
 
   initial begin
     #0.77;
-    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+    forever begin
+      apb_toggle_next = $realtime + APB_PERIOD / 2.0;
+      #(APB_PERIOD / 2.0);
+      apb_clk = ~apb_clk;
+      apb_toggle_last = $realtime;
+      if (apb_clk) apb_rise = $realtime;
+    end
   end
+
+  function automatic bit clock_edge_near();
+    real gap;
+    gap = 0.001;
+    return $realtime - core_toggle_last < gap || core_toggle_next - $realtime < gap
+           || $realtime - dfi_toggle_last < gap || dfi_toggle_next - $realtime < gap
+           || $realtime - apb_toggle_last < gap || apb_toggle_next - $realtime < gap;
+  endfunction
 
   bit scan_clk_on = 1'b1;
 
@@ -204,6 +236,9 @@ module rrp_tb;
   } pair_t;
 
   entry_t entries [ENTRY_MAX];
+  int     first_event [ENTRY_MAX];        // log event of the first attempt, 0 when it passes
+  int     replay_order [ENTRY_MAX];       // read order of the replay data read
+  logic [2:0] return_status [ENTRY_MAX];
   real    sample_time [ENTRY_MAX];
   int     entry_count = 0;
   int     addr_map [logic [33:0]];
@@ -257,6 +292,24 @@ module rrp_tb;
   bit  capture_on = 1'b0;
   bit  first_fail_forced [2] = '{1'b0, 1'b0};
   logic [31:0] salt = 32'h5EED0001;
+
+  // RESET ASSERTION
+  // A reset pin is taken in each domain by a two-flop synchronizer, so the domain runs on for the first
+  // two rising edges of its clock after the pin falls and is held from the third. The model takes
+  // each reset at that edge.
+  localparam int RESET_EDGE = 3;
+  int core_reset_edges = 0;        // core_clk edges since core_rst_n fell
+  int dfi_reset_edges = 0;         // core_clk edges since dfi_rst_n fell
+  int apb_reset_edges = 0;         // apb_clk edges since apb_rst_n fell
+  int core_apb_edges = 0;          // apb_clk edges since core_rst_n fell
+
+  function automatic bit core_held();
+    return core_reset_edges >= RESET_EDGE;
+  endfunction
+
+  function automatic bit dfi_held();
+    return dfi_reset_edges >= RESET_EDGE;
+  endfunction
 
   // CORE-SIDE STATE
   int     core_cycle = 0;
@@ -471,11 +524,12 @@ module rrp_tb;
     read.entry = NO_ENTRY;
     latency = $urandom_range(phy_latency_max, phy_latency_min);
     read.due = dfi_cycle + latency;
-    // a read taken inside a reset may or may not be kept by the block
-    read.maybe_lost = !dfi_rst_n;
-    if (!core_rst_n || !dfi_rst_n) count_high[ch][1]++;
-    if (read.kind == NEW_CHECK && core_rst_n) discard_mode[ch] = 1'b0;
-    read.discard = discard_mode[ch] || !core_rst_n;
+    // A read taken while a reset holds its domain is flagged as an error, and the model lets the
+    // block keep it or not. At the first two edges after a pin falls the domain still runs.
+    read.maybe_lost = dfi_held();
+    if (core_held() || dfi_held()) count_high[ch][1]++;
+    if (read.kind == NEW_CHECK && !core_held()) discard_mode[ch] = 1'b0;
+    read.discard = discard_mode[ch] || core_held();
     case (read.kind)
       NEW_CHECK: begin
         plan_group(ch, read.address, check_xor);
@@ -522,6 +576,8 @@ module rrp_tb;
             entries[entry_count] = entry;
             sample_time[entry_count] = 0.0;
             read.entry = entry_count;
+            first_event[entry_count] = crc_failed(read) ? 1 : link ? 2 : !ok ? 4 : 0;
+            replay_order[entry_count] = -1;
             addr_map[read.address] = entry_count;
             release_order[ch].push_back(entry_count);
             if (!ok && !link) begin
@@ -574,6 +630,7 @@ module rrp_tb;
                      && pair_check[ch].core_epoch == core_epoch, ok, corrected, link, data);
             read.entry = current_pair[ch].entry;
             entries[read.entry].pair_issued = 1'b1;
+            replay_order[read.entry] = read_order;
             entries[read.entry].replay_ok = ok;
             entries[read.entry].replay_corrected = corrected;
             entries[read.entry].replay_data = ok ? data : read.burst;
@@ -599,7 +656,7 @@ module rrp_tb;
       end else count_high[ch][0]++;
     end
     if (read.discard) begin
-      if (core_rst_n) count_low[ch][2]++;
+      if (!core_held()) count_low[ch][2]++;
       count_high[ch][2]++;
     end
     if (trace) note($sformatf("ch%0d accept kind %0d sector %0d address %h slot %0d gen %0d entry %0d discard %b extra %b crc_bad %b",
@@ -712,6 +769,7 @@ module rrp_tb;
     if (trace) note($sformatf("ch%0d return tag %h status %b", ch, tag, status));
     entry = entries[id];
     entries[id].returned = 1'b1;
+    return_status[id] = status;
     returned_total[ch]++;
     reserved[ch]--;
     quiet_cycles = 0;
@@ -879,12 +937,12 @@ module rrp_tb;
     end
   endfunction
 
-  // The synchronized resets assert at once, so these outputs fall before the next clock edge.
-  function automatic void check_reset_outputs(string label);
+  // Checked at every core_clk edge of a core reset from the one at which the reset takes effect.
+  function automatic void check_reset_outputs();
     if (sch_iss0_ready || sch_iss1_ready || sch_iss0_slot_ok || sch_iss1_slot_ok || sch_rpl_valid || ret_valid
         || ret_sector_valid != 2'b00)
-      fail($sformatf("output high %s %0.3f ns into the core reset: ready %b%b slot_ok %b%b rpl_valid %b ret_valid %b ret_sector_valid %b",
-                     label, $realtime - core_reset_time, sch_iss1_ready, sch_iss0_ready, sch_iss1_slot_ok,
+      fail($sformatf("output high at core_clk edge %0d of the core reset (%0.3f ns after core_rst_n fell): ready %b%b slot_ok %b%b rpl_valid %b ret_valid %b ret_sector_valid %b",
+                     core_reset_edges, $realtime - core_reset_time, sch_iss1_ready, sch_iss0_ready, sch_iss1_slot_ok,
                      sch_iss0_slot_ok, sch_rpl_valid, ret_valid, ret_sector_valid));
   endfunction
 
@@ -906,15 +964,20 @@ module rrp_tb;
     valid[0] = sch_iss0_valid;
     valid[1] = sch_iss1_valid;
 
+    // resets taking effect
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    dfi_reset_edges = dfi_rst_n ? 0 : dfi_reset_edges + 1;
+    if (core_reset_edges == RESET_EDGE) core_reset_start();
+    if (dfi_reset_edges == RESET_EDGE) dfi_reset_start();
+
     // outputs in reset
-    // an edge within 10 ps of the reset assertion is not judged
-    if (!core_rst_n && $realtime - core_reset_time > 0.01) check_reset_outputs("at a core_clk edge");
-    if (!dfi_rst_n && $realtime - dfi_reset_time > 0.01 && (ready[0] || ready[1]))
-      fail($sformatf("ready %b%b high at a core_clk edge %0.3f ns into the dfi reset", ready[1], ready[0],
-                     $realtime - dfi_reset_time));
+    if (core_held()) check_reset_outputs();
+    if (dfi_held() && (ready[0] || ready[1]))
+      fail($sformatf("ready %b%b high at core_clk edge %0d of the dfi reset (%0.3f ns after dfi_rst_n fell)",
+                     ready[1], ready[0], dfi_reset_edges, $realtime - dfi_reset_time));
 
     // return port
-    if (core_rst_n) begin
+    if (!core_held()) begin
       if (ret_valid !== (ret_sector_valid[0] | ret_sector_valid[1]))
         fail($sformatf("ret_valid %b with ret_sector_valid %b", ret_valid, ret_sector_valid));
       for (int ch = 0; ch < 2; ch++) begin
@@ -1033,6 +1096,83 @@ module rrp_tb;
     end
   end
 
+  // OUTPUT TIMING
+  // Every output comes from a register of its own clock domain, also while a reset asserts. It may change
+  // only within EDGE_SLACK after a rising edge of that clock, and the value it has then must still stand
+  // at the next edge.
+  localparam real EDGE_SLACK = 0.005;
+  bit   timing_check_on = 1'b0;
+  bit   core_sample_valid = 1'b0;
+  bit   apb_sample_valid = 1'b0;
+  logic [7:0]  core_sample;
+  logic [33:0] apb_sample;
+
+  function automatic logic [7:0] core_outputs();
+    return {sch_iss1_ready, sch_iss0_ready, sch_iss1_slot_ok, sch_iss0_slot_ok, sch_rpl_valid, ret_valid,
+            ret_sector_valid};
+  endfunction
+
+  function automatic string core_output_text(logic [7:0] value);
+    return $sformatf("ready %b%b slot_ok %b%b rpl_valid %b ret_valid %b ret_sector_valid %b", value[7], value[6],
+                     value[5], value[4], value[3], value[2], value[1:0]);
+  endfunction
+
+  always @(sch_iss0_ready or sch_iss1_ready or sch_iss0_slot_ok or sch_iss1_slot_ok or sch_rpl_valid or ret_valid
+           or ret_sector_valid)
+    if (timing_check_on && $realtime - core_rise > EDGE_SLACK)
+      fail($sformatf("core port outputs changed %0.3f ns after a core_clk edge, to %s", $realtime - core_rise,
+                     core_output_text(core_outputs())));
+
+  always @(apb_pready or apb_pslverr or apb_prdata)
+    if (timing_check_on && $realtime - apb_rise > EDGE_SLACK)
+      fail($sformatf("APB outputs changed %0.3f ns after an apb_clk edge, to pready %b pslverr %b prdata %h",
+                     $realtime - apb_rise, apb_pready, apb_pslverr, apb_prdata));
+
+  always @(posedge core_clk) begin
+    if (timing_check_on && core_sample_valid && core_outputs() !== core_sample)
+      fail($sformatf("core port outputs changed between core_clk edges, from %s to %s", core_output_text(core_sample),
+                     core_output_text(core_outputs())));
+    #(EDGE_SLACK);
+    core_sample = core_outputs();
+    core_sample_valid = timing_check_on;
+  end
+
+  always @(posedge apb_clk) begin
+    if (timing_check_on && apb_sample_valid && {apb_pready, apb_pslverr, apb_prdata} !== apb_sample)
+      fail($sformatf("APB outputs changed between apb_clk edges, from pready %b pslverr %b prdata %h", apb_sample[33],
+                     apb_sample[32], apb_sample[31:0]));
+    #(EDGE_SLACK);
+    apb_sample = {apb_pready, apb_pslverr, apb_prdata};
+    apb_sample_valid = timing_check_on;
+  end
+
+`ifdef RRP_TB_INTERNAL
+  // KEPT STATE OF THE CORE FRONT
+  // The next values of the read counts and of the FIFO pop must move only at a core_clk edge or with
+  // another input, never with a reset pin alone. The check waits for the end of the time step, so that
+  // an input that changes at the same time has been seen first.
+  real input_change = 0.0;
+
+  always @(dfi_clk or apb_clk or scan_clk or scan_en or test_mode or dfi_valid[0] or dfi_valid[1] or dfi_data[0]
+           or dfi_data[1] or dfi_edc[0] or dfi_edc[1] or sch_iss0_valid or sch_iss1_valid or iss_cmd[0] or iss_cmd[1]
+           or sch_rpl_ready or ret_ready or apb_psel or apb_penable or apb_pwrite or apb_paddr or apb_pwdata)
+    input_change = $realtime;
+
+  for (genvar ch = 0; ch < 2; ch++) begin : g_front_timing
+    always @(dut.g_channel[ch].u_core_front.outstanding_next or dut.g_channel[ch].u_core_front.queue_next
+             or dut.g_channel[ch].u_core_front.start_burst or dut.g_channel[ch].u_core_front.take_head
+             or dut.g_channel[ch].u_core_front.fifo_pop or dut.g_channel[ch].u_core_front.iss_ready) begin
+      #0;
+      if (timing_check_on && $realtime - core_rise > EDGE_SLACK && $realtime - input_change > EDGE_SLACK)
+        fail($sformatf("channel %0d core front: next state changed %0.3f ns after a core_clk edge with no input changing (outstanding_next %0d queue_next %0d start_burst %b take_head %b fifo_pop %b iss_ready %b)",
+                       ch, $realtime - core_rise, dut.g_channel[ch].u_core_front.outstanding_next,
+                       dut.g_channel[ch].u_core_front.queue_next, dut.g_channel[ch].u_core_front.start_burst,
+                       dut.g_channel[ch].u_core_front.take_head, dut.g_channel[ch].u_core_front.fifo_pop,
+                       dut.g_channel[ch].u_core_front.iss_ready));
+    end
+  end
+`endif
+
   // RESETS
   // Reads owed by the PHY are lost, and the last 64 bursts sent may still wait in the FIFO.
   function automatic void lose_read(read_t read, int level);
@@ -1129,15 +1269,14 @@ module rrp_tb;
     core_length = (24.0 * core_period > 3.0 * APB_PERIOD ? 24.0 * core_period : 3.0 * APB_PERIOD) + 0.001 + extra_ns;
     dfi_length = (8.0 * DFI_PERIOD > 8.0 * core_period ? 8.0 * DFI_PERIOD : 8.0 * core_period) + 0.001 + extra_ns;
     apb_length = 4.0 * APB_PERIOD + 0.001 + extra_ns;
+    while (clock_edge_near()) #0.002;
     if (core) begin
       core_rst_n = 1'b0;
       core_reset_time = $realtime;
-      core_reset_start();
     end
     if (dfi) begin
       dfi_rst_n = 1'b0;
       dfi_reset_time = $realtime;
-      dfi_reset_start();
     end
     if (apb) apb_rst_n = 1'b0;
     longest = 0.0;
@@ -1148,27 +1287,21 @@ module rrp_tb;
       if (core) begin #(core_length); core_rst_n = 1'b1; end
       if (dfi) begin #(dfi_length); dfi_rst_n = 1'b1; end
       if (apb) begin #(apb_length); apb_rst_n = 1'b1; end
-      if (core) begin #0.02; check_reset_outputs("before a core_clk edge"); end
-      if (dfi) begin
-        #0.02;
-        if (sch_iss0_ready || sch_iss1_ready)
-          fail($sformatf("ready %b%b high 0.02 ns into the dfi reset", sch_iss1_ready, sch_iss0_ready));
-      end
     join
   endtask
 
-  // PREADY IN THE APB RESET
-  // The reset reaches pready through the synchronizer and one clock edge, so pready is judged from the
-  // second apb_clk edge of the reset.
-  int apb_reset_edges = 0;
+  // PREADY IN THE APB AND CORE RESETS
+  // pready is a register behind the synchronized reset, so an access may still end at the first three
+  // apb_clk edges after apb_rst_n or core_rst_n falls. From the fourth, an access waits.
+  localparam int PREADY_EDGE = RESET_EDGE + 1;
 
   always @(posedge apb_clk) begin
-    if (apb_rst_n || test_mode) apb_reset_edges = 0;
-    else begin
-      apb_reset_edges++;
-      if (apb_reset_edges >= 2 && apb_pready !== 1'b0)
-        fail($sformatf("apb_pready %b at apb_clk edge %0d of the APB reset", apb_pready, apb_reset_edges));
-    end
+    apb_reset_edges = (apb_rst_n || test_mode) ? 0 : apb_reset_edges + 1;
+    core_apb_edges = (core_rst_n || test_mode) ? 0 : core_apb_edges + 1;
+    if (apb_reset_edges >= PREADY_EDGE && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready %b at apb_clk edge %0d of the APB reset", apb_pready, apb_reset_edges));
+    if (core_apb_edges >= PREADY_EDGE && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready %b at apb_clk edge %0d of the core reset", apb_pready, core_apb_edges));
   end
 
   // APB MASTER
@@ -1215,6 +1348,32 @@ module rrp_tb;
     apb_read(address, rdata);
     if ((rdata & mask) !== (expected & mask))
       fail($sformatf("APB %h reads %h, expected %h (mask %h)", address, rdata, expected, mask));
+  endtask
+
+  // An APB reset falls in a read, delay_ns after the given number of apb_clk edges. The read may still
+  // end at the first edges of the reset, and then with its normal data. Otherwise it is abandoned.
+  task automatic apb_reset_in_access(int edges, real delay_ns, logic [11:0] address, logic [31:0] expected,
+                                     logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] value;
+    bit error;
+    bit ended;
+    ended = 1'b0;
+    fork
+      begin
+        apb_access(1'b0, address, 32'd0, value, error);
+        ended = 1'b1;
+      end
+    join_none
+    repeat (edges) @(posedge apb_clk);
+    #(delay_ns);
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    disable fork;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    if (ended && (error || (value & mask) !== (expected & mask)))
+      fail($sformatf("read of %h ended in the APB reset with pslverr %b data %h, expected %h", address, error,
+                     value, expected));
   endtask
 
   // REGISTER CHECKS
@@ -1371,7 +1530,6 @@ module rrp_tb;
     core_rst_n = 1'b0;
     dfi_rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    core_reset_start();
     #(length_ns);
     core_rst_n = 1'b1;
     dfi_rst_n = 1'b1;
@@ -1816,8 +1974,143 @@ module rrp_tb;
     check_log_form("core reset");
   endtask
 
+  // EXPECTED LOG RECORDS
+  // Every reissue stands for one first failure and every poisoned return for one second failure. A read
+  // that may have been taken from the FIFO before a dfi reset was lost to it (event 3) or failed on its own.
+  typedef struct {
+    int   order;
+    int   event_code;
+    int   other_code;
+    int   slot;
+    logic gen;
+    logic replay;
+  } record_t;
+
+  localparam int RECORD_WINDOW = 1;   // records of one write-back cycle are kept in bank order
+
+  function automatic bit record_matches(logic [31:0] value, record_t record);
+    return (int'(value[31:29]) == record.event_code || int'(value[31:29]) == record.other_code)
+           && int'(value[28:21]) == record.slot && value[20] == record.gen && int'(value[19:17]) == record.slot % 8
+           && value[16] == record.replay;
+  endfunction
+
+  function automatic string record_text(record_t record);
+    return $sformatf("event %0d%s slot %0d gen %0d replay %0d", record.event_code,
+                     record.other_code != record.event_code ? $sformatf(" or %0d", record.other_code) : "", record.slot,
+                     record.gen, record.replay);
+  endfunction
+
+  // Checks the log of a channel against the failures of the reads accepted since entry first_entry.
+  task automatic check_log_records(int ch, int first_entry, string label);
+    record_t expected [$];
+    record_t record;
+    logic [31:0] records [$];
+    bit used [$];
+    int kept, found, misses, gaps;
+    for (int id = first_entry; id < entry_count; id++) begin
+      if (int'(entries[id].channel) != ch || entries[id].dropped) continue;
+      if (entries[id].reissued) begin
+        record.order = int'(entries[id].order);
+        record.slot = int'(entries[id].slot);
+        record.gen = !entries[id].gen;
+        record.replay = 1'b0;
+        record.event_code = entries[id].first_lost != 0 ? 3 : first_event[id];
+        record.other_code = entries[id].first_lost == 1 && first_event[id] != 0 ? first_event[id] : record.event_code;
+        expected.push_back(record);
+      end
+      if (entries[id].returned && return_status[id][2]) begin
+        record.order = replay_order[id];
+        record.slot = int'(entries[id].slot);
+        record.gen = entries[id].gen;
+        record.replay = 1'b1;
+        record.event_code = 5;
+        record.other_code = 5;
+        expected.push_back(record);
+      end
+    end
+    expected.sort() with (item.order);
+    kept = expected.size() < 128 ? expected.size() : 128;
+
+    read_log(ch, records);
+    note($sformatf("%s: LOG_COUNT_%0d %0d, %0d records expected", label, ch, records.size(), expected.size()));
+    if (records.size() != kept)
+      fail($sformatf("%s: LOG_COUNT_%0d is %0d, expected %0d records", label, ch, records.size(), kept));
+    foreach (expected[i]) used.push_back(1'b0);
+    misses = 0;
+    gaps = 0;
+    foreach (records[i]) begin
+      if (records[i][15:0] != 16'(i)) begin
+        if (gaps == 0)
+          fail($sformatf("%s: LOG_%0d[%0d] = %h has sequence %0d, expected %0d", label, ch, i, records[i],
+                         records[i][15:0], i));
+        gaps++;
+      end
+      found = -1;
+      for (int j = i - RECORD_WINDOW; j <= i + RECORD_WINDOW && found < 0; j++)
+        if (j >= 0 && j < expected.size() && !used[j] && record_matches(records[i], expected[j])) found = j;
+      if (found >= 0) used[found] = 1'b1;
+      else begin
+        if (misses < 4)
+          fail($sformatf("%s: LOG_%0d[%0d] = %h, expected %s", label, ch, i, records[i],
+                         i < expected.size() ? record_text(expected[i]) : "no record"));
+        misses++;
+      end
+    end
+  endtask
+
+  // A dfi reset at full rate with many reads of each channel owed and a few percent of errors. Each lost
+  // read, each later first failure and each poisoned replay must have its record.
+  task automatic log_at_dfi_reset();
+    int first_entry;
+    drain("dfi reset log");
+    errors_off();
+    issue_idle_rate = 0;
+    ret_low_rate = 0;
+    rpl_low_rate = 0;
+    apb_write(ADDR_CTRL, 32'h00);
+    apb_write(ADDR_CTRL, 32'h01);
+    first_entry = entry_count;
+    phy_latency_min = 8;
+    phy_latency_max = 8;
+    rate_symbol[1] = 40;
+    rate_data_crc = 20;
+    traffic(-1, -1);
+    wait_core(300);
+    while (phy_queue[1].size() < 14) @(posedge core_clk);
+    #0.3;
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    wait_core(300);
+    drain("dfi reset log");
+    errors_off();
+    phy_latency_min = 3;
+    phy_latency_max = 6;
+    for (int ch = 0; ch < 2; ch++) check_log_records(ch, first_entry, "dfi reset log");
+  endtask
+
+  // Every data burst of a stretch fails its CRC, both channels at full rate, while ret_ready releases a
+  // backlog of clean sectors. The release and the pair writes keep the tag memory busy, so the records
+  // come faster than the log drains into it. The 136 first failures of each channel pass the log's limit.
+  task automatic log_at_full_rate();
+    int first_entry;
+    drain("full rate log");
+    errors_off();
+    apb_write(ADDR_CTRL, 32'h00);
+    apb_write(ADDR_CTRL, 32'h01);
+    first_entry = entry_count;
+    ret_low_rate = 1000;
+    traffic(12, 12);
+    while (groups_left[0] != 0 || groups_left[1] != 0 || phy_queue[0].size() != 0 || phy_queue[1].size() != 0)
+      @(posedge core_clk);
+    wait_core(40);
+    rate_data_crc = 1000;
+    ret_low_rate = 0;
+    run_groups(17, 17, "full rate log");
+    errors_off();
+    for (int ch = 0; ch < 2; ch++) check_log_records(ch, first_entry, "full rate log");
+  endtask
+
   task automatic test_dfi_reset();
-    watchdog_ns = 30000.0;
+    watchdog_ns = 40000.0;
     power_up();
     errors_off();
     rate_symbol[1] = 150;
@@ -1848,14 +2141,39 @@ module rrp_tb;
     drain("dfi reset");
     check_counters("dfi reset");
     check_log_form("dfi reset");
+    log_at_dfi_reset();
+    log_at_full_rate();
+    check_counters("dfi reset log");
+  endtask
+
+  // Each reset alone in mid-traffic, falling at phases over the period of its clock, the last a few ps
+  // before an edge. The APB reset falls in a read, at a later stage of the access each time.
+  task automatic reset_phases();
+    real phase [6] = '{0.006, 0.18, 0.37, 0.55, 0.81, 0.994};
+    for (int i = 0; i < 6; i++) begin
+      traffic(-1, -1);
+      wait_core($urandom_range(300, 120));
+      @(posedge core_clk);
+      #(phase[i] * core_period);
+      pulse_resets(1'b1, 1'b0, 1'b0);
+      apb_expect(ADDR_ID, 32'h52525001);
+      wait_core($urandom_range(300, 120));
+      @(posedge core_clk);
+      #(phase[i] * core_period);
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      wait_core($urandom_range(200, 60));
+      apb_reset_in_access(1 + i % 3, phase[i] * APB_PERIOD, ADDR_ID, 32'h52525001);
+      apb_expect(ADDR_ID, 32'h52525001);
+    end
+    drain("reset phases");
+    check_counters("reset phases");
   endtask
 
   // Sweeps the reset start across the cycles in which one burst crosses from the DFI to the core domain.
   task automatic test_resets();
-    logic [31:0] value;
-    bit error;
     watchdog_ns = 40000.0;
     power_up(20.002);
+    timing_check_on = 1'b1;
     errors_mixed(2);
     traffic(-1, -1);
     wait_core(300);
@@ -1870,21 +2188,13 @@ module rrp_tb;
         2: pulse_resets(1'b1, 1'b1, 1'b0);
         default: begin
           // APB reset in the middle of an access, then an access in the first cycle after it
-          fork
-            apb_access(1'b0, ADDR_ID, 32'd0, value, error);
-            begin
-              #(APB_PERIOD * 1.5 + 0.01 * step);
-              pulse_resets(1'b0, 1'b0, 1'b1);
-            end
-          join_any
-          disable fork;
-          apb_psel <= 1'b0;
-          apb_penable <= 1'b0;
+          apb_reset_in_access(0, APB_PERIOD * 1.5 + 0.01 * step, ADDR_ID, 32'h52525001);
           apb_expect(ADDR_ID, 32'h52525001);
         end
       endcase
       wait_core($urandom_range(250, 120));
     end
+    reset_phases();
     pulse_resets(1'b1, 1'b1, 1'b1);
     apb_expect(ADDR_CTRL, 32'h00000001, 32'h1F);
     run_groups(8, 8, "resets");
@@ -2068,18 +2378,7 @@ module rrp_tb;
 
     // APB reset in an access, then registers kept
     apb_write(ADDR_CTRL, 32'h0B);
-    fork
-      apb_access(1'b0, ADDR_CTRL, 32'd0, value, error);
-      begin
-        @(posedge apb_clk);
-        @(posedge apb_clk);
-        #0.3;
-        pulse_resets(1'b0, 1'b0, 1'b1);
-      end
-    join_any
-    disable fork;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_reset_in_access(2, 0.3, ADDR_CTRL, 32'h0B, 32'h1F);
     apb_expect(ADDR_CTRL, 32'h0B, 32'h1F);
 
     // core reset clears the registers
@@ -2106,6 +2405,186 @@ module rrp_tb;
     end
     core_period = period;
     wait_core(4);
+
+    // link handshake of the bridge at a reset of either side
+    apb_reset_after_write(ADDR_IRQ_STATUS, 32'h18);
+    apb_reset_after_write(counter_address(0, 0), 32'h0);
+    apb_reset_after_write(ADDR_IRQ_STATUS, 32'h04);
+`ifdef RRP_TB_INTERNAL
+    for (int skew = 0; skew < 3; skew++) core_reset_in_access(skew, 1);
+`else
+    for (int delay = 0; delay < 16; delay += 5) core_reset_in_access(0, delay);
+`endif
+  endtask
+
+  // BRIDGE HANDSHAKE
+  // APB accesses begun on the bus, and accesses performed in the core domain.
+  int bus_accesses = 0;
+
+  always @(posedge apb_clk) if (apb_psel === 1'b1 && apb_penable === 1'b0) bus_accesses++;
+
+`ifdef RRP_TB_INTERNAL
+  int   core_accesses = 0;
+  logic reg_req_last = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_apb_bridge.reg_req === 1'b1 && reg_req_last !== 1'b1) core_accesses++;
+    reg_req_last = dut.u_apb_bridge.reg_req;
+  end
+
+  // Each task holds the first synchronizer stage of one handshake bit at its old value for one cycle of
+  // its clock once the bit changes, as a flip-flop that resolves late would. Nothing is held when the
+  // bit does not change within 40 cycles.
+  task automatic hold_request_link();
+    logic old;
+    bit changed;
+    old = dut.u_apb_bridge.u_core_sync.d[1];
+    changed = 1'b0;
+    fork
+      begin
+        fork
+          begin
+            @(dut.u_apb_bridge.u_core_sync.d[1]);
+            changed = 1'b1;
+          end
+          repeat (40) @(posedge core_clk);
+        join_any
+        disable fork;
+      end
+    join
+    if (!changed) begin
+      note("link bit of the request word did not change, so nothing was held");
+      return;
+    end
+    force dut.u_apb_bridge.u_core_sync.stage[0][1] = old;
+    @(posedge core_clk);
+    #0.01;
+    release dut.u_apb_bridge.u_core_sync.stage[0][1];
+  endtask
+
+  task automatic hold_acknowledge_bit(int index);
+    logic old;
+    bit changed;
+    old = dut.u_apb_bridge.u_apb_sync.d[index];
+    changed = 1'b0;
+    fork
+      begin
+        fork
+          begin
+            if (index == 1) @(dut.u_apb_bridge.u_apb_sync.d[1]);
+            else @(dut.u_apb_bridge.u_apb_sync.d[0]);
+            changed = 1'b1;
+          end
+          repeat (40) @(posedge apb_clk);
+        join_any
+        disable fork;
+      end
+    join
+    if (!changed) begin
+      note($sformatf("bit %0d of the acknowledge word did not change, so nothing was held", index));
+      return;
+    end
+    if (index == 1) force dut.u_apb_bridge.u_apb_sync.stage[0][1] = old;
+    else force dut.u_apb_bridge.u_apb_sync.stage[0][0] = old;
+    @(posedge apb_clk);
+    #0.01;
+    if (index == 1) release dut.u_apb_bridge.u_apb_sync.stage[0][1];
+    else release dut.u_apb_bridge.u_apb_sync.stage[0][0];
+  endtask
+`endif
+
+  // An APB reset alone after the bridge's only access since its last reset, a write, and after a CRC
+  // failure that sets IRQ_STATUS[2] and counts in COUNT_0_0. With the internal checks, the link bit of the
+  // request word reaches the core one cycle after the toggle bit. The write must not be performed again,
+  // so IRQ_STATUS[2] stays set, a cleared COUNT_0_0 keeps its count of 1, and the core domain performs
+  // no access that the bus did not make.
+  task automatic apb_reset_after_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] value;
+    int bus_before;
+`ifdef RRP_TB_INTERNAL
+    int core_before;
+`endif
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    apb_write(address, data);
+    force_sector[0] = 4;
+    force_kind[0] = 1;
+    run_groups(1, 0, "apb reset after a write");
+    bus_before = bus_accesses;
+`ifdef RRP_TB_INTERNAL
+    core_before = core_accesses;
+    fork
+      pulse_resets(1'b0, 1'b0, 1'b1);
+      hold_request_link();
+    join
+    wait_core(20);
+    if (core_accesses - core_before != bus_accesses - bus_before)
+      fail($sformatf("APB reset after a write of %h to %h: %0d accesses in the core domain, %0d on the bus", data,
+                     address, core_accesses - core_before, bus_accesses - bus_before));
+`else
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    wait_core(20);
+`endif
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (!value[2])
+      fail($sformatf("APB reset after a write of %h to %h: IRQ_STATUS %h lost the CRC failure since", data, address,
+                     value));
+    apb_read(counter_address(0, 0), value);
+    if (address == counter_address(0, 0) && value != 32'd1)
+      fail($sformatf("APB reset after the clear of COUNT_0_0: it reads %0d, expected the 1 CRC failure since", value));
+  endtask
+
+  // A core reset falls in a read of LOG_1[0], which is empty, so the read returns 0 whether it is cut or
+  // waits out the reset. It must never end with the data of the read before it. A read that the core
+  // domain has begun when the pin falls must end with pslverr and 0, also when the acknowledge word's
+  // bits reach the APB side an apb_clk cycle apart: skew 1 holds link_ack, skew 2 ack_toggle. The pin
+  // falls delay_cycles core cycles after the core domain takes the read or, without the internal checks,
+  // after the third apb_clk edge of the read.
+  task automatic core_reset_in_access(int skew, int delay_cycles);
+    logic [31:0] value;
+    bit error;
+    bit begun;
+    int bus_before;
+`ifdef RRP_TB_INTERNAL
+    int core_before;
+`endif
+    apb_expect(ADDR_ID, 32'h52525001);
+    bus_before = bus_accesses;
+    begun = 1'b0;
+`ifdef RRP_TB_INTERNAL
+    core_before = core_accesses;
+`endif
+    fork
+      apb_access(1'b0, ADDR_LOG + 12'h200, 32'd0, value, error);
+      begin
+`ifdef RRP_TB_INTERNAL
+        for (int cycles = 0; cycles < 200 && core_accesses == core_before; cycles++) @(posedge core_clk);
+        repeat (delay_cycles) @(posedge core_clk);
+        #0.1;
+        begun = core_accesses != core_before;
+        if (!begun) note("core reset in an access: the read did not reach the core domain");
+        fork
+          pulse_resets(1'b1, 1'b0, 1'b0);
+          if (skew != 0) hold_acknowledge_bit(skew == 1 ? 1 : 0);
+        join
+`else
+        repeat (3) @(posedge apb_clk);
+        repeat (delay_cycles) @(posedge core_clk);
+        #0.1;
+        pulse_resets(1'b1, 1'b0, 1'b0);
+`endif
+      end
+    join
+    if (value != 32'd0 || (begun && !error))
+      fail($sformatf("LOG_1[0] read cut by a core reset (skew %0d) ended with pslverr %b data %h, expected %s%s", skew,
+                     error, value, begun ? "pslverr and 0" : "0", value == 32'h52525001 ? ", not the data of the read before it" : ""));
+    apb_expect(ADDR_ID, 32'h52525001);
+    apb_expect(ADDR_CTRL, 32'h01, 32'h1F);
+`ifdef RRP_TB_INTERNAL
+    wait_core(20);
+    if (core_accesses - core_before != bus_accesses - bus_before)
+      fail($sformatf("core reset in an access (skew %0d): %0d accesses in the core domain, %0d on the bus", skew,
+                     core_accesses - core_before, bus_accesses - bus_before));
+`endif
   endtask
 
   // APB CLOCK SWITCH

@@ -6,7 +6,7 @@ module rrp_fifo_tb;
 
   localparam realtime DFI_HALF = 500.0;
   localparam realtime CORE_HALF = 370.35;
-  localparam realtime RESET_MIN = 4000.0;    // shortest DFI reset the block allows
+  localparam realtime RESET_MIN = 16.0 * DFI_HALF;   // 8 dfi_clk cycles, which cover 8 core_clk cycles
   localparam realtime ROUND_TRIP = 6000.0;   // pop to the next burst of the same credit
   localparam int RESETS = 8;
 
@@ -166,6 +166,12 @@ module rrp_fifo_tb;
       released++;
     end
 
+    // credits back at the write reset
+    if (!dfi_rst_n) begin
+      driven = 0;
+      released = 0;
+    end
+
     if (armed && dfi_rst_n && dfi_rst_pin_n && traffic && (rnd() % 100 < write_percent)
         && (ignore_credit || driven - released < FIFO_DEPTH)) begin
       entry[SECTOR_W-1:0] = {rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd()};
@@ -215,6 +221,7 @@ module rrp_fifo_tb;
 
     if (!core_rst_n || !armed) begin
       expected.delete();
+      pop_times.delete();
       pop_history <= '0;
       pop <= 1'b0;
       last_count = 0;
@@ -243,9 +250,6 @@ module rrp_fifo_tb;
   // DFI RESET
   task automatic dfi_reset(realtime length);
     dfi_rst_pin_n = 1'b0;
-    driven = 0;
-    released = 0;
-    pop_times.delete();
     #(length);
     dfi_rst_pin_n = 1'b1;
   endtask

@@ -460,13 +460,21 @@ module rrp_reorder_tb;
   int bank_spacing = 0;
   int last_bank_write [BANKS] = '{default: -100};
 
+  // With wb_rate_limited set, write-backs come at most one a cycle on average with bursts of up to
+  // four, as the top's write-back delivers them (one sector a cycle from the core front, a few held
+  // back in its queues).
+  bit wb_rate_limited = 1'b0;
+  int wb_credit = 0;
+
   always @(posedge clk) begin
     automatic bit busy [BANKS];
     wb_valid <= '0;
     foreach (busy[b]) busy[b] = 1'b0;
+    if (wb_credit < BANKS) wb_credit++;
     if (rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         automatic int pick = -1;
+        if (wb_rate_limited && wb_credit == 0) continue;
         if (!chance(wb_percent) && !(bank0_first && b == 0)) continue;
         if (cycle - last_bank_write[b] < bank_spacing) continue;
         if (bank0_first && b != 0 && wb_q.size() > 0) begin
@@ -484,6 +492,7 @@ module rrp_reorder_tb;
         if (pick >= 0) begin
           automatic wb_item_t item = wb_q[pick];
           wb_q.delete(pick);
+          if (wb_rate_limited) wb_credit--;
           if (item.order >= 0) item_sent[item.slot]++;
           if (first_wb_cycle < 0) first_wb_cycle = cycle;
           case (item.event_bit)
@@ -586,15 +595,17 @@ module rrp_reorder_tb;
     @(posedge clk);
   endtask
 
+  // The log keeps the first LOG_ENTRIES records.
   task automatic check_log(string phase);
     automatic logic [31:0] value;
-    if (int'(log_count) != exp_log.size())
-      fail($sformatf("%s: log count %0d, expected %0d", phase, log_count, exp_log.size()));
-    foreach (exp_log[i]) begin
+    automatic int kept = exp_log.size() < LOG_ENTRIES ? exp_log.size() : LOG_ENTRIES;
+    if (int'(log_count) != kept)
+      fail($sformatf("%s: log count %0d, expected %0d", phase, log_count, kept));
+    for (int i = 0; i < kept; i++) begin
       read_log(i, value);
       if (value !== exp_log[i]) fail($sformatf("%s: log record %0d is %h, expected %h", phase, i, value, exp_log[i]));
     end
-    $display("%-28s %0d log records checked", phase, exp_log.size());
+    $display("%-28s %0d log records checked", phase, kept);
   endtask
 
   // Stale returns to free slots of one bank, at most one per cycle.
@@ -786,6 +797,45 @@ module rrp_reorder_tb;
     stale_burst(140, 3);
     wait_idle();
     check_log("log restart");
+
+    // first failures at the top's write-back rate while pair writes keep the tag memory busy
+    begin
+      automatic int ret_before = ret_percent;
+      automatic int rpl_before = rpl_percent;
+      log_enable <= 1'b0;
+      wait_cycles(2);
+      exp_log.delete();
+      log_sequence = 0;
+      log_enable <= 1'b1;
+      wait_cycles(2);
+      acc_percent = 100;
+      wb_percent = 0;
+      ret_percent = 0;
+      wb_delay = 2;
+      hold_replays = 1'b1;
+      set_plan(100, 0, 0, 0);
+      for (int g = 0; g < 6; g++) group();
+      set_plan(0, 0, 100, 0);
+      for (int g = 0; g < 17; g++) group();
+      while (group_q.size() > 0) @(posedge clk);
+      wait_cycles(12);
+      set_plan(100, 0, 0, 0);
+      for (int g = 0; g < 6; g++) group();
+      wb_rate_limited = 1'b1;
+      wb_percent = 100;
+      ret_percent = 100;
+      // The buffered records reach the tag memory once the port is free.
+      while (wb_q.size() > 0 || group_q.size() > 0) @(posedge clk);
+      wb_rate_limited = 1'b0;
+      wait_cycles(300);
+      check_log("log under a busy tag memory");
+      hold_replays = 1'b0;
+      rpl_percent = 100;
+      wait_idle();
+      check_events("log under a busy tag memory");
+      ret_percent = ret_before;
+      rpl_percent = rpl_before;
+    end
     logging_expected = 1'b0;
     log_enable <= 1'b0;
 

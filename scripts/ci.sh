@@ -37,7 +37,7 @@ skipped() {
 
 # FUNCTION CHECKS AND UNIT BENCHES
 # They read only the RTL and the testbench, so they run beside the flow, the partition's first.
-( step partition_bench DESIGN=rrp_reorder RESULTS_DIR=build/rrp_reorder bench FUNCTION_JOBS=3; step unit unit; step lane_proof lane_proof ) &
+( step partition_bench DESIGN=rrp_reorder RESULTS_DIR=build/rrp_reorder bench FUNCTION_JOBS=3; step unit unit; step bench_internal bench_internal; step lane_proof lane_proof ) &
 partition_function=$!
 ( step bench bench FUNCTION_JOBS=4 ) &
 top_function=$!

@@ -300,8 +300,10 @@ the current design.
        for the first two edges of each clock while the resets are already low.
      - low
      - The specification says that the outputs are undefined until each domain has entered reset.
-     - reset check of the four-state simulation (``make checks``), which judges the outputs after
-       reset
+       The bench judges the outputs, and switches on the design's assertions, only once the
+       power-up reset holds.
+     - bench runs ``test=apb_clock`` from all-zero, all-one and random start states (pass); reset
+       check of the four-state simulation (``make checks``), which judges the outputs after reset
    * - M3
      - A read that is being discarded after a core reset and is lost to a dfi reset could be read as
        a first failure, which would poison the slot that a later group took.

@@ -127,16 +127,17 @@ even slot released before its partner's read is accepted takes its tag from the 
 register. Words 128 to 255 hold the channel's error log. The command memory is written at every
 new data read and read only for reissues.
 
-Records wait for the tag memory's port in a 32-entry buffer, up to four a cycle. The log writes
+Records wait for the tag memory's port in a 32-entry buffer, up to four a cycle. An entry holds
+the event, slot, generation and replay bit, and the sequence number is added as the record is
+written, since it equals the record's index when no record is lost before the 128th. The log writes
 in cycles that the tag pair writes and release reads leave free. With four records waiting its
 write goes ahead of release reads and log reads, and with eight waiting ``slot_ok`` falls, so
 that no new group adds tag pair writes. Records reach the buffer at most one per cycle on average,
 since each comes from a sector that the core front passes on at most once per cycle, plus the few
 that the write-back queues hold back. The reads lost to a dfi reset take the same path through the
-core front. Once urgent the buffer drains one a cycle except in the
-tag pair writes still owed, at most eight (the rest of the group in progress and one more group
-accepted as ``slot_ok`` falls). The buffer can then hold at most about 23 records, so no record is
-lost before the 128th.
+core front. Once urgent the buffer drains one a cycle except in the tag pair writes still owed, at
+most eight (the rest of the group in progress and one more group accepted as ``slot_ok`` falls). The
+buffer can then hold at most about 23 records, so no record is lost before the 128th.
 
 Slots, release and replay
 -------------------------
@@ -359,7 +360,9 @@ count.
   the release and the reissue pick, which searches the 256 pending bits twice (from the head and
   from slot 0). The return buffer half holds four 275-bit entries in flip-flops (about 4,200 cells),
   the error-log buffer takes about 1,600, and the memory wrappers about 1,260, mostly an inverter
-  on every write data bit of the banks. Each buffer has 3,739 flip-flops.
+  on every write data bit of the banks. Each buffer has 3,739 flip-flops. The 32-entry log
+  buffer, which holds 13 bits a record, takes the partition's synthesized netlist from 25,038 to
+  26,761 cells and about 3,890 flip-flops.
 - Write-back (26,869, no line in the first estimate). The result queues are there because two
   lane results in one cycle can target one bank (Latency and throughput). Each lane's queue holds
   five 256-bit results (5,120 flip-flops at four lanes), the eight bank write registers hold

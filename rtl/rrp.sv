@@ -153,8 +153,8 @@ module rrp
 
   assign iss_valid[0] = sch_iss0_valid;
   assign iss_cmd[0] = sch_iss0_cmd;
-  // The synchronized resets assert asynchronously, so these gates drop the handshake outputs
-  // from the first moment of a reset rather than at the next clock edge.
+  // The port registers clear one edge after a synchronized reset falls, so these gates drop the
+  // handshake outputs at the edge at which the reset takes effect.
   assign sch_iss0_ready = iss_ready[0] & core_rst_n_s & dfi_rst_core_n_s;
   assign sch_iss0_slot_ok = iss_slot_ok[0] & core_rst_n_s;
   assign iss_valid[1] = sch_iss1_valid;

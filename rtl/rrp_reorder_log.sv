@@ -26,34 +26,30 @@ module rrp_reorder_log
   localparam int PTR_W = 5;
   localparam int URGENT_LEVEL = 4;
   localparam int BACKED_UP_LEVEL = 8;
+  localparam int ENTRY_W = 3 + SLOT_W + 2;   // event, slot, generation, replay
 
-  logic [31:0]      buffer [DEPTH];
-  logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W:0]   used;
-  logic [15:0]      sequence_number;
+  logic [ENTRY_W-1:0] buffer [DEPTH];
+  logic [PTR_W-1:0]   read_ptr;
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W:0]     used;
   logic [LOG_PTR_W:0] admitted;
 
   // ADMISSION
-  // Records of one cycle are taken in bank order. Past the 128-record limit the rest are
-  // dropped but still use up a sequence number.
-  logic [BANKS-1:0] take;
-  logic [PTR_W:0]   taken;
-  logic [2:0]       seen;
-  logic [31:0]      record_word [BANKS];
-  logic [PTR_W-1:0] record_ptr [BANKS];
+  // Records of one cycle are taken in bank order, up to the 128-record limit. None is dropped before
+  // the limit, so a record's sequence number is its index in the log, added as it is written.
+  logic [BANKS-1:0]   take;
+  logic [PTR_W:0]     taken;
+  logic [ENTRY_W-1:0] record_entry [BANKS];
+  logic [PTR_W-1:0]   record_ptr [BANKS];
 
   always_comb begin
     taken = '0;
-    seen = '0;
     for (int b = 0; b < BANKS; b++) begin
       take[b] = 1'b0;
       record_ptr[b] = write_ptr + PTR_W'(taken);
-      record_word[b] = {rec_event[b], rec_slot[b], rec_gen[b], rec_slot[b][2:0], rec_replay[b],
-                        sequence_number + 16'(seen)};
+      record_entry[b] = {rec_event[b], rec_slot[b], rec_gen[b], rec_replay[b]};
       if (rec_valid[b]) begin
         take[b] = (admitted + (LOG_PTR_W + 1)'(taken)) < (LOG_PTR_W + 1)'(LOG_ENTRIES);
-        seen = seen + 3'd1;
         if (take[b]) begin
           taken = taken + (PTR_W + 1)'(1);
         end
@@ -67,18 +63,12 @@ module rrp_reorder_log
       read_ptr <= '0;
       write_ptr <= '0;
       used <= '0;
-      sequence_number <= '0;
       admitted <= '0;
       count <= '0;
     end else begin
       write_ptr <= write_ptr + PTR_W'(taken);
       used <= used + taken - (PTR_W + 1)'(write_go);
       admitted <= admitted + (LOG_PTR_W + 1)'(taken);
-      if (sequence_number <= 16'hFFFF - 16'(seen)) begin
-        sequence_number <= sequence_number + 16'(seen);
-      end else begin
-        sequence_number <= 16'hFFFF;
-      end
       if (write_go) begin
         read_ptr <= read_ptr + PTR_W'(1);
         count <= count + (LOG_PTR_W + 1)'(1);
@@ -89,13 +79,20 @@ module rrp_reorder_log
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (take[b] && enable) begin
-        buffer[record_ptr[b]] <= record_word[b];
+        buffer[record_ptr[b]] <= record_entry[b];
       end
     end
   end
 
+  // HEAD RECORD
+  logic [2:0]        head_event;
+  logic [SLOT_W-1:0] head_slot;
+  logic              head_gen;
+  logic              head_replay;
+
+  assign {head_event, head_slot, head_gen, head_replay} = buffer[read_ptr];
+  assign head_record = {head_event, head_slot, head_gen, head_slot[2:0], head_replay, 16'(count)};
   assign head_valid = used != '0;
-  assign head_record = buffer[read_ptr];
   assign write_index = count[LOG_PTR_W-1:0];
   assign urgent = used >= (PTR_W + 1)'(URGENT_LEVEL);
   assign backed_up = used >= (PTR_W + 1)'(BACKED_UP_LEVEL);

@@ -307,6 +307,10 @@ module rrp_tb;
     return core_reset_edges >= RESET_EDGE;
   endfunction
 
+  // The outputs are judged once the power-up reset has taken effect in the core domain, since the
+  // state before it is arbitrary.
+  bit powered_up = 1'b0;
+
   function automatic bit dfi_held();
     return dfi_reset_edges >= RESET_EDGE;
   endfunction
@@ -969,6 +973,7 @@ module rrp_tb;
     dfi_reset_edges = dfi_rst_n ? 0 : dfi_reset_edges + 1;
     if (core_reset_edges == RESET_EDGE) core_reset_start();
     if (dfi_reset_edges == RESET_EDGE) dfi_reset_start();
+    if (core_held()) powered_up = 1'b1;
 
     // outputs in reset
     if (core_held()) check_reset_outputs();
@@ -977,7 +982,7 @@ module rrp_tb;
                      ready[1], ready[0], dfi_reset_edges, $realtime - dfi_reset_time));
 
     // return port
-    if (!core_held()) begin
+    if (powered_up && !core_held()) begin
       if (ret_valid !== (ret_sector_valid[0] | ret_sector_valid[1]))
         fail($sformatf("ret_valid %b with ret_sector_valid %b", ret_valid, ret_sector_valid));
       for (int ch = 0; ch < 2; ch++) begin
@@ -1034,7 +1039,7 @@ module rrp_tb;
       if (slot_ok_low_cycles[ch] == 300)
         fail($sformatf("channel %0d: slot_ok low for 300 core cycles with only %0d slots reserved", ch, reserved[ch]));
       // A handshake in reset is flagged above and still followed, so the model stays with the design.
-      if (valid[ch] === 1'b1 && ready[ch] === 1'b1) accept_read(ch);
+      if (powered_up && valid[ch] === 1'b1 && ready[ch] === 1'b1) accept_read(ch);
     end
     for (int ch = 0; ch < 2; ch++) schedule(ch);
 
@@ -1525,12 +1530,15 @@ module rrp_tb;
   end
 
   // TESTS
+  // The design's assertions are switched on once the power-up reset holds every domain, since its
+  // synchronizers take the pins only at clock edges and the state before is arbitrary.
   task automatic power_up(real length_ns = 40.0);
     #0.05;
     core_rst_n = 1'b0;
     dfi_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     #(length_ns);
+    $asserton(0, dut);
     core_rst_n = 1'b1;
     dfi_rst_n = 1'b1;
     apb_rst_n = 1'b1;
@@ -2689,6 +2697,7 @@ module rrp_tb;
       end
     end
     rpl_offered_cmd = '0;
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");

@@ -131,16 +131,16 @@ $(STAMPS_DIR)/pdn.sha256: $(RESULTS_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) $(PDN_SCRIPT),TOP_STRAP_WIDTH TOP_STRAP_PITCH MID_STRAP_WIDTH MID_STRAP_PITCH MACRO_STRAP_PITCH)
 
 $(STAMPS_DIR)/place.sha256: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< $(LIBRARY) $(PARTITION_INPUTS) flow/place.tcl flow/regions.tcl $(SDC_INPUTS),$(PLACE_VARS) $(REGION_VARS))
+	$(call stamp,$< $(LIBRARY) $(PARTITION_INPUTS) flow/place.tcl flow/regions.tcl $(ECO_CONSTRAINTS) $(SDC_INPUTS),$(PLACE_VARS) $(REGION_VARS))
 
 $(STAMPS_DIR)/cts.sha256: $(RESULTS_DIR)/3_place.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) $(CTS_SCRIPTS) $(SDC_INPUTS),$(CTS_VARS))
 
 $(STAMPS_DIR)/cts_repair.sha256: $(RESULTS_DIR)/4_1_cts.odb FORCE
-	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/cts_repair.tcl flow/mode_hold.tcl $(SDC_INPUTS),$(REPAIR_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/cts_repair.tcl flow/mode_hold.tcl $(ECO_CONSTRAINTS) $(SDC_INPUTS),$(REPAIR_VARS))
 
 $(STAMPS_DIR)/global_route.sha256: $(RESULTS_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/global_route.tcl $(SDC_INPUTS),$(REPAIR_VARS) $(ROUTE_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/global_route.tcl $(ECO_CONSTRAINTS) $(SDC_INPUTS),$(REPAIR_VARS) $(ROUTE_VARS))
 
 $(STAMPS_DIR)/detail_route.sha256: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/detail_route.tcl,DROUTE_END_ITER)

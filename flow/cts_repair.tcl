@@ -5,6 +5,7 @@ read_stage 4_1_cts
 # The port delays count from the mean clock arrival once the tree exists, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints {func capture}
+read_repair_budgets
 estimate_parasitics -placement
 report_timing_summary $reports/4_1_cts_timing.txt
 

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 4_cts
 set ::clock_tree_built 1
 read_constraints {func capture}
+read_repair_budgets
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_ADJUSTMENT)

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 read_stage 2_floorplan
 read_constraints
+read_repair_budgets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -110,6 +111,9 @@ set_dont_touch [get_nets $return_nets]
 set_dont_touch [get_cells $return_buffers]
 puts "port buffers: [expr {[llength $return_nets] / 2}] return outputs buffered in the north strip"
 
+set kept_buffers [port_buffers]
+set_dont_touch [get_cells $kept_buffers]
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
@@ -117,6 +121,8 @@ report_timing_summary $reports/3_place_repair_design_timing.txt
 # Setup is repaired here as well, since after repair_design alone the lanes and the reorder state missed by
 # about a fifth of the period.
 repair_timing -setup
+unset_dont_touch [get_cells $kept_buffers]
+puts "port buffers: [llength $kept_buffers] kept through the placement repair"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -33,12 +33,17 @@ MID_STRAP_WIDTH = 0.544
 MID_STRAP_PITCH = 5.4
 
 # PLACEMENT AND SCAN
+# Cells fill 52.8% of the free area. At the top's 0.60 the placer packs the slot table's logic south of
+# the banks tight enough that the detailed route does not converge, and 0.55 spreads it (run record
+# "Resets and error log").
+PLACE_DENSITY = 0.55
 SCAN_CHAINS = 2
 
 # REPAIR
 # Hold inside the partition was 4 to 6 ps worse in flat timing than alone, so the margin is twice the top's.
 HOLD_MARGIN = 10
-# The outputs that cross the top get tighter budgets in the routed repair (run record "Partition outputs").
+# The ports that cross the top get tighter budgets in every repair from placement on, so that placement already
+# puts their registers where the top's wires need them (run records "Partition outputs", "Resets and error log").
 ECO_CONSTRAINTS = constraints/rrp_reorder/repair_outputs.tcl
 export ECO_CONSTRAINTS
 
@@ -53,10 +58,10 @@ EQUIV_CLOCKS = clk
 EQUIV_CONSTANTS = scan_en=0
 
 # FLOORPLAN CHECK
-# The check reads the floorplan stage after the scan swap and with its taps, where the same netlist
-# holds 3,454 um2 of cells against the 3,119 um2 of synthesized cells that the outline was sized for,
-# so the frozen outline stands at 67.6% there, not 64%.
-CHECK_UTILIZATION = 67.6
+# The check reads the floorplan stage after the scan swap and with its taps. The outline was sized for
+# 3,119 um2 of synthesized cells at 64%, and the netlist with the 32-entry log buffer fills the frozen
+# outline to 69.15% there (run record "Resets and error log").
+CHECK_UTILIZATION = 69.15
 # The inner channel is 10.7 um, under the top's 14 um rule for rows beside a memory, and the check's
 # own tap rule shows that its rows got taps.
 CHECK_FLOORPLAN_INPUTS = $(RESULTS_DIR)/2_1_floorplan.def

@@ -90,6 +90,41 @@ proc read_constraints {{modes func}} {
   set_mode func
 }
 
+# PORT BUFFERS
+# The setup repairs remove buffers where a net is faster without them, and sign-off's electrical check
+# wants one on every port that meets logic. The placement repair keeps them, and the routed repair puts
+# one back on an input that a later repair left without.
+proc port_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend buffers [$inst getName]
+      }
+    }
+  }
+  return $buffers
+}
+
+# REPAIR BUDGETS
+# A level may ask its repairs for more time on some ports than its own constraints give, where the
+# other level's wires need it. They apply in the modes that time those ports, from placement on.
+proc read_repair_budgets {} {
+  if {![info exists ::env(ECO_CONSTRAINTS)] || $::env(ECO_CONSTRAINTS) eq ""} {
+    return
+  }
+  foreach mode $::modes {
+    if {$mode eq "shift"} continue
+    set_mode $mode
+    source $::env(ECO_CONSTRAINTS)
+  }
+  set_mode func
+}
+
 proc mode_scenes {mode} {
   if {$mode eq "func"} {
     return {SS FF}

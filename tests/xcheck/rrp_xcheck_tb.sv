@@ -205,8 +205,8 @@ module rrp_xcheck_tb;
 
   // CHECKS
   // Values are taken in the middle of each cycle of the port's clock. In reset the handshake
-  // outputs are checked from the first rising edge of their clock after the assertion, so that
-  // a synchronous clear has had its edge. After the release every control output is checked,
+  // outputs are checked from the third rising edge of their clock after the assertion, where the
+  // reset synchronizer has passed the pin and a synchronous clear has had its edge. After the release every control output is checked,
   // and a data field only while its valid bit is high.
   always @(negedge core_clk) begin
     if (core_checking) begin
@@ -307,11 +307,11 @@ module rrp_xcheck_tb;
     apb_in_reset = 1'b1;
     fork
       begin
-        @(posedge core_clk);
+        repeat (3) @(posedge core_clk);
         core_checking = 1'b1;
       end
       begin
-        @(posedge apb_clk);
+        repeat (3) @(posedge apb_clk);
         apb_checking = 1'b1;
       end
       hold_core_reset();

@@ -163,12 +163,9 @@ module rrp_apb_bridge (
 
   assign core_start = !core_busy && link_ack && link_core && req_toggle_core != ack_toggle;
 
-  // The reset clears ack_toggle to a constant rather than to the request, so that the acknowledge
-  // word is known while the resets hold, before the request word has crossed. The unlinked branch
-  // below takes the request level before the link comes up again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_toggle <= 1'b0;
+      ack_toggle <= req_toggle_core;
       link_ack <= 1'b0;
       core_busy <= 1'b0;
       reg_req <= 1'b0;

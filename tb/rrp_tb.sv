@@ -2152,6 +2152,19 @@ module rrp_tb;
     log_at_dfi_reset();
     log_at_full_rate();
     check_counters("dfi reset log");
+
+    // a core reset while the reads lost to a dfi reset are still handled, then enough traffic to
+    // take every slot again, so that a slot left over from before either reset would stop release
+    errors_mixed(3);
+    traffic(-1, -1);
+    wait_core($urandom_range(400, 200));
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    wait_core($urandom_range(12, 2));
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    apb_expect(ADDR_ID, 32'h52525001);
+    wait_core(700);
+    drain("dfi reset then core reset");
+    check_counters("dfi reset then core reset");
   endtask
 
   // Each reset alone in mid-traffic, falling at phases over the period of its clock, the last a few ps

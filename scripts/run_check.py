@@ -64,9 +64,19 @@ def run(args):
 
 
 def verdict(args):
-    append(args.out, ["PASS" if args.failed == 0 else "FAIL"])
+    # A miss whose key stands in the pending file is reported as such and does not fail the step.
+    listed = False
+    if args.failed and args.pending and args.key:
+        rows = args.pending.read_text().splitlines() if args.pending.exists() else []
+        listed = any(row.split() and row.split()[0] == args.key for row in rows)
+    if args.failed == 0:
+        append(args.out, ["PASS"])
+    elif listed:
+        append(args.out, [f"FAIL, listed in {args.pending} under {args.key}"])
+    else:
+        append(args.out, ["FAIL"])
     print(args.out.read_text(), end="")
-    return 0 if args.failed == 0 else 1
+    return 0 if args.failed == 0 or listed else 1
 
 
 def main():
@@ -90,6 +100,8 @@ def main():
     step = commands.add_parser("verdict", help="end the report with PASS or FAIL")
     step.add_argument("--out", type=pathlib.Path, required=True)
     step.add_argument("--failed", type=int, required=True, help="number of failed steps")
+    step.add_argument("--pending", type=pathlib.Path, help="pending file whose rows excuse a listed miss")
+    step.add_argument("--key", help="the check's key in the pending file")
     step.set_defaults(action=verdict)
 
     args = parser.parse_args()

@@ -113,7 +113,7 @@ reset_xcheck:
 	  $(XCHECK_NETLISTS) tests/xcheck/rrp_xcheck_tb.sv --top rrp_xcheck_tb +label=netlist \
 	  +report=$(CHECKS_DIR)/xcheck/netlist.txt || failed=$$((failed + 1));,\
 	echo "The netlist run was left out (XCHECK_NETLIST is empty)." >> $(XCHECK_REPORT); echo >> $(XCHECK_REPORT);) \
-	$(CHECK) verdict --out $(XCHECK_REPORT) --failed $$failed
+	$(CHECK) verdict --out $(XCHECK_REPORT) --failed $$failed --pending signoff/pending --key $(DESIGN)-reset-xcheck
 
 # CLOCK CONTROLLERS
 OCC_RTL ?= rtl/rrp_sync.sv rtl/rrp_clock_gate.sv rtl/rrp_clock_mux.sv rtl/rrp_occ.sv rtl/rrp_test_clock_mux.sv

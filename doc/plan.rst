@@ -426,7 +426,10 @@ Partition outline
 
 The partition is 142.128 x 114.48 um (16,271 um2), a multiple of 0.432 um wide (sites and M5
 tracks) and of 2.16 um high (rows and M4 tracks), with 7,278 um2 of memories and 3,119 um2 of
-synthesized cells, 64% at the floorplan. Inside it the banks stand in two columns of two, flush
+synthesized cells, 64% at the floorplan. The 32-entry log buffer adds 232 um2 of synthesized cells,
+so the outline, kept for the top's floorplan, holds the netlist of the mended RTL at 69.15% at the
+floorplan stage after the scan swap and taps (run record *Resets and error log*). Inside it the
+banks stand in two columns of two, flush
 with the north edge, the west column mirrored so that both pin edges face a 44 um channel. Each
 bank brings 770 pins to that edge, so the channel width is set by routing. At 30 um the global
 route overflowed by up to 244% at the channel's mouth, and at 40 um the router left 20,982 shorts,
@@ -621,7 +624,7 @@ run G, run record *Top in the 62% outline*). The third outline is derived from t
      - 323.298 x 201.960 um (5,987 sites by 748 rows, 65,293 um2), 1.60:1
    * - starting utilization by the floorplan check
      - 62.02% before the write-back change (the first trial's floorplan), 61.33% after it (run
-       T10); the check allows 61 to 63%
+       T10), 62.11% with the 32-entry log buffer (run T14); the check allows 61 to 63%
    * - north strip
      - 14 rows (3.78 um) between the core's north edge and the partitions
    * - opening between the partitions
@@ -640,11 +643,10 @@ run G, run record *Top in the 62% outline*). The third outline is derived from t
   each south edge for the pins' access vias, and a soft blockage of 16 x 12 um under each inner
   corner keeps cells out where the write-back's wires turn.
 - Opening, north part (22 um): the ``core_clk`` pin and its controller, the core reset
-  synchronizers, the registers and the APB bridge, beside the partitions' clock pins. On run T12 the
-  region holds 65.0% cells against the 65% that the floorplan check allows (64.8% on T10), because the
-  repaired partition's views moved the placement slightly. A 24 um region (run T13) held 59.3%, but
-  that placement left ``sch_iss1_slot_ok`` 17.5 ps short in flat timing, so the 22 um region stands and
-  the miss is listed in ``signoff/pending``.
+  synchronizers, the registers and the APB bridge, beside the partitions' clock pins. On run T14 the
+  region holds 64.6% cells against the 65% that the floorplan check allows (65.0% on T12). A 24 um
+  region (run T13) held 59.3%, but that placement left ``sch_iss1_slot_ok`` 17.5 ps short in flat
+  timing, so the 22 um region stands.
 - West edge under channel 0's bank write band: the replay unit in a region 24 um wide and 18 um
   tall, with the ``sch_rpl_`` pins beside it, so that the reissue port stage stands at its pins.
 - Bank write band (12 um) under each partition: that channel's bank write registers and their

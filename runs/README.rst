@@ -308,6 +308,66 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0
      - 88,663 synthesized, 104,922 routed
      - 17,644 (sign-off)
+   * - partition of the mended RTL, seven placements
+     - ada7d14, a3c3411
+     - detailed route
+     - +17.1 (first form, flow)
+     - 0
+     - +10.1 (first form)
+     - 3,415 to 11,703 after the global route's repair
+     - 0 in three, 3,519 to 9,147 in four (stopped)
+     - 30,144, 27,898 and 26,761 synthesized
+     - see record
+   * - partition of the mended RTL, the layout that stands
+     - a3c3411
+     - GDS, views
+     - +3.7 (flow), +6.6 (sign-off slack check)
+     - 0
+     - +10.1 (flow), +9.8 (sign-off)
+     - 11,703 after the global route's repair
+     - 0
+     - 26,761 synthesized
+     - see record
+   * - top, run T14
+     - a3c3411
+     - routed, final
+     - +12.36 (routed gate), flat +8.0
+     - 0
+     - +7.12 (routed gate), flat +7.1
+     - 4,276 after the global route's repair
+     - 0
+     - 88,878 synthesized, 105,001 routed
+     - see record
+   * - top, run T15 (bridge's ack_toggle cleared in reset)
+     - eba42a7
+     - routed, final; own checks stopped at flat timing
+     - -30.3 (routed repair), flat -31.9
+     - -376.9
+     - +7.4
+     - not read
+     - 0
+     - see record
+     - see record
+   * - partition, whole sign-off run (clean clone, layout of 6c75317, at da824fc)
+     - 6c75317
+     - GDS, views, whole sign-off run: SIGNOFF OPEN (control mutants listed)
+     - +6.6 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - none short
+     - 0
+     - 26,755 synthesized (sign-off's count)
+     - 4,456 (sign-off)
+   * - top, whole sign-off run (clean clone, layout of T14, at da824fc)
+     - 6c75317
+     - GDS, views, whole sign-off run: SIGNOFF OPEN (levels, from the partition)
+     - +13.6 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - none short
+     - 0
+     - 88,866 synthesized (sign-off's count), 105,001 routed
+     - 17,570 (sign-off)
    * - synthesis, cells per unit
      - cbebad3
      - synthesis, unit borders kept for grouping
@@ -341,6 +401,8 @@ Records
   to T10, the write-back crossbar that set its congestion, and the routed top of T10; the held-tree
   stage (T11), the trace of the partition outputs' port budgets and their repair (T12), and a deeper
   north region (T13).
+- ``resets_and_log.rst``: the three RTL faults mended in one change, the bench runs that showed each,
+  the partition's seven placements of the mended RTL, the top's run T14, and their sign-off.
 - ``levels.rst``: flat timing of both levels and the clock report over both levels, as tried on the
   earlier outline's globally routed top.
 - ``scan.rst``: the chains through both levels and the floorplan check's rules.

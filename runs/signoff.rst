@@ -1,3 +1,105 @@
+Sign-off of both levels of the mended RTL
+=========================================
+
+Both levels were laid out and judged again on the clean clone ``/var/cache/rrp-clean/clone`` after
+the RTL change of the run record *Resets and error log*. The partition's layout comes from the flow of
+commit 6c75317 and the top's is run T14, both byte for byte the layouts of the trial folders. The
+clone was pulled to da824fc before the runs below, which adds the pending rows, the check runner's
+pending rows and a bench test, and changes no layout input of the partition or the top (the top was
+laid out again in the clone and its DEF equals T14's).
+
+Partition
+---------
+
+``make signoff_level SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` with the partition's folders, 32 min 38 s
+from 08:12 UTC, 17.5 GB for the largest process. It ended::
+
+    SIGNOFF OPEN rrp_reorder (not signed off): 25 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Partition, the earlier signed-off run against this one
+   :header-rows: 1
+
+   * - Figure
+     - Clean clone of 99682e9
+     - Clean clone of 6c75317, pulled to da824fc
+   * - setup at SS, hold at FF (sign-off's slack check)
+     - +14.9 ps, +9.3 ps
+     - +6.6 ps, +9.8 ps
+   * - drop VDD, VSS (limit 0.8%)
+     - 0.389%, 0.474%
+     - 0.517%, 0.497%
+   * - power
+     - 56.20 mW
+     - 56.39 mW
+   * - cell area, wire length
+     - 4,193.92 um2, 429,907 um
+     - 4,455.53 um2, 503,402 um
+   * - synthesized cells (sign-off's count)
+     - 25,032
+     - 26,755
+   * - coverage, mutants (all, control)
+     - 98.7% / 98.4%, 29 of 30, 15 of 20
+     - 99.3% / 99.2%, 29 of 30, 13 of 20 (listed)
+   * - bench
+     - 15 of 15, 1.4815 bursts per cycle, 22.03 cycles
+     - 15 of 15, 1.4815 bursts per cycle, 22.03 cycles
+
+The control mutants missed 70% by one mutant (65%)::
+
+    fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+Two of the seven survivors change no port by reasoning (97: another data read of the group turns the
+slot issued; 98: a check read reserves every free slot, which then serve the next groups alike); the
+others are listed in ``signoff/pending``. An earlier run on the same netlist, without the pending row,
+gave the same 13 of 20 and SIGNOFF FAIL.
+
+Top
+---
+
+After the partition's run, ``make signoff_level SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` with 8
+threads, 80 min 18 s from 08:44 UTC with its own checks, 12.5 GB for the largest process. Its own
+checks passed, the four-state reset check with its netlist miss listed. It ended::
+
+    SIGNOFF OPEN rrp (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, faults, record
+    fail rrp_reorder: build/signoff/rrp_reorder/report.json says OPEN [open: listed at the block's level]
+
+.. list-table:: Top, the earlier signed-off run against this one
+   :header-rows: 1
+
+   * - Figure
+     - Clean clone of 9c68c9a, layout of T12
+     - Clean clone at da824fc, layout of T14
+   * - setup at SS, hold at FF (sign-off's slack check, 57 items)
+     - +11.5 ps, +5.3 ps
+     - +13.6 ps, +3.1 ps
+   * - electrical
+     - 19 of 19
+     - 19 of 19
+   * - power
+     - 275.7 mW
+     - 271.9 mW
+   * - drop VDD, VSS (limit 2%)
+     - 1.98%, 1.53%
+     - 1.75%, 1.50% (12.2 and 10.5 mV)
+   * - drop at the partitions' pins (limit 1.2%)
+     - 0.567%, 0.177%
+     - 0.566%, 0.176%
+   * - coverage, mutants (all, control)
+     - 97.7% / 96.1%, 100%, 100%
+     - 99.1% / 97.8%, 29 of 30, 19 of 20
+   * - bench
+     - 18 of 18
+     - 18 of 18, 1.4815 bursts per cycle, 22.03 cycles
+   * - crossings
+     - passed
+     - 15 of 15, with the reset pins' entries of the synchronous assertion
+   * - synthesized cells (sign-off's count), cell area
+     - 88,663, 17,644 um2
+     - 88,866, 17,570 um2
+
+The levels check is the only open item: it reads the partition's OPEN. The DRC check took 70 min of
+the run.
+
 Sign-off of both levels after the output repair
 ===============================================
 

@@ -172,7 +172,10 @@ Each reset pin is synchronized into every domain it clears, for its assertion as
 release, by two flip-flops that take the pin at their data input. Every flip-flop that a reset
 clears, except the clock-select flip-flops, uses a synchronous reset, because ASAP7 has no scan
 flip-flop with an asynchronous reset. Data registers that are loaded before use (the bridge's held
-access and response among them) have no reset. A reset therefore reaches a domain's logic and its ports only at clock edges.
+access and response among them) have no reset. Every reset value is a constant: no flip-flop takes
+its reset value from a synchronizer output or from other state that has no reset, since that value
+is unknown at power-up (the bridge's ``ack_toggle`` is cleared to 0, and takes the request level
+once the reset is over). A reset therefore reaches a domain's logic and its ports only at clock edges.
 This matters for the state that a reset keeps (the count of reads owed and the FIFO read pointer
 at a core reset, the issue-order queue at a dfi reset) and for every port handshake, whose next
 values are computed with the reset. An asynchronous assertion would let each of those flip-flops,

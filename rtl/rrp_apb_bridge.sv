@@ -122,7 +122,7 @@ module rrp_apb_bridge (
           end
           BUSY: begin
             // The core side drops link_ack in its reset, which can be seen here before the
-            // core reset itself, and sets ack_toggle to the request at the same time.
+            // core reset itself, and clears ack_toggle at the same time.
             if (!link_ack_apb) begin
               apb_state <= LINK_DOWN;
               aborted <= 1'b1;
@@ -163,9 +163,12 @@ module rrp_apb_bridge (
 
   assign core_start = !core_busy && link_ack && link_core && req_toggle_core != ack_toggle;
 
+  // The reset clears ack_toggle to a constant: the synchronized request toggle has no reset and is
+  // unknown until the request word has crossed. The unlinked branch below takes the request level
+  // before the link comes up again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_toggle <= req_toggle_core;
+      ack_toggle <= 1'b0;
       link_ack <= 1'b0;
       core_busy <= 1'b0;
       reg_req <= 1'b0;

@@ -146,7 +146,7 @@ $(STAMPS_DIR)/detail_route.sha256: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/detail_route.tcl,DROUTE_END_ITER)
 
 $(STAMPS_DIR)/eco.sha256: $(RESULTS_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(DFI_HOLD_SCRIPT) $(HELD_SCRIPT) $(ECO_CONSTRAINTS) $(SDC_INPUTS),$(REPAIR_VARS) ECO_SLEW_MARGIN $(DFI_HOLD_VARS) $(HELD_VARS))
+	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/eco.tcl $(ECO_HOOK) $(DFI_HOLD_SCRIPT) $(HELD_SCRIPT) $(ECO_CONSTRAINTS) $(SDC_INPUTS),$(REPAIR_VARS) ECO_SLEW_MARGIN ECO_SHIFT_HOLD_ARGS $(DFI_HOLD_VARS) $(HELD_VARS))
 
 $(STAMPS_DIR)/final.sha256: $(RESULTS_DIR)/5_route.odb FORCE
 	$(call stamp,$< flow/setup.tcl $(PARTITION_INPUTS) flow/final.tcl $(SDC_INPUTS),)

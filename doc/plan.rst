@@ -670,6 +670,11 @@ cell of the flat netlist joins the region of most of its neighbours. The regions
 before any buffering. Finer regions for the lanes, their queues and the dispatcher overflowed the
 router in the centre on the second outline (run record *Top in the 62% outline*).
 
+The two ``sch_issN_slot_ok`` outputs leave through an AND gate with the synchronized core reset. The
+gate's ``slot_ok`` input has the least time of any partition output at the top, its reset input over
+100 ps to spare, so each gate is held at the core's west edge beside its pin through the first global
+placement, and legalized there (run record *Resets and error log*, run T17).
+
 Power
 -----
 

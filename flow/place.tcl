@@ -72,6 +72,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SLOT_OK GATES AT THEIR PINS
+# Each sch_issN_slot_ok leaves through the AND gate with the synchronized core reset (rrp.sv). Its
+# slot_ok input is the partition output with the least time left for the top (section Port budgets of
+# the design plan), while its reset input comes from a register with over 100 ps to spare. Global
+# placement can pull the gate towards the reset logic in the opening, away from the line between the
+# partition pin and the west-edge pin, so the gate is held at the core's edge beside its pin through
+# the first global placement and legalized there with the rest. A partition has no such gate.
+set slot_ok_gates {}
+foreach name [expr {[llength $::env(PARTITIONS)] ? {sch_iss0_slot_ok sch_iss1_slot_ok} : {}}] {
+  set bterm [$block findBTerm $name]
+  set gate ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match AND* [[$gate getMaster] getName]]} {
+    error "$name is not driven by an AND gate of the top"
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$gate getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [[$gate getMaster] getHeight]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  lappend slot_ok_gates $gate
+  puts [format "slot_ok gate: [$gate getName] ([[$gate getMaster] getName]) of $name held at %.2f %.2f um" \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 foreach blockage $strip_blockages {
@@ -80,6 +110,9 @@ foreach blockage $strip_blockages {
 if {[llength $::env(PARTITIONS)]} {
   report_region_density $regions $reports/3_place_regions.txt
   remove_regions $regions
+}
+foreach gate $slot_ok_gates {
+  $gate setPlacementStatus PLACED
 }
 
 # SCAN CHAINS

@@ -44,7 +44,11 @@ unit_counts:
 # The routed repair uses the layout tool's own command. The top's layout settings turn off its noise cures.
 ECO_HOOK ?= tools/hooks/eco.tcl
 LAYOUT_HOOK := $(if $(PARTITIONS),tools/hooks/top_layout.tcl)
-export ECO_HOOK LAYOUT_HOOK
+# The top's shift round pads no hold end that already meets the margin: that round cannot time capture,
+# and at the top the DFI capture registers' inputs share a gate with the dfi reset's test-mode bypass,
+# whose capture-mode bound such padding can break. The partition is routed without this setting.
+ECO_SHIFT_HOLD_ARGS := $(if $(PARTITIONS),-hold_missed_only)
+export ECO_HOOK LAYOUT_HOOK ECO_SHIFT_HOLD_ARGS
 
 # CHECKS
 -include tools/checks.mk

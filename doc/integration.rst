@@ -18,23 +18,22 @@ each partition.
 Neither level is signed off. On one clean clone the partition's whole run gave SIGNOFF OPEN with
 its control mutants listed, and the top's gave SIGNOFF OPEN with all of its own checks passing and
 only the levels check open, which reads the partition's verdict (run record *Sign-off of both levels
-of the mended RTL*). The top's layout is trial run
-T14, the routed top of the mended RTL (run record *Resets and error log*), byte for byte, and the
-partition's is the partition of the mended RTL, so every figure below that names no other run comes
-from T14. The hand-off views of these layouts were built and read back, and all 44 read-back checks
-passed.
+with the bridge's reset value*). The top's layout is trial run T17 (run record *Resets and error
+log*), byte for byte, and the partition's is the partition of the same RTL, so every figure below
+that names no other run comes from T17. The hand-off views of these layouts were built and read
+back, and all 44 read-back checks passed.
 
 Outline and pins
 ----------------
 
 The die is 325.458 x 204.120 um around a core of 323.298 x 201.960 um (design plan, Floorplan). Each
-partition is 140.832 x 114.48 um, as its signed-off LEF gives it. On T14 the partitions stand at
+partition is 140.832 x 114.48 um, as its signed-off LEF gives it. On T17 the partitions stand at
 y = 84.768 um under a north strip of 14 rows, channel 0 with its origin at x = 1.104 um and channel 1
 at x = 183.528 um, which leaves an opening of 41.592 um between them. The ten FIFO memories stand in
 two groups in the south band, centred on the first VSS bump row (y = 39.56 um), so each channel's DFI
 pins face its own front end.
 
-.. list-table:: Pins on T14
+.. list-table:: Pins on T17
    :header-rows: 1
 
    * - Edge
@@ -50,7 +49,7 @@ pins face its own front end.
    * - north
      - ``core_clk``, ``core_rst_n``, ``ret_valid``, ``ret_sector_valid``, ``ret_ready``
      - 6
-     - x = 154.8 to 165.5
+     - x = 154.8 to 170.7
      - M5
    * - north
      - channel 1's half of ``ret_data``, ``ret_tag`` and ``ret_status``
@@ -60,22 +59,22 @@ pins face its own front end.
    * - south
      - ``dfi_rd0_*``
      - 273
-     - x = 29.1 to 88.5
+     - x = 24.3 to 101.8
      - M5
    * - south
      - ``dfi_rd1_*``
      - 273
-     - x = 195.7 to 260.1
+     - x = 195.5 to 269.6
      - M5
    * - south
      - ``dfi_clk``, ``dfi_rst_n``
      - 2
-     - x = 280.5 to 280.6, 10 um west of the keep-out
+     - x = 284.3 to 284.4, 6 um west of the keep-out
      - M5
    * - west
      - ``sch_iss0_*``, ``sch_iss1_*``, ``sch_rpl_*``
      - 184
-     - y = 65.2 to 82.8
+     - y = 62.0 to 82.8
      - M4
    * - east
      - ``apb_*``, ``scan_*``, ``test_mode``
@@ -84,7 +83,7 @@ pins face its own front end.
      - M4
 
 Each return data, tag and status pin stands on the M5 track of the partition pin that drives it,
-with no offset on any of the 550 on T14, so these pins follow the partition and stay put from one
+with no offset on any of the 550 on T17, so these pins follow the partition and stay put from one
 top layout to the next. The other pins are placed by the pin placer within fixed stretches of their
 edge, at least 2 um from each corner, and can move within them between layouts. The exact positions
 are in the LEF.
@@ -94,7 +93,7 @@ Keep-out
 
 The south-east corner, x = 290.458 to 325.458 um and y = 0 to 35 um, is kept for the PHY's process
 and temperature monitor. It has no rows, no cells and no taps, and the block draws a placement
-blockage and routing obstructions on M1 to M4 over it. The floorplan check of T14 found no instance
+blockage and routing obstructions on M1 to M4 over it. The floorplan check of T17 found no instance
 and no M1 to M4 shape of the block inside. Nothing else is kept out of the corner, so the block's
 grid straps on M5 to M9 and its signal wires on M5 to M7 may cross it. The monitor and its wiring can
 therefore use M1 to M4 only, and they must reach the corner through its south or east edge. On run G
@@ -104,7 +103,7 @@ of the views checks this.
 Layers over the block
 ~~~~~~~~~~~~~~~~~~~~~
 
-Both levels route signals on M1 to M7 and the supply on M8 and M9, and the floorplan check of T14
+Both levels route signals on M1 to M7 and the supply on M8 and M9, and the floorplan check of T17
 found no signal wire or pin above M7. The block uses every metal layer over its whole outline, so no
 chip wire may cross it on any layer:
 
@@ -120,7 +119,7 @@ Port buffers
 ------------
 
 Every switching port has a buffer of its own beside its pin, so the chip sees one small cell behind
-each pin, 647 inputs and 657 outputs. Repair may resize them: on T14 the DFI inputs' buffers are
+each pin, 647 inputs and 657 outputs. Repair may resize them: on T17 the DFI inputs' buffers are
 mostly delay cells, which their hold needs, and 555 output buffers are BUFx3 (SLVT). The 553
 buffers of the return outputs stand in the north strip, each between its pin and the partition pin
 that drives it, and the layout keeps them as placed. Hold repair had turned 411 of them into delay
@@ -145,7 +144,7 @@ with power fed at a stand-in bump array, and every drop figure below assumes it:
   pads.
 - Each pad feeds the M9 straps of its net that it covers, at points 6 um apart along each strap,
   176 points on VDD and 216 on VSS. ``make power_sources`` writes the list that sign-off reads, and
-  the list of T14 equals the committed one.
+  the list of T17 equals the committed one.
 
 If the chip's bumps or their connections to the M9 straps are sparser than this or stand elsewhere,
 the drop must be run again with the chip's bump map.
@@ -157,7 +156,7 @@ The top's own cells and memories take the whole 2%. In the chip, the drop of the
 chip grid down to the M9 straps adds to all of these, so any share given to the chip is taken from
 the block's.
 
-The top's figures come from the drop check of its whole sign-off run (275.7 mW), and
+The top's figures come from the drop check of its whole sign-off run (273.3 mW), and
 ``make partition_pin_drop`` on that run's map; the partition's come from its own sign-off. The
 estimate of the floorplan before layout (``make drop_estimate`` on run T4) is kept for comparison.
 
@@ -171,19 +170,19 @@ estimate of the floorplan before layout (``make drop_estimate`` on run T4) is ke
      - Run
    * - partition, worst cell from its supply pins
      - 0.8%
-     - 0.389% (2.72 mV)
-     - 0.474% (3.32 mV)
-     - partition sign-off, clean clone of commit 99682e9
+     - 0.517% (3.62 mV)
+     - 0.497% (3.48 mV)
+     - partition sign-off, clean clone at commit 2b59b26
    * - top, at the partitions' supply pins
      - 1.2%
      - 0.567% (3.97 mV), channel 1
      - 0.177% (1.24 mV), channel 1
-     - top's whole run; estimate 0.576% and 0.179% (T4)
+     - top's whole run (clean clone at 2b59b26); estimate 0.576% and 0.179% (T4)
    * - top, worst point
      - 2%
-     - 1.98% (13.8 mV) at (250.4, 51.6) um
-     - 1.53% (10.7 mV) at (73.7, 28.6) um
-     - top's whole run; estimate 1.236% and 1.325% (T4)
+     - 1.84% (12.9 mV) at (250.4, 51.6) um
+     - 1.69% (11.8 mV) at (46.4, 55.6) um
+     - top's whole run (clean clone at 2b59b26); estimate 1.236% and 1.325% (T4)
 
 The worst VDD point lies beside channel 1's FIFO group, at a memory clock leaf driver.
 
@@ -204,27 +203,27 @@ Clocks
      - Period
      - Setup uncertainty
      - Source
-     - Pin on T14
+     - Pin on T17
    * - ``core_clk``
      - 740.7 ps (1.35 GHz)
      - 22.2 ps
      - partition clock generator
-     - north, x = 154.8 um
+     - north, x = 170.7 um
    * - ``dfi_clk``
      - 1000 ps
      - 30 ps
      - forwarded by the PHY with the data
-     - south, x = 280.5 um
+     - south, x = 284.4 um
    * - ``apb_clk``
      - 5 ns
      - 150 ps
      - chip
-     - east, y = 82.8 um
+     - east, y = 75.1 um
    * - ``scan_clk``
      - 10 ns
      - 300 ps
      - test pins
-     - east, y = 77.3 um
+     - east, y = 73.0 um
 
 Hold uncertainty is 8 ps for every clock. The constraints derate cells and wires by 5% early and
 late, and the memories by 10%. The clocks are asynchronous to each other, and every crossing inside
@@ -246,7 +245,7 @@ and memory clock pin of both. Insertion is the latest arrival from the block's c
 included, and skew the spread of late arrivals over the domain. The limits are 380 ps and 60 ps for
 ``core_clk`` and ``dfi_clk`` at every corner (design plan, Clock tree budgets).
 
-.. list-table:: Clock report over both levels, T14, func
+.. list-table:: Clock report over both levels, T17, func
    :header-rows: 1
 
    * - Clock, corner
@@ -258,37 +257,37 @@ included, and skew the spread of late arrivals over the domain. The limits are 3
      - At the partitions' clock pins, channel 0 and 1 (ps)
    * - ``core_clk`` SS
      - 31,230
-     - 361.0
-     - 48.9
-     - 347.1
-     - 321.3, 329.9
-     - 138.9, 147.5
+     - 361.2
+     - 53.7
+     - 347.4
+     - 316.7, 330.2
+     - 134.6, 147.0
    * - ``core_clk`` FF
      - 31,230
-     - 232.3
-     - 40.0
-     - 222.7
-     - 200.2, 208.3
-     - 81.4, 89.0
+     - 225.8
+     - 36.1
+     - 217.0
+     - 197.6, 209.0
+     - 79.0, 89.5
    * - ``dfi_clk`` SS
      - 1,781
-     - 268.1
-     - 20.6
-     - 261.6
+     - 291.5
+     - 38.1
+     - 274.4
      - none
      - none
    * - ``dfi_clk`` FF
      - 1,781
-     - 171.5
-     - 14.3
-     - 166.7
+     - 178.7
+     - 24.9
+     - 170.8
      - none
      - none
 
 The means are of late arrivals, and the arrival at a partition's pin is the mean of its early and
-late arrival. Each partition's own tree takes 158.8 to 159.2 ps at SS and 105.1 to 105.2 ps at FF
+late arrival. Each partition's own tree takes 159.2 to 159.4 ps at SS and 105.2 to 105.3 ps at FF
 from its pin, against the 156.0 and 103.7 ps of its view. ``dfi_clk`` does not reach the partitions.
-No figure over both levels exists yet for ``apb_clk`` and ``scan_clk`` on T14, because the clock
+No figure over both levels exists yet for ``apb_clk`` and ``scan_clk`` on T17, because the clock
 report covers ``core_clk`` and ``dfi_clk`` only.
 
 The Liberty views are written with the propagated trees, so their arcs count from the clock pins and
@@ -344,9 +343,9 @@ scheduler's and the crossbar's clocks the same insertion as that mean at each co
 return port would leave 740.7 - 22.2 - 400 = 318.5 ps for clock insertion, clock to output and the
 output buffer, which is less than the insertion alone (design plan, Clock reference per interface).
 
-The integration constraints state the mean they assume in their comments. On T14 the clock report
-puts the top's registers at 347.1 ps at SS and 222.7 ps at FF and the partitions' registers at 321.3
-to 329.9 ps at SS and 200.2 to 208.3 ps at FF (late arrivals, table above). The APB and test port
+The integration constraints state the mean they assume in their comments. On T17 the clock report
+puts the top's registers at 347.4 ps at SS and 217.0 ps at FF and the partitions' registers at 316.7
+to 330.2 ps at SS and 197.6 to 209.0 ps at FF (late arrivals, table above). The APB and test port
 budgets count from the mean arrival of their own clocks in the same way.
 
 Timers differ in how they take the reference register. The layout tool's timer, which flat timing of
@@ -355,9 +354,9 @@ it shares with the launch. Sign-off's timer takes its late arrival and credits n
 the required time of ``sch_iss1_slot_ok`` 34 ps later than the flat reading, and 23.5 ps after the
 mean arrival that defines the budget (run record *Partition outputs*). Integration should rely on the
 flat reading. ``make partition_outputs`` lists every partition output that reaches a port with its
-margin in both readings, and fails under 5 ps in either. On T14 the worst is ``ret_valid`` from
-channel 1 with 8.02 ps flat and 42.87 ps against the views, then ``sch_iss1_slot_ok`` with 12.48 ps
-and ``ret_valid`` from channel 0 with 13.25 ps flat, and every other output has 34 ps or more flat
+margin in both readings, and fails under 5 ps in either. On T17 the worst is ``ret_sector_valid[1]``
+from channel 1's ``half_valid`` with 22.63 ps flat and 58.15 ps against the views, then
+``sch_iss1_slot_ok`` with 22.85 ps flat, and every other output has 33 ps or more flat
 (``runs/partition_outputs.tsv``).
 
 DFI inputs
@@ -370,9 +369,9 @@ and it may change 0 ps after it. The chip routing between the PHY and the block 
 ``dfi_clk`` and the 546 data, CRC and valid inputs matched, because any skew between them is taken
 from the PHY's window.
 
-Hold on these inputs is met inside the block with delay cells, 3,633 of them on T14 after the DFI
-hold stage, which left 8.7 ps of hold at FF at the least. On T14 every DFI input meets setup at SS
-with 162.84 ps to spare at the least (``dfi_rd1_data[7]``, ``make dfi_margin``).
+Hold on these inputs is met inside the block with delay cells, 3,422 of them on T17 after the DFI
+hold stage, which left 8.5 ps of hold at FF at the least. On T17 every DFI input meets setup at SS
+with 305.37 ps to spare at the least (``dfi_rd0_data[41]``, ``make dfi_margin``).
 
 Resets
 ------
@@ -470,7 +469,7 @@ placement, so the flip-flop order changes with every layout, and the chain descr
 from the same release as the netlists. Each partition holds two chains of 1,944 flip-flops, and each
 of chains 12 to 15 runs through a segment of 280 top flip-flops into one whole partition chain.
 
-.. list-table:: Scan chains on T14
+.. list-table:: Scan chains on T17
    :header-rows: 1
 
    * - Chains
@@ -494,7 +493,7 @@ of chains 12 to 15 runs through a segment of 280 top flip-flops into one whole p
 
 The chains hold 32,942 scan flip-flops, 25,166 at the top and 3,888 in each partition. The
 synchronizers, the reset synchronizers included, and the flip-flops of the clock controllers and
-clock switches are not scanned (142 at the top of T14). Scanning them would break shift or the pulse
+clock switches are not scanned (142 at the top of T17). Scanning them would break shift or the pulse
 count, and those with an asynchronous reset have no scan flip-flop in the kit. The memories are not
 scanned. Every stage inverts (the scan flip-flop drives the inverse of its scan input on ``QN``),
 which the chain description states. The longest chain sets a load of 2,226 shifts, or 22.3 us at
@@ -506,7 +505,7 @@ Capture and the clock controllers
 The controllers take ``scan_en`` through a two-flop synchronizer in their own clock. After the fall
 of ``scan_en`` the launch pulse comes 11 to 12 functional periods later and the capture pulse one
 period after it, so ``scan_en`` must stay low for at least 14 ns. In the controller simulation of
-T14 the launch pulse came 8.177 to 8.864 ns after the fall on ``core_clk`` and 11.021 to 11.963 ns
+T17 the launch pulse came 8.177 to 8.864 ns after the fall on ``core_clk`` and 11.021 to 11.963 ns
 after it on ``dfi_clk``. One ``scan_clk`` pulse while ``scan_en`` is low is the APB domain's capture.
 The capture pulses are the functional clocks themselves, so the partition clock generator must run
 ``core_clk``, and the PHY must forward ``dfi_clk``, at speed while the block is in test mode.
@@ -529,8 +528,8 @@ tester must therefore give these edges (interface specification, Test mode):
 - No ``scan_clk`` edge is needed at power-up for the functional clocks to start.
 
 The controller simulation checks 30 capture windows per controller and the exit from test mode by
-the pins and by reset, and it passed in the checks of T14. The shift simulation of all 16 chains
-through the routed netlists of both levels passed on T14.
+the pins and by reset, and it passed in the checks of T17. The shift simulation of all 16 chains
+through the routed netlists of both levels passed on T17.
 
 Memories
 --------
@@ -552,20 +551,16 @@ What stays open
 ---------------
 
 The top's whole run passed every check of its own. Its slack check passed every item in func, shift
-and capture at SS, TT and FF, with 13.6 ps of setup at SS and 3.1 ps of hold at FF at the least, and
-its electrical check passed every pin. Its power check read 271.9 mW and its drop check 1.75% VDD and
-1.50% VSS, with 0.566% and 0.176% at the partitions' supply pins. What stays open:
+and capture at SS, TT and FF, with 17.0 ps of setup at SS and 2.3 ps of hold at FF at the least, and
+its electrical check passed every pin. Its power check read 273.3 mW and its drop check 1.84% VDD and
+1.69% VSS, with 0.567% and 0.177% at the partitions' supply pins. What stays open:
 
 - The partition's whole run caught 13 of its 20 control mutants against 14 (listed in
   ``signoff/pending``), so both levels read SIGNOFF OPEN.
-- The four-state reset check fails on the synthesized netlist (below), listed with its mend, which
-  is not laid out.
 
-Checks that passed on T14: the routed gate (107,527 nets, none unrouted, no router violation), the
-floorplan check at 62.11% starting utilization, equivalence of the final netlist with the RTL with
+Checks that passed on T17: the routed gate (107,331 nets, none unrouted, no router violation), the
+floorplan check at 62.09% starting utilization, equivalence of the final netlist with the RTL with
 the partitions and memories as boxes (4,523 compare points), the clock report over both levels, flat
-timing of both levels in every mode, the partition outputs at the ports, and the shift simulation of
-all 16 chains. The four-state reset check passes on the RTL and fails on the synthesized netlists,
-where ``apb_pready`` stays unknown after the power-up reset because the APB bridge's core side copies
-a still unknown request toggle in its reset (listed in ``signoff/pending`` with its mend, which is not
-laid out). The clock controller simulation passed on T14.
+timing of both levels in every mode, the partition outputs at the ports, the shift simulation of all
+16 chains, the four-state reset check on the RTL and on the synthesized netlists of both levels, and
+the clock controller simulation.

@@ -627,7 +627,8 @@ run G, run record *Top in the 62% outline*). The third outline is derived from t
      - 323.298 x 201.960 um (5,987 sites by 748 rows, 65,293 um2), 1.60:1
    * - starting utilization by the floorplan check
      - 62.02% before the write-back change (the first trial's floorplan), 61.33% after it (run
-       T10), 62.11% with the 32-entry log buffer (run T14); the check allows 61 to 63%
+       T10), 62.11% with the 32-entry log buffer (run T14), 62.09% with the bridge's reset value (run
+       T17); the check allows 61 to 63%
    * - north strip
      - 14 rows (3.78 um) between the core's north edge and the partitions
    * - opening between the partitions
@@ -646,8 +647,9 @@ run G, run record *Top in the 62% outline*). The third outline is derived from t
   each south edge for the pins' access vias, and a soft blockage of 16 x 12 um under each inner
   corner keeps cells out where the write-back's wires turn.
 - Opening, north part (22 um): the ``core_clk`` pin and its controller, the core reset
-  synchronizers, the registers and the APB bridge, beside the partitions' clock pins. On run T14 the
-  region holds 64.6% cells against the 65% that the floorplan check allows (65.0% on T12). A 24 um
+  synchronizers, the registers and the APB bridge, beside the partitions' clock pins. On run T17 the
+  region holds 64.9% cells against the 65% that the floorplan check allows (64.6% on T14, 65.0% on
+  T12). A 24 um
   region (run T13) held 59.3%, but that placement left ``sch_iss1_slot_ok`` 17.5 ps short in flat
   timing, so the 22 um region stands.
 - West edge under channel 0's bank write band: the replay unit in a region 24 um wide and 18 um

@@ -368,6 +368,46 @@ at the fast corner (FF). Area is standard-cell area without macros.
      - 0
      - 88,866 synthesized (sign-off's count), 105,001 routed
      - 17,570 (sign-off)
+   * - top, run T16 (bridge's ack_toggle cleared in reset, flow of e7ef084)
+     - 5b13409
+     - routed, final; routed gate failed
+     - -30.3 (routed repair), flat -31.9
+     - -376.9
+     - +7.4
+     - not read
+     - 0
+     - 88,754 synthesized
+     - see record
+   * - top, run T17 (slot_ok gates at their pins, repair of reachable ends, shift round pads no met end)
+     - 5b13409
+     - routed, final, own checks
+     - +16.44 (routed gate), flat +10.7
+     - 0
+     - +6.42 (routed gate), flat +4.2
+     - 4,981 after the global route's repair
+     - 0
+     - 88,754 synthesized, 104,796 routed
+     - see record
+   * - partition, whole sign-off run (clean clone at 2b59b26, layout of 6c75317)
+     - 5b13409
+     - GDS, views, whole sign-off run: SIGNOFF OPEN (control mutants listed)
+     - +6.6 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - none short
+     - 0
+     - 26,755 synthesized (sign-off's count)
+     - 4,456 (sign-off)
+   * - top, whole sign-off run (clean clone at 2b59b26, layout of T17)
+     - 5b13409
+     - GDS, views, whole sign-off run: SIGNOFF OPEN (levels, from the partition)
+     - +17.0 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - none short
+     - 0
+     - 88,742 synthesized (sign-off's count), 104,796 routed
+     - 17,548 (sign-off)
    * - synthesis, cells per unit
      - cbebad3
      - synthesis, unit borders kept for grouping
@@ -392,7 +432,7 @@ Records
 - ``drop.rst``: the static drop on VSS, its current by group and budget by layer, and three attempts.
 - ``bench.rst``: the APB clock switch runs and why two write-back mutants survive.
 - ``views.rst``: the hand-off views and how each was read back.
-- ``signoff.rst``: both levels' whole sign-off runs after the output repair (SIGNOFF PASS), the top's first whole sign-off run from a clean clone, the partition's whole sign-off runs, the first and the signed-off ones from clean clones, and the
+- ``signoff.rst``: both levels' whole sign-off runs with the bridge's reset value (T17) and of the mended RTL (T14), both levels' whole sign-off runs after the output repair (SIGNOFF PASS), the top's first whole sign-off run from a clean clone, the partition's whole sign-off runs, the first and the signed-off ones from clean clones, and the
   whole sign-off runs of run 11, with each check's time and result.
 - ``partition.rst``: the partition's outline, bank channel and pins, over seven trials, and its supply grid
   with the feed points, the drop budget by layer and three grid attempts.
@@ -402,7 +442,8 @@ Records
   stage (T11), the trace of the partition outputs' port budgets and their repair (T12), and a deeper
   north region (T13).
 - ``resets_and_log.rst``: the three RTL faults mended in one change, the bench runs that showed each,
-  the partition's seven placements of the mended RTL, the top's run T14, and their sign-off.
+  the partition's seven placements of the mended RTL, the top's run T14, the bridge's reset value
+  and the top's runs T16 and T17.
 - ``levels.rst``: flat timing of both levels and the clock report over both levels, as tried on the
   earlier outline's globally routed top.
 - ``scan.rst``: the chains through both levels and the floorplan check's rules.

@@ -246,3 +246,129 @@ round at -30.3 ps and undid the second. With no time left for a placement fix an
 change was backed out (commit 99a2f39), T14 stands, and the netlist's reset X check miss is listed in
 ``signoff/pending`` with its cause and mend.
 
+
+Reset values and runs T16 and T17
+---------------------------------
+
+Commit 5b13409 clears the bridge's ``ack_toggle`` to 0 in the core reset, the change of eba42a7. Every
+reset branch of ``rtl/*.sv`` was read for a reset value taken from a synchronizer output or other
+state without a reset, and ``ack_toggle`` was the only one (design plan, Resets). The reset X check
+(``make reset_xcheck``, seed 1) on the synthesized netlists, top and partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - RTL run
+     - Netlist run
+   * - commit e7ef084 (netlist of T14)
+     - pass
+     - fail, 8 errors: ``apb_pslverr unknown after reset at 62.232 ns``, then ``no pready for the
+       read of 0x000 in 200 cycles`` and the same for ``0x004``, ``0x008``, ``0x010``, ``0x050``,
+       ``0x400``
+   * - commit 5b13409 (netlist of T16 and T17)
+     - pass
+     - pass: every control output known after reset, each of the six reads complete in 7 or 8
+       ``apb_clk`` cycles
+
+``make bench_internal`` and sign-off's function checks of the top (``--only function``: design,
+bench 18 of 18, coverage, mutants) pass on the new RTL.
+
+Run T16 laid the change out with the flow of e7ef084 and reproduced T15 exactly: the routed repair
+ended at -30.3 ps, and flat timing read -31.9 ps with 42 endpoints below 0. Its paths at the routed
+repair (``5_4_eco``, layout timer, SS):
+
+- ``sch_iss0_slot_ok``, -30.3 ps. Global placement had put the AND gate of ``slot_ok`` and the
+  synchronized core reset (``_124333_``) at (150.1, 170.1) um in the opening, beside the reset
+  logic, so the path from channel 0's ``slot_ok`` pin ran east under the partition, up to the gate
+  and back to the west-edge pin at (0, 80.4) um through eight inverters, 249 ps of the top. On T14
+  the gate stood at (5.3, 79.9) um, beside the pin, and the path had 50 ps to spare. The gate's reset
+  input had 138 ps to spare.
+- The lanes' ``stage1_syndrome`` registers behind the dispatcher, to -19.3 ps, 34 endpoints, in
+  RVT cells (``XOR2x1_R``, ``FAx1_R``) where T14 had LVT and +68.7 ps on the same register.
+- Both core fronts' ``entry[10]`` and ``acc_gen`` behind ``alloc_base``, -15.9 to -7.6 ps,
+  ``sch_iss1_slot_ok`` at -16.4 ps, and channel 1's command inputs to -12.5 ps; 43 endpoints in all.
+
+Every repair of T16 (placement, after the tree, global route, routed) reported its target out of
+reach with ``sch_iss0_slot_ok`` or the reorder's ``rst_n`` as the worst end and stopped early. The
+synthesized netlist differed throughout from T14's (the cell counts of every kind changed), so the
+placement differed too.
+
+Run T17 kept the netlist and took two changes: the two ``slot_ok`` gates are held at the core's
+west edge beside their pins through the first global placement (commit 563a3e5), and the top's
+setup repair closes the ends within reach when its worst end is out of reach (commit 2b59b26).
+Setup at SS in the flow's stage reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T14
+     - T16
+     - T17
+   * - placement
+     - -66.0 ps, total -629.8
+     - -94.1 ps, total -1,568.6
+     - -34.5 ps, total -67.8
+   * - after the tree's repair
+     - -35.5 ps, total -928.1
+     - -86.1 ps, total -2,607.0
+     - -26.0 ps, total -55.6
+   * - global route
+     - -34.2 ps, total -162.4
+     - -69.1 ps, total -1,170.2
+     - -2.9 ps, total -6.7
+   * - routed, after the DFI hold stage
+     - -26.7 ps
+     - -48.1 ps
+     - +14.5 ps
+   * - routed repair
+     - +11.6 ps
+     - -30.3 ps
+     - +14.5 ps
+
+The first routed gate of T17 passed func and shift but failed capture: -108.3 ps at channel 1's
+``capture_valid`` and -48.0 ps at channel 0's, on the path from the ``dfi_rst_n`` pin through the
+reset's test-mode bypass, bound to 740 ps in capture. The routed round with shift beside func
+(``5_5_shift``), which cannot time capture, had padded the end, which func timed at +15.1 ps of
+hold, with four hold buffers behind the AND gate of ``dfi_rd1_valid`` and the reset (about 145 ps at
+SS), and inserted 732 hold buffers in all to mend 2 shift ends. With that round padding no end that
+already meets the hold margin (commit 2b59b26, top only), it inserted 3, and the routed stages ran
+again on the same routed database. The partition's routed stages ran again with the new hook and
+came out byte for byte the same.
+
+T17, routed gate and the checks over both levels (trial folder, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T17
+   * - routed gate: setup, output setup at SS; hold at FF
+     - +16.44, +28.04, +6.42 ps in func and capture, shift met; 0 unrouted of 107,331 nets, 0 router
+       violations
+   * - flat timing of both levels, every mode
+     - setup +10.7 ps at SS, hold +4.2 ps (shift at FF), +6.4 ps in func
+   * - partition outputs (554 pins, 5 ps margin)
+     - worst ``half_valid`` to ``ret_sector_valid[1]``, +22.63 ps flat and +58.15 ps against the
+       views; ``sch_iss0_slot_ok`` +187.69 ps, ``sch_iss1_slot_ok`` +22.85 ps
+   * - clock over both levels, ``core_clk`` SS / FF
+     - insertion 361.2 / 225.8 ps, skew 53.7 / 36.1 ps
+   * - clock over both levels, ``dfi_clk`` SS / FF
+     - insertion 291.5 / 178.7 ps, skew 38.1 / 24.9 ps
+   * - DFI inputs at SS
+     - worst +305.37 ps (``dfi_rd0_data[41]``); 3,422 delay cells after the DFI hold stage, hold
+       +8.5 ps at FF
+   * - floorplan check
+     - pass: utilization 62.09% at the floorplan, the opening's north region 64.9%
+   * - equivalence, scan shift, controller simulation, reset X check
+     - proven (4,523 compare points); 16 chains pass; pass; pass on the RTL and the netlists
+   * - SLVT share of the final netlists
+     - top 7.4% of 104,796 cells, partition 31.2% of 36,781, both levels 17.2% (fill and taps
+       left out)
+   * - cells
+     - synthesized: top 88,754, partition 26,761; routed: top 104,796
+
+The flat hold of 4.2 ps in shift at FF is the only figure under the top's 5 ps hold margin; flat
+timing's limit is 0 and the top's own shift reading is +6.42 ps. The clean clone's layouts and
+sign-off are in the run record *Sign-off of both levels of the mended RTL*.

@@ -3,19 +3,19 @@ rrp,bench_burst_rate,1.4815
 rrp,bench_cycles,5350
 rrp,bench_latency_cycles,22.03
 rrp,bench_slot_peak,200
-rrp,cell_area_um2,17569.8
+rrp,cell_area_um2,17548
 rrp,core_area_um2,65293.3
 rrp,die_area_um2,66432.5
-rrp,excepted_endpoints,10374
+rrp,excepted_endpoints,10376
 rrp,exceptions,39
-rrp,hold_slack_ns,0.003071
+rrp,hold_slack_ns,0.00228
 rrp,max_delays_ns,0.74
 rrp,period_ns,0.7407
-rrp,power_mw,271.887
-rrp,setup_slack_ns,0.013632
-rrp,synth_cells,88866
-rrp,timed_endpoints,161315
-rrp,wire_length_um,942340
+rrp,power_mw,273.266
+rrp,setup_slack_ns,0.017021
+rrp,synth_cells,88742
+rrp,timed_endpoints,161316
+rrp,wire_length_um,929880
 rrp_reorder,bench_burst_rate,1.4815
 rrp_reorder,bench_cycles,5350
 rrp_reorder,bench_latency_cycles,22.03

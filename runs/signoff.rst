@@ -1,3 +1,79 @@
+Sign-off of both levels with the bridge's reset value
+=====================================================
+
+Both levels were laid out and judged again on the clean clone ``/var/cache/rrp-clean/clone``, pulled
+to commit 2b59b26, after the bridge's reset value and the top's placement and repair changes of the
+run record *Resets and error log* (runs T16 and T17). The clone reused its earlier builds: the
+partition's synthesis, floorplan, placement and routed stages ran again on changed inputs and came
+out byte for byte the same (its DEF equals the trial folder's and the earlier layout's), and the top
+was laid out from synthesis; its DEF equals T17's.
+
+Partition
+---------
+
+``make signoff_level SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` with the partition's folders, beside the
+top's layout and own checks, 40 min 16 s from 13:12 UTC, 17.3 GB for the largest process. It ended::
+
+    SIGNOFF OPEN rrp_reorder (not signed off): 25 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals the partition's run of the section below (clean clone of 6c75317): setup +6.6 ps
+at SS and hold +9.8 ps at FF, drop 0.517% on VDD (3.617 mV), 56.39 mW, cell area 4,455.5 um2, wire
+length 503,402 um, 26,755 synthesized cells, coverage 99.3% of lines and 99.2% of branches, bench 15
+of 15 (1.4815 bursts per cycle, 22.03 cycles), and 29 of 30 mutants with 13 of 20 control mutants,
+listed in ``signoff/pending``::
+
+    fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+Top
+---
+
+After the partition's run, ``make signoff_level SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` with 8
+threads, 84 min 50 s from 13:52 UTC, 13.1 GB for the largest process. The top's own checks had
+passed on the clone before it (``make -k own_checks``), the four-state reset check on the RTL and the
+netlists of both levels with no pending row. It ended::
+
+    SIGNOFF OPEN rrp (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, faults, record
+    fail rrp_reorder: build/signoff/rrp_reorder/report.json says OPEN [open: listed at the block's level]
+
+.. list-table:: Top, the run of the section below against this one
+   :header-rows: 1
+
+   * - Figure
+     - Clean clone at da824fc, layout of T14
+     - Clean clone at 2b59b26, layout of T17
+   * - setup at SS, hold at FF (sign-off's slack check, 57 items)
+     - +13.6 ps, +3.1 ps
+     - +17.0 ps, +2.3 ps
+   * - electrical
+     - 19 of 19
+     - 19 of 19
+   * - power
+     - 271.9 mW
+     - 273.3 mW
+   * - drop VDD, VSS (limit 2%)
+     - 1.75%, 1.50% (12.2 and 10.5 mV)
+     - 1.84%, 1.69% (12.9 mV at ``clkmem_15354``, 250.4 / 51.6 um, beside channel 1's FIFO group;
+       11.8 mV at ``clkbuf_5_3__f__026675_``, 46.4 / 55.6 um)
+   * - drop at the partitions' pins (limit 1.2%, ``make partition_pin_drop``)
+     - 0.566%, 0.176%
+     - 0.567%, 0.177%
+   * - coverage, mutants (all, control)
+     - 99.1% / 97.8%, 29 of 30, 19 of 20
+     - 99.1% / 97.8%, 29 of 30, 19 of 20
+   * - bench
+     - 18 of 18, 1.4815 bursts per cycle, 22.03 cycles
+     - 18 of 18, 1.4815 bursts per cycle, 22.03 cycles
+   * - crossings
+     - 15 of 15
+     - 15 of 15
+   * - synthesized cells (sign-off's count), cell area, wire length
+     - 88,866, 17,570 um2, 942,340 um
+     - 88,742, 17,548 um2, 929,880 um
+
+The levels check is the only open item: it reads the partition's OPEN. The DRC check ended 4,436 s
+(74 min) into the run and the mutant check 4,926 s into it.
+
+
 Sign-off of both levels of the mended RTL
 =========================================
 

@@ -411,3 +411,47 @@ The unit benches pass with their one listed miss, the lane path bench of the ear
 contract, and ``rrp_lane_path_own_tb`` passes on seeds 1 to 3. The floorplan check passes with the
 density miss that ``signoff/pending`` lists. The routed gate reads flat timing of both levels at
 +13.6 ps setup at SS and +7.2 ps hold at FF.
+
+Test command with the bridge's reset value
+------------------------------------------
+
+``make ci`` on a fresh clone of commit 8e7e1c3 (``/var/cache/rrp-ci``, ``HOME`` an empty folder,
+``TMPDIR=/tmp``, nothing else running; the system package step of ``.ci/run`` was left out) passed in
+2,243 s (37 min 23 s), 10.5 GB for the largest process. The steps (``build/ci/steps.txt``):
+
+.. list-table:: Steps, fresh clone of 8e7e1c3
+   :header-rows: 1
+
+   * - Steps
+     - Time (s)
+     - Started at (s)
+   * - partition place, early, floorplan check
+     - 31, 228, 3
+     - 0, 31, 259
+   * - partition route
+     - 658
+     - 31
+   * - partition GDS, routed gate, equivalence, views, scan shift
+     - 7, 8, 8, 36, 2
+     - 689 to 740
+   * - partition function checks, unit benches, bench internal checks, lane proof
+     - 671, 38, 3, 119
+     - 0, 671, 709, 712
+   * - top function checks
+     - 1,084
+     - 0
+   * - top place, route, early
+     - 166, 1,210, 832
+     - 740, 906, 906
+   * - top GDS, equivalence, routed gate, floorplan check
+     - 29, 22, 97, 12
+     - 1,738 to 2,145
+   * - top checks, clock report over both levels
+     - 13, 16
+     - 2,213, 2,226
+
+Against the 23 min of 62a7859, the top's route took 1,210 s where it took 702 s: the top's setup
+repair now closes every end within reach (run record *Resets and error log*, run T17). The
+partition's route took 658 s against 273 s; its layout has changed since 62a7859 (the RTL mend and
+the placement at 0.55), and the split of that time was not looked into. The top's checks include the
+four-state reset check on the netlists of both levels, which passes with no pending row.

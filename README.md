@@ -102,7 +102,7 @@ pending, and no release bars were run. No tag is set.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks of both levels, the unit benches and the lane proof beside the flow; each level at full size through detailed routing, partition first, with `--early`, its floorplan and scan check, the routed gate (at the top with flat timing of both levels), the equivalence proof and GDS; then the top's scan shift through all 16 chains, reset check and clock report over both levels; `build/ci/steps.txt` gives each step's time; 23 min on a clean clone of commit 62a7859 (`runs/ci.rst`), not timed again since the RTL mend, which adds the bench's internal checks (`make bench_internal`, seconds) |
+| `make ci` | the test command: the function checks of both levels, the unit benches and the lane proof beside the flow; each level at full size through detailed routing, partition first, with `--early`, its floorplan and scan check, the routed gate (at the top with flat timing of both levels), the equivalence proof and GDS; then the top's scan shift through all 16 chains, reset check and clock report over both levels; `build/ci/steps.txt` gives each step's time; 37 min 23 s on a fresh clone of commit 8e7e1c3 with an empty `HOME` (`runs/ci.rst`) |
 | `make gds`, `make DESIGN=rrp_reorder gds` | synthesis, floorplan, grid, scan, placement, clock trees, routing, ECO, fill and GDS of a level into `build/LEVEL/`; the top first makes the partition's views |
 | `make signoff` | every level from the partition up: its layout, its own checks and its whole sign-off run (`build/signoff/LEVEL`) |
 | `make views` | the hand-off views in `build/rrp/views/` (list below) |
